@@ -1,0 +1,52 @@
+=============================
+zouk-rpn integration notes
+=============================
+
+zouk-rpn is one flat hard block with an L-shaped outline. The cluster's NoC
+router sits in the notch, next to the proposal stream pins. These notes give
+what chip integration must know beyond the interface document.
+
+1. Views
+========
+
+The hand-off views are listed in the next table. All are built by ``make``
+from the repository.
+
+==========================  =========================================================
+View                        Contents
+==========================  =========================================================
+GDS                         Merged layout with the kit's cell layouts
+LEF abstract                L-shaped outline, pins, obstructions on M1 to M7
+Liberty, SS and FF          Timing models of the block at both sign-off corners
+Netlist                     Final netlist with scan, and its cell audit
+SPEF                        Extracted parasitics of the final layout
+SDC                         Constraints of both modes
+==========================  =========================================================
+
+2. Clocks and resets
+====================
+
+``clk`` and ``pclk`` are asynchronous and need no relation at the chip level.
+Both resets may be asserted asynchronously, and each must be held low for its
+minimum length with both clocks running (interface section 5). A reset of the
+clk domain in mid-frame abandons the proposal stream without ``prop_tlast``,
+so the proposal receiver in the router must be reset together with the block.
+The detector head needs no reset, because the block searches for the next
+frame start.
+
+3. Test
+=======
+
+In scan shift ``scan_en`` and ``test_mode`` are 1, and ``clk`` and ``pclk``
+are both driven from the tester at 100 MHz as one synchronous pair. There are
+eight chains from ``scan_in[i]`` to ``scan_out[i]``. The scan flip-flops have
+only an inverted output, so a chain may invert its data, and the chain
+lengths and polarities are given with the netlist.
+
+4. Power
+========
+
+The block's supply pins are on M9. Its static drop limit is 2% per rail with
+every macro counted at 4 mW, and the chip-level grid above it must keep its
+own share of the drop so that the two levels together stay within the chip's
+budget.

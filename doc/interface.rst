@@ -1,0 +1,315 @@
+=====================
+zouk-rpn interface
+=====================
+
+zouk-rpn takes anchor records for five pyramid levels on one AXI4-Stream,
+keeps the top k of each level by score, decodes them into boxes, removes
+overlapping boxes per level by non-maximum suppression (NMS) and sends the
+surviving proposals of a frame on a second AXI4-Stream, highest score first.
+This document gives everything that can be seen at the ports and registers.
+The arithmetic behind each field is in the specification, section 3.
+
+1. Ports
+========
+
+All ports are listed in the next table. Every output is driven by a register
+and every input goes straight into a register.
+
+================  =====  =====  =======  ===================================================
+Port              Dir    Width  Clock    Function
+================  =====  =====  =======  ===================================================
+``clk``           in     1      \-       Main clock, 850 MHz
+``rst_n``         in     1      clk      Reset of the clk domain, active low
+``pclk``          in     1      \-       APB clock, 100 MHz, asynchronous to clk
+``presetn``       in     1      pclk     Reset of the pclk domain, active low
+``anc_tvalid``    in     1      clk      Anchor stream valid
+``anc_tready``    out    1      clk      Anchor stream ready
+``anc_tdata``     in     128    clk      Two anchor records, lane 0 in bits 63:0
+``anc_tkeep``     in     16     clk      Byte enables, ``16'hffff`` or ``16'h00ff``
+``anc_tlast``     in     1      clk      Last beat of a pass
+``anc_tuser``     in     4      clk      Pass and level of the beat
+``prop_tvalid``   out    1      clk      Proposal stream valid
+``prop_tready``   in     1      clk      Proposal stream ready
+``prop_tdata``    out    64     clk      One proposal record
+``prop_tlast``    out    1      clk      Last beat of a frame
+``apb_psel``      in     1      pclk     APB select
+``apb_penable``   in     1      pclk     APB enable
+``apb_pwrite``    in     1      pclk     APB write
+``apb_paddr``     in     12     pclk     APB byte address
+``apb_pwdata``    in     32     pclk     APB write data
+``apb_pstrb``     in     4      pclk     APB write byte strobes
+``apb_prdata``    out    32     pclk     APB read data
+``apb_pready``    out    1      pclk     APB ready
+``apb_pslverr``   out    1      pclk     APB error
+``irq``           out    1      clk      Interrupt, active high, level
+``scan_en``       in     1      clk      Scan shift enable, 0 in functional mode
+``test_mode``     in     1      clk      Test mode, bypasses the reset synchronizers
+``scan_in``       in     8      clk      Scan chain inputs
+``scan_out``      out    8      clk      Scan chain outputs
+================  =====  =====  =======  ===================================================
+
+2. Anchor stream
+================
+
+2.1 Frame and pass order
+------------------------
+
+A frame is ten passes in this order: level 0 pass 1, level 0 pass 2, level 1
+pass 1, and so on to level 4 pass 2. Both passes of a level carry the same
+records in the same order, which is ascending anchor index. A pass holds
+exactly ``LEVEL_SIZE`` records of its level. Records are taken in beat order
+and, within a beat, lane 0 before lane 1. The last beat of a pass has
+``anc_tlast`` set. A pass with an odd number of records ends with a beat whose
+``anc_tkeep`` is ``16'h00ff``, which carries lane 0 only.
+
+``anc_tuser`` gives the pass and level of every beat.
+
+=====  ====================================
+Bits   Field
+=====  ====================================
+2:0    Level, 0 to 4
+3      Pass, 0 for pass 1 and 1 for pass 2
+=====  ====================================
+
+2.2 Anchor record
+-----------------
+
+Each lane carries one 64-bit anchor record. The deltas are signed fractions of
+the anchor's size, as section 3.4 of the specification defines.
+
+======  ============  ===================================================
+Bits    Field         Meaning
+======  ============  ===================================================
+7:0     ``score``     Objectness score, signed INT8
+15:8    ``dx``        Center offset in x, signed INT8
+23:16   ``dy``        Center offset in y, signed INT8
+31:24   ``dw``        Log width scale, signed INT8
+39:32   ``dh``        Log height scale, signed INT8
+55:40   ``index``     Anchor index, 3 x position + anchor number
+63:56   \-            Reserved, ignored
+======  ============  ===================================================
+
+2.3 Flow control
+----------------
+
+``anc_tready`` is driven from a register and the block holds it high through
+every pass once the pass has started. Pauses are taken only before the first
+beat of a pass. They are the histogram zeroing after a reset or an abort (128
+cycles), the top-k select after pass 1 (about 140 cycles), and the wait for a
+free candidate side before pass 2. A frame's first beat is also held while
+``CTRL.RUN`` is 0. The block may take up to two beats into its input register
+slice before it stops, so a held beat is counted as accepted by the stream but
+not yet by the block.
+
+2.4 Stream errors and frame abort
+---------------------------------
+
+The block checks every beat and aborts the frame on the first error. The
+checks are listed in the next table, with the interrupt status bit that each
+sets.
+
+==================  =============================================================  ==========
+Error               Condition                                                      Status bit
+==================  =============================================================  ==========
+Sequence            ``anc_tuser`` differs from the next pass in frame order         1
+Count               ``anc_tlast`` with a record count other than ``LEVEL_SIZE``,    2
+                    or a beat that would take the count past ``LEVEL_SIZE``
+Keep                ``anc_tkeep`` other than ``16'hffff``, or ``16'h00ff`` without  3
+                    ``anc_tlast``
+==================  =============================================================  ==========
+
+On an error the block discards the erroneous beat and every later beat until a
+frame start, counting them in ``DISCARD_COUNT``. A frame start is a beat whose
+``anc_tuser`` is level 0 pass 1 and whose lane 0 ``index`` is 0. An erroneous
+beat that is itself a frame start is not discarded and begins the next frame.
+Levels of the aborted frame that were complete keep running through NMS, but
+none of their proposals are sent. The aborted frame ends on the proposal
+stream with one end beat whose ``empty`` and ``aborted`` bits are set (section
+3.2). After an abort the histogram is zeroed again before the next frame's
+first beat is taken.
+
+The same search for a frame start runs after every release of ``rst_n``, so a
+detector head that resumes a frame in mid-pass is resynchronized at its next
+frame. No end beat is sent for a frame cut short by ``rst_n``, because the
+proposal receiver is reset with the block.
+
+3. Proposal stream
+==================
+
+3.1 Order
+---------
+
+After the NMS of level 4 has ended, the kept boxes of the frame are sent on
+the proposal stream, one per beat. The order is by score, highest first. On
+equal scores a lower level goes first, and within a level the boxes keep
+their NMS order. ``prop_tlast`` is set on the last beat of the frame. A frame
+with no kept box sends exactly one end beat with ``empty`` set. The stream
+obeys AXI4-Stream: once ``prop_tvalid`` is high it stays high with stable
+data until ``prop_tready`` is sampled high.
+
+3.2 Proposal record
+-------------------
+
+Corners are in pixels, with x1 <= x2 and y1 <= y2, as section 3.4 of the
+specification defines.
+
+======  ============  ===================================================
+Bits    Field         Meaning
+======  ============  ===================================================
+10:0    ``x1``        Left edge
+21:11   ``y1``        Top edge
+32:22   ``x2``        Right edge
+43:33   ``y2``        Bottom edge
+51:44   ``score``     Score of the anchor, signed INT8
+54:52   ``level``     Pyramid level, 0 to 4
+55      ``empty``     End beat that carries no box
+56      ``aborted``   End beat of an aborted frame
+63:57   \-            Zero
+======  ============  ===================================================
+
+An end beat has every other field at zero and ``prop_tlast`` set.
+
+4. Registers
+============
+
+4.1 APB access
+--------------
+
+The registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` is
+ignored. Writes honour ``apb_pstrb`` byte by byte, and reads return the whole
+word. The register file lives in the clk domain, so every access crosses to
+clk and back and takes at least two wait states. An access to an address that
+is not in the map completes with ``apb_pslverr`` and has no effect, and reads
+there return 0. A write to a read-only register has no effect and no error.
+
+While the clk domain is in reset, every access completes with
+``apb_pslverr``, read data 0 and no effect. While ``presetn`` is low,
+``apb_pready`` is held low and no access completes.
+
+4.2 Register map
+----------------
+
+The global registers are in the next table. Reset values apply after
+``rst_n``.
+
+=======  ==================  ======  ==========  =========================================================
+Offset   Name                Access  Reset       Fields
+=======  ==================  ======  ==========  =========================================================
+0x000    ``ID``              RO      0x5a52010N  [31:16] 0x5a52, [15:8] version 1, [3:0] ``NMS_LANES``
+0x004    ``CTRL``            RW      0           [0] ``RUN``
+0x008    ``STATUS``          RO      \-          [0] ``IDLE``, [1] ``ZEROING``, [2] ``SEEKING``
+0x00c    ``IRQ_STATUS``      RW1C    0           [0] frame done, [1] sequence, [2] count, [3] keep,
+                                                 [4] cap reached
+0x010    ``IRQ_ENABLE``      RW      0           Same bits as ``IRQ_STATUS``
+0x014    ``IMAGE``           RW      0           [10:0] ``XMAX``, [26:16] ``YMAX``
+0x018    ``FRAME_COUNT``     RO      0           [31:0] frames ended on the proposal stream, end beats included
+0x01c    ``DISCARD_COUNT``   RO      0           [15:0] beats discarded, saturating
+0x020    ``NMS_MAX_EXCESS``  RO, W   0x00008000  [15:0] signed, largest per-candidate excess; any write
+                                                 sets it back to 0x8000
+=======  ==================  ======  ==========  =========================================================
+
+Each level l (0 to 4) has eight registers at 0x100 + 0x20 x l, in the next
+table. The writable ones reset to 0.
+
+=======  ================  ======  =============================================================
+Offset   Name              Access  Fields
+=======  ================  ======  =============================================================
++0x00    ``LEVEL_SIZE``    RW      [15:0] records per pass, 1 to 65535
++0x04    ``GRID``          RW      [7:0] ``GRID_WIDTH`` positions per row, [15:8] ``STRIDE``
++0x08    ``ANCHOR0``       RW      [9:0] width, [25:16] height of anchor 0
++0x0c    ``ANCHOR1``       RW      Anchor 1, as ``ANCHOR0``
++0x10    ``ANCHOR2``       RW      Anchor 2, as ``ANCHOR0``
++0x14    ``SELECT``        RW      [9:0] ``TOPK``, [23:16] ``MIN_SIDE``, [31:24] ``IOU_THRESHOLD``
++0x18    ``NMS_CYCLES``    RO      [31:0] cycles of the level's last NMS
++0x1c    ``RESULT``        RO      [7:0] kept boxes, [17:8] candidates dropped by a cap
+=======  ================  ======  =============================================================
+
+``STATUS.IDLE`` is 1 when no frame is in progress: the block is looking for a
+frame start, and every earlier frame has ended on the proposal stream.
+``ZEROING`` is 1 while the histogram is being zeroed, and ``SEEKING`` while
+beats are discarded in search of a frame start. ``TOPK`` values above 512 act
+as 512, and 0 keeps no candidate. ``NMS_CYCLES`` and ``RESULT`` are written
+when the level's NMS ends. ``irq`` is the OR of ``IRQ_STATUS`` and
+``IRQ_ENABLE``, registered, so it rises one cycle after the status bit.
+
+4.3 Configuration changes
+-------------------------
+
+The level registers and ``IMAGE`` are copied into a shadow at the first beat
+of each level's pass 1, and that copy serves the level through pass 2 and
+NMS. A write therefore takes effect from the next level that starts, and one
+level never mixes two settings. Software that changes more than one register
+must first clear ``CTRL.RUN`` and wait for ``STATUS.IDLE``. With ``RUN`` at 0
+the block finishes the frame in progress and takes no new frame start. Beats
+that are not a frame start are still discarded while the block seeks one.
+
+4.4 Per-candidate excess
+------------------------
+
+Each NMS candidate has a budget of ceil(kept / ``NMS_LANES``) + 6 cycles,
+where kept is the level's kept count when the candidate starts. A candidate's
+cycles run from the cycle in which the engine takes it to the cycle in which
+it takes the next candidate of the level, or to the end of the level's NMS
+for the last one. ``NMS_MAX_EXCESS`` holds the largest value of cycles minus
+budget over every candidate since reset or since it was last written.
+``NMS_CYCLES`` of a level is the sum of its candidates' cycles.
+
+5. Resets
+=========
+
+Each reset is asynchronous at its pin and released through a three-stage
+synchronizer in its own domain. The port handshake registers (``anc_tready``,
+``prop_tvalid`` and ``apb_pready``) are cleared one stage before the rest of
+their domain, so no port accepts a transfer while the logic behind it is in
+reset.
+
+The next table gives the minimum length of each reset and what it does alone.
+
+===========  ===========================  ===============================================================
+Reset        Minimum low time             Effect alone
+===========  ===========================  ===============================================================
+``rst_n``    8 pclk cycles and 8 clk      Clears every clk-domain register, configuration included.
+             cycles (80 ns at 100 MHz)    Abandons the frame in progress with no end beat.
+                                          ``anc_tready`` stays low until the histogram zeroing has
+                                          ended, 128 cycles after the synchronizer releases.
+                                          ``prop_tvalid`` stays low until two cycles after release.
+                                          APB accesses meanwhile end with ``apb_pslverr``.
+``presetn``  8 pclk cycles and 8 clk      Clears the APB bridge. An access in progress is dropped
+             cycles (80 ns at 100 MHz)    without effect on either side. Streaming, the
+                                          configuration and ``irq`` are not affected.
+===========  ===========================  ===============================================================
+
+Both resets together act as each alone. The first APB access after either
+reset ends, and the first beat after ``anc_tready`` rises, are handled
+normally.
+
+6. Shared resources
+===================
+
+Requests that meet on one resource have the outcomes listed in the next
+table.
+
+===================================  =================================================================
+Case                                 Outcome
+===================================  =================================================================
+One histogram bin, or two bins of    Every update is counted. Updates of any bins in the same
+one memory row, updated in           memory row in consecutive or alternate cycles are forwarded
+consecutive or alternate cycles      from the youngest write in flight, whole row at once.
+Both lanes of a beat in one bin      Lane 0 is counted, or takes its write position, before lane 1.
+Two records in bin T in one beat     The quota is handed out in arrival order, lane 0 first.
+Pass 2 and NMS on the candidate      Never shared. A level writes one side of the banks, or both
+banks                                for a wide level, and pass 2 waits before its first beat
+                                     until NMS has released the side.
+Candidate write and kept-box read    Separate memories, never shared.
+Keep of one candidate and the        The next candidate compares against the new box in its
+next candidate's first compare       first compare.
+Proposal merge and the next          The next frame's first keep waits until the merge has read
+frame's first keep                   every entry of the frame.
+Configuration write during a level   Takes effect from the next level (section 4.3).
+APB access and clk-domain reset      Completes with ``apb_pslverr`` and no effect.
+APB access and pclk-domain reset     Dropped, no effect. ``apb_pready`` stays low in reset.
+``NMS_MAX_EXCESS`` write and an      The write wins, and the update of that cycle is lost.
+update in the same cycle
+``IRQ_STATUS`` clear and a new       The new event wins, and the bit stays set.
+event in the same cycle
+===================================  =================================================================

@@ -1,0 +1,362 @@
+=========================
+zouk-rpn specification
+=========================
+
+zouk-rpn is the region-proposal engine of an ADAS vision accelerator, one per
+NPU cluster. It receives the detector head's anchor records for five pyramid
+levels, keeps the top k of each level by score, decodes the survivors into
+boxes, removes overlapping boxes per level by non-maximum suppression and
+streams the surviving proposals out, highest score first. It is one flat block
+in ASAP7, closed at 850 MHz at the slow corner on the approved cell list. The
+ports, records and registers are in the interface document. This document
+gives the function, the arithmetic, the units and the physical plan.
+
+1. Overview
+===========
+
+1.1 Main figures
+----------------
+
+The main figures are given in the next table.
+
+===================================  ====================================================
+Item                                 Value
+===================================  ====================================================
+Clocks                               ``clk`` 850 MHz (1.176 ns), ``pclk`` 100 MHz
+Levels per frame                     5, three anchors per position
+Records per level                    1 to 65,535 per pass
+Throughput, both passes              Two records per cycle, no stall inside a pass
+Top k per level                      Up to 512, ties in arrival order
+Kept boxes                           128 per level, 512 per frame
+NMS lanes (``NMS_LANES``)            8, 6 to 8 accepted
+NMS time per candidate               At most ceil(kept / ``NMS_LANES``) + 6 cycles
+Keep to next compare                 At most six cycles
+Memories                             Eleven single- and two-port SRAM macros
+Cell library                         ASAP7 approved list, SLVT at most 32% of instances
+===================================  ====================================================
+
+1.2 Data flow
+-------------
+
+Each level arrives twice. Pass 1 counts the scores of both record lanes into a
+256-bin histogram per lane. The top-k select then scans the two histograms
+from the highest bin down, finds the threshold bin T and the quota q of
+records in T that survive, and turns the counts into write positions. Pass 2
+hands every survivor its position in its lane's candidate list, decodes its
+box and writes it to a candidate bank. NMS merges the two lane lists into one
+score-ordered stream, compares each candidate with the level's kept boxes and
+keeps it or drops it. Kept boxes are also written to the proposal banks, and
+after level 4 a five-way merge sends the frame's proposals out.
+
+2. Selection
+============
+
+2.1 Histogram
+-------------
+
+The bin of a record is its score plus 128, so bin 255 holds the highest score.
+During pass 1 each lane adds one to its record's bin. Bins hold 16-bit counts.
+
+2.2 Threshold and quota
+-----------------------
+
+Let c0(b) and c1(b) be the two lanes' counts and c(b) their sum. With the
+level's k (``TOPK``, at most 512), the select finds T, the highest bin at
+which the sum of c(b) over b >= T reaches k, and the quota
+q = k - (sum of c(b) over b > T). When the level holds fewer than k records,
+T = 0 and q = c(0), so every record survives. With k = 0 no record survives.
+
+A record in a bin above T survives. A record in bin T survives while a single
+counter of bin-T records, counted over both lanes in arrival order, is below
+q. The survivors are therefore exactly the first k records of the level in
+order of score, highest first, with ties in arrival order.
+
+2.3 Write positions
+-------------------
+
+Lane i's base pointer for bin b is the sum of ci(b') over b' > b. A survivor
+of lane i in bin b is written at its lane list's position base + r, where r
+counts the earlier survivors of lane i in bin b. Each lane list is therefore
+in score order with ties in arrival order. Lane i's list length is at most
+Li = (sum of ci(b) over b > T) + min(ci(T), q). When max(L0, L1) exceeds 256,
+the level is wide.
+
+2.4 Survivor sequence number
+----------------------------
+
+Every survivor gets a 9-bit sequence number, which counts the survivors of the
+level over both lanes in arrival order from 0. It breaks ties in the NMS
+merge.
+
+3. Decode
+=========
+
+3.1 Anchor generation
+---------------------
+
+The records of a level follow the anchor order. Position p = index / 3 and
+anchor number a = index mod 3, and position p is at column p mod
+``GRID_WIDTH`` and row p / ``GRID_WIDTH``. The generator counts these from the
+record order rather than reading ``index``. With stride s the anchor's center
+is cx = column x s + (s >> 1) and cy = row x s + (s >> 1). Its size (wa, ha)
+is the level's ``ANCHORa`` register.
+
+3.2 Exponential table
+---------------------
+
+E(d) = floor(256 x exp(d / 64) + 0.5) for every signed delta d from -128 to
+127. E(-128) = 35, E(0) = 256 and E(127) = 1862, so the table holds 11-bit
+values.
+
+3.3 Box
+-------
+
+All arithmetic is on signed integers, and >> is an arithmetic shift, which
+rounds toward minus infinity. The level's ``XMAX`` and ``YMAX`` come from
+``IMAGE``.
+
+=========================================  =================================
+Quantity                                   Formula
+=========================================  =================================
+Center x, y                                px = (128 cx + dx wa) >> 7,
+                                           py = (128 cy + dy ha) >> 7
+Width, height                              pw = (wa E(dw)) >> 8,
+                                           ph = (ha E(dh)) >> 8
+Corners before clipping                    x1 = px - (pw >> 1), x2 = px + (pw >> 1),
+                                           y1 = py - (ph >> 1), y2 = py + (ph >> 1)
+Clipped corners                            each x clamped to 0 .. XMAX,
+                                           each y to 0 .. YMAX
+Drop                                       x2 - x1 < ``MIN_SIDE`` or
+                                           y2 - y1 < ``MIN_SIDE``, on clipped corners
+=========================================  =================================
+
+The center is a multiply-add. The addend 128 cx is folded into the partial
+products of dx x wa as one more row, and the signed multiplicand is handled
+with Baugh-Wooley terms, so one carry-propagate addition ends the operation.
+Without adder or majority cells, the rows reduce through XOR, AND-OR and
+NAND trees.
+
+3.4 Area and overlap
+--------------------
+
+A box's area is (x2 - x1)(y2 - y1). The intersection of boxes A and B is
+iw x ih, where iw = min(x2A, x2B) - max(x1A, x1B) and ih likewise in y, each
+taken as 0 when negative. With the level's threshold t (``IOU_THRESHOLD``, an
+8-bit fraction of 256), candidate C is suppressed by kept box K when
+
+    inter x (256 + t) > t x area(C) + t x area(K)
+
+which is IoU > t / 256 without a division. The products are at most 31 bits.
+
+4. NMS
+======
+
+4.1 Candidate order
+-------------------
+
+A candidate entry holds the four 11-bit clipped corners, the score, the
+sequence number and the drop flag. NMS takes the level's candidates from the
+two lane lists in merged order: the higher score first, and on equal scores
+the lower sequence number. Dropped slots are skipped and cost no cycle.
+
+4.2 Keep decision
+-----------------
+
+Each candidate is compared with every box kept so far in the same level.
+When no kept box suppresses it, it is kept: it joins the level's kept list
+and the frame's proposal list. The caps apply in this order: at most k
+candidates per level (the select), at most 128 kept per level and at most 512
+kept per frame. Once a cap is reached the remaining candidates of the level
+are dropped without compare and counted in the level's ``RESULT``.
+
+4.3 Compare schedule
+--------------------
+
+The kept list is stored in rows of exactly ``NMS_LANES`` boxes. Full rows sit
+in the two kept-box macros, with ceil(``NMS_LANES``/2) boxes of a row in the
+first macro and the rest in the second, and their scaled areas t x area in
+the area macro. The row still being filled is the tail row, held in
+registers, so a box is compared from the cycle after it is kept. A candidate
+issues one row per cycle, the tail row first, and each of the ``NMS_LANES``
+IoU lanes compares it with one box of the row. The compare pipeline has five
+stages from the kept macro read to the keep decision, and a candidate stops
+issuing rows once a lane has suppressed it. The next candidate's first row
+is issued after the decision, so it sees the kept box.
+
+5. Units
+========
+
+5.1 Unit list
+-------------
+
+Each unit is a module in its own file. The units are listed in the next
+table in data-flow order.
+
+=====================  ====  ================================================================
+Module                 Qty   Function
+=====================  ====  ================================================================
+``axis_slice``         2     Two-entry register slice on each stream
+``anchor_ingress``     1     Record unpacking, sequence, count and keep checks, frame abort,
+                             search for a frame start, level configuration shadow
+``score_histogram``    2     One per lane. Pass 1 counts, pass 2 hands out write positions,
+                             zeroing after reset and abort
+``topk_select``        1     Scan from bin 255 down, T and q, base pointers, lane lengths
+``anchor_generator``   2     One per lane, center and size of each record's anchor
+``box_decoder``        2     One per lane, box arithmetic, clipping and minimum side
+``exp_table``          2     E(d) of section 3.2, a generated table
+``multiply_add``       \-    Baugh-Wooley multiply-add with a folded addend
+``candidate_store``    1     Four banks, valid map, side bookkeeping, merge into one stream
+``nms_engine``         1     Candidate sequencing, kept rows, tail row, caps, counters
+``iou_lane``           N     Compare with one kept box per cycle
+``proposal_store``     1     Two banks, frame list, five-way merge onto the stream
+``apb_bridge``         1     APB slave in pclk, request and acknowledge crossing
+``config_registers``   1     Register file, status, counters and interrupt
+``sram_*``             3     One wrapper per macro type
+``clock_gate``         \-    Integrated clock gate, test enable on ``scan_en``
+``sync_cell``          \-    Two-stage synchronizer
+``reset_sync``         2     Three-stage reset synchronizer with test bypass
+=====================  ====  ================================================================
+
+5.2 Candidate sides
+-------------------
+
+The four candidate banks form two sides of two, and each bank has one lane as
+its only writer. Levels alternate between sides, across frame boundaries too.
+A wide level continues each lane's list at address 0 of the same lane's bank
+on the other side, and pass 2 of a wide level waits until NMS has released
+both sides. The level after a wide level starts on the side after the one
+that the wide level began on.
+
+5.3 Histogram tags and zeroing
+------------------------------
+
+Each bin carries a tag bit that toggles with every level, across frames too.
+A bin whose tag differs from the level's reads as zero, and the select
+rewrites every row each level, so no sweep is needed between levels. Two
+bins share a 64-bit memory row. A read is compared by row address with every
+write still in flight (two, with the read data registered), the whole row of
+the youngest write is forwarded, and the tag is checked after forwarding.
+After every release of ``rst_n`` and after an abort, both macros are written
+to zero (128 cycles) before the next beat is taken.
+
+6. Memories
+===========
+
+Every macro is behind a wrapper, and its read data go straight into a
+register. The macros ship with typical-corner Liberty only, so timing that
+depends on them is an estimate and carries a 10% derate. The project's own
+behavioural models return unknown data on a read of an address that is
+written in the same cycle, and the RTL never does that. The macros are
+listed in the next table.
+
+======================  ======================  =====  ============  ===============================
+Use                     Macro                   Qty    Size (um)     Word
+======================  ======================  =====  ============  ===============================
+Histogram, per lane     ``fakeregfile_128x64``  2      8.36 x 33.60  Two bins of {tag, 15 zero, 16}
+Candidate banks         ``fakeram_256x64``      4      16.72 x 42.0  One candidate entry
+Kept boxes              ``fakeram7_64x256``     2      33.25 x 46.8  Up to four 64-bit boxes
+Kept scaled areas       ``fakeram7_64x256``     1      33.25 x 46.8  ``NMS_LANES`` of 32 bits
+Proposal banks          ``fakeram_256x64``      2      16.72 x 42.0  One proposal record
+======================  ======================  =====  ============  ===============================
+
+7. Clocks, resets and test
+==========================
+
+``clk`` and ``pclk`` are asynchronous in functional mode. The crossings are
+the APB request and acknowledge (one synchronizer each, with held data), the
+status and interrupt path back to pclk, and the two resets. Each is bounded by
+a maximum delay of one clk period with its hold check removed.
+
+Every register has a synchronous reset or none. Each raw reset passes a
+three-stage ``reset_sync``. The port handshake registers take the second
+stage and the rest of the domain the third. In ``test_mode`` each
+``reset_sync`` passes its pin straight through. Registers with an enable are
+gated by ``clock_gate`` cells whose test enable is ``scan_en``. Scan replaces
+every flip-flop with a scan flip-flop and stitches eight chains whose lengths
+differ by at most 5%, ordered by placement, with a lock-up latch where a
+chain passes from pclk to clk registers. In scan shift both clocks run at
+100 MHz from the tester as one synchronous pair.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is an L. The bounding box is W x H with W = 1.3 H, and its
+northeast corner, 0.4 W by 0.35 H, is cut out for the cluster's NoC router.
+The L's area is 0.86 W H. It is sized for 52% utilization of cells and macros
+within the L, so H = sqrt((cells + macros) / (0.52 x 0.86 x 1.3)). Die and
+core are the L polygon itself, so the GDS boundary and the LEF abstract are
+L-shaped. The first synthesis sets the outline and RTL freeze fixes it, after
+which it never grows. The figures are in the run records.
+
+8.2 Macro and pin placement
+---------------------------
+
+The macros sit along the core's edges in R0 or MY only, because their M4 pins
+must keep their direction, with their pin edges facing the logic that uses
+them. Rows between or beside macros are at least 14 um tall, so they get
+taps. The groups are placed as in the next table.
+
+==========================================  =====================================  ===============================================
+Group                                       Place                                  Reason
+==========================================  =====================================  ===============================================
+Anchor pins, ingress, histograms,           South centre                           Two records per cycle flow from the pins
+select, decoders                                                                   through the histogram macros and decoders
+Candidate banks                             South edge east of the decoders,       Short write path from the decoders, one read
+                                            in facing pairs                        per NMS candidate
+Kept-box macros, IoU lanes, NMS engine      West edge, box macros stacked with     512 bits a cycle go from the macros to the
+                                            pins east, lanes beside them           lanes
+Kept-area macro                             North edge of the west arm, pins       A third macro on the west stack would leave
+                                            facing the lanes                       almost no room for rows and pins
+Proposal banks, five-way merge,             East edge below the notch and the      The output leaves toward the router
+proposal pins                               notch's south-facing edge
+APB bridge, registers, test pins            Northwest                              APB and interrupt pins are on the west edge
+==========================================  =====================================  ===============================================
+
+The inner corner of the L stays free of macros as a routing channel, because
+the candidate-to-NMS and NMS-to-proposal paths pass it. Both carry one record
+per NMS candidate, so they are pipelined rather than placed short.
+
+9. Power grid
+=============
+
+Signals route on M1 to M7. M1 carries the cell rails, M5 to M7 carry straps,
+and M8 and M9 carry the main mesh, with the supply pins on M9. Over the
+macros, M5 straps join their M4 supply pins. The static drop limit is 2% per
+rail at the workload's power, with every macro counted at 4 mW. The block's
+share of a chip-level drop budget is stated in the integration notes.
+
+10. Timing budget
+=================
+
+The period is 1.176 ns, with 35 ps of setup and 8 ps of hold uncertainty.
+Sign-off derates cells and nets by 5% and the typical-only macros by 10%.
+The budget of each path class at the slow corner is derived in the next
+table.
+
+==============================  ============  ==========================================================
+Path                            Logic (ps)    Derivation
+==============================  ============  ==========================================================
+Register to register            about 1,000   1,176 - 35 uncertainty - about 60 clock-to-output
+                                              - about 30 setup - 5% derate
+Macro to register               about 870     1,176 - 35 - 240 derated read - about 30 setup
+Anchor input to register        about 580     1,176 - 530 input delay - 35 - about 30 setup
+Proposal input to register      about 640     1,176 - 470 input delay - 35 - about 30 setup
+Register to anchor output       about 550     1,176 - 530 output delay - 35 - about 60
+Register to interrupt           about 490     1,176 - 590 output delay - 35 - about 60
+==============================  ============  ==========================================================
+
+Every multiplier is one pipeline stage, and the NMS compare from kept macro
+read to keep decision is five stages, so the keep decision is visible to the
+next candidate within six cycles.
+
+11. Size
+========
+
+The planned size is about 50,000 placed instances, of which roughly 40,000
+come from synthesis. The IoU lanes are the largest single share, so
+``NMS_LANES`` is chosen after the first synthesis, within 6 to 8, to bring the
+count nearest to 50,000. The sign-off ceiling on synthesized cells is 100,000.
+The counts at each synthesis are in the run records.
