@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------
+# synth.tcl
+# Synthesis of zouk_rpn on the approved library
+# ----------------------------------------------------------------
+
+# Settings come from tools.mk through the environment.
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "synth.tcl: $name is not set"
+    }
+    return $::env($name)
+}
+
+proc read_list {path} {
+    set handle [open $path]
+    set words [regexp -all -inline {\S+} [read $handle]]
+    close $handle
+    return $words
+}
+
+set top       [setting SYNTH_TOP]
+set out_dir   [setting SYNTH_OUT]
+set netlist   [setting SYNTH_NETLIST]
+file mkdir $out_dir
+
+set_thread_count [setting SYNTH_THREADS]
+
+# ----------------------------------------------------------------
+# Library
+# ----------------------------------------------------------------
+
+# Standard cells first, because the first file sets the time unit (ps).
+foreach path [concat [read_list [setting SYNTH_LIB_LIST]] [read_list [setting SYNTH_MACRO_LIB_LIST]]] {
+    read_liberty $path
+}
+read_lef [read_list [setting SYNTH_LEF_LIST]]
+set_dont_use -quiet [read_list [setting SYNTH_DONT_USE_LIST]]
+
+set tag [setting SYNTH_PRIMARY_TAG]
+set_tie_cells -high [list TIEHIx1_ASAP7_75t_$tag H] -low [list TIELOx1_ASAP7_75t_$tag L]
+
+# ----------------------------------------------------------------
+# Registers and clock gates
+# ----------------------------------------------------------------
+
+# Every register of the RTL stays under its own name and polarity, so that the
+# sign-off comparison with the RTL pairs them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Instantiated clock_gate cells stay. Inferred gates need their SE pin joined
+# to scan_en by the scan step.
+if {[setting SYNTH_CLOCK_GATING]} {
+    set_clock_gating -cells [list ICGx1_ASAP7_75t_$tag] -min_bits 8
+}
+
+# ----------------------------------------------------------------
+# Design and constraints
+# ----------------------------------------------------------------
+
+read_rtl -top $top [read_list [setting SYNTH_RTL_LIST]]
+read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
+
+# ----------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------
+
+synthesize -effort [setting SYNTH_EFFORT] -stages $out_dir/stages
+
+# ----------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------
+
+write_netlist $netlist
+report_results           > $out_dir/results.rpt
+report_cell_usage -flat  > $out_dir/cell_usage.rpt
+report_estimate          > $out_dir/estimate.rpt
+report_checks -path_count 20 > $out_dir/paths.rpt
+report_self_check        > $out_dir/self_check.rpt
+write_register_record $out_dir/registers.txt
