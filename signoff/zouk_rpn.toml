@@ -1,0 +1,82 @@
+# ------------------------------------------------------------------
+# zouk_rpn.toml
+# Sign-off configuration of the zouk_rpn block
+# ------------------------------------------------------------------
+
+include = "signoff/zouk_rpn.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/zouk_rpn.v"
+def   = "build/layout/zouk_rpn.def"
+gds   = "build/layout/zouk_rpn.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# Kit SRAMs with the project's own behavioural models
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after placement"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each raw reset enters only reset_sync and the bridge's sync_cell that tells the other domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses reset_sync, so the tester drives each domain's reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request_q", "u_apb_bridge.acknowledge_q"]
+reason = "APB request level into clk and acknowledge level back into pclk, each through sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clk_reset_sync.stage3_q"]
+reason = "the clk domain's reset state reaches the APB side through sync_cell, so pclk answers with an error while clk is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.hold_*", "u_config_registers.response_*"]
+reason = "APB fields are held while the request is out, and the response is held until the acknowledge has been seen"
