@@ -92,14 +92,16 @@ Bits    Field         Meaning
 2.3 Flow control
 ----------------
 
-``anc_tready`` is driven from a register and the block holds it high through
-every pass once the pass has started. Pauses are taken only before the first
-beat of a pass. They are the histogram zeroing after a reset or an abort (128
-cycles), the top-k select after pass 1 (about 140 cycles), and the wait for a
-free candidate side before pass 2. A frame's first beat is also held while
-``CTRL.RUN`` is 0. The block may take up to two beats into its input register
-slice before it stops, so a held beat is counted as accepted by the stream but
-not yet by the block.
+``anc_tready`` is driven from a register and the block holds it high
+through every pass once the pass has started. After the last beat of a pass
+``anc_tready`` falls, and it rises again only when the block can take the
+next pass at two records per cycle, so every pause falls before the first
+beat of a pass. The pauses are the histogram zeroing after a reset or an
+abort (128 cycles), the top-k select after pass 1 (about 140 cycles), and the
+wait for a free candidate side before pass 2. While ``CTRL.RUN`` is 0 a
+frame start is held in the input register slice, with at most one beat
+behind it, so a frame that arrives before software has set ``RUN`` pauses
+after its first beats until ``RUN`` is set.
 
 2.4 Stream errors and frame abort
 ---------------------------------
@@ -183,8 +185,13 @@ is not in the map completes with ``apb_pslverr`` and has no effect, and reads
 there return 0. A write to a read-only register has no effect and no error.
 
 While the clk domain is in reset, every access completes with
-``apb_pslverr``, read data 0 and no effect. While ``presetn`` is low,
-``apb_pready`` is held low and no access completes.
+``apb_pslverr``, read data 0 and no effect. The pclk side learns of that
+reset through a synchronizer, so an access that the clk side finished within
+two pclk cycles before ``rst_n`` fell may still end without an error. Its
+write is then cleared by the reset. From the second pclk edge after
+``presetn`` falls until it is released, ``apb_pready`` is held low and no
+access completes. An access that the clk side had already taken when
+``presetn`` fell still takes effect.
 
 4.2 Register map
 ----------------
@@ -240,8 +247,9 @@ of each level's pass 1, and that copy serves the level through pass 2 and
 NMS. A write therefore takes effect from the next level that starts, and one
 level never mixes two settings. Software that changes more than one register
 must first clear ``CTRL.RUN`` and wait for ``STATUS.IDLE``. With ``RUN`` at 0
-the block finishes the frame in progress and takes no new frame start. Beats
-that are not a frame start are still discarded while the block seeks one.
+the block finishes the frame in progress and takes no new frame start.
+Beats that are not a frame start are still discarded while the block seeks
+one.
 
 4.4 Per-candidate excess
 ------------------------

@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------
+// fakeram_256x64.v
+// Behavioural model of the 256x64 single-port SRAM
+// ----------------------------------------------------------------
+
+module fakeram_256x64 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [63:0]  wd_in,
+  output reg  [63:0]  rd_out
+);
+
+  reg [63:0] mem [0:255];
+
+  // Plain writes and registered reads
+  // A write cycle and a cycle without enable both leave unknown read data.
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+    else
+      rd_out <= {64{1'bx}};
+  end
+
+endmodule
