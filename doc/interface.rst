@@ -180,7 +180,8 @@ An end beat has every other field at zero and ``prop_tlast`` set.
 The registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` is
 ignored. Writes honour ``apb_pstrb`` byte by byte, and reads return the whole
 word. The register file lives in the clk domain, so every access crosses to
-clk and back and takes at least two wait states. An access to an address that
+clk and back and takes at least two wait states. ``apb_pready`` is high for
+exactly one pclk cycle per access, in its access phase. An access to an address that
 is not in the map completes with ``apb_pslverr`` and has no effect, and reads
 there return 0. A write to a read-only register has no effect and no error.
 
