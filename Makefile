@@ -1,0 +1,247 @@
+# ----------------------------------------------------------------
+# Makefile
+# Front end, layout stages and hand-off views of zouk_rpn
+# ----------------------------------------------------------------
+
+TOP          := zouk_rpn
+TOOLS_MK     ?= tools/tools.mk
+FRONTEND_MK  ?= scripts/frontend.mk
+
+ifeq ($(wildcard $(TOOLS_MK)),)
+$(error $(TOOLS_MK) is missing: it names the tools' commands, see tools/README.rst)
+endif
+ifeq ($(wildcard $(FRONTEND_MK)),)
+$(error $(FRONTEND_MK) is missing: it holds the lib, synth, audit and equiv targets)
+endif
+include $(TOOLS_MK)
+include $(FRONTEND_MK)
+
+ifeq ($(strip $(PNR_CMD)),)
+$(error $(TOOLS_MK) does not name the layout command (PNR_CMD))
+endif
+
+# ----------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------
+PYTHON       ?= python3
+KIT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+DRAW         ?= openroad
+SIGNOFF      ?= signoff
+THREADS      := 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+LIB_DIR      ?= build/lib
+HANDOFF      ?= build/layout
+VIEW_SDC     ?= constraints/func.sdc
+SHIFT_SDC    ?= constraints/shift.sdc
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_OUT  ?= build/signoff
+NETLIST      ?= build/synth/$(TOP).v
+SDC_FILE     ?= constraints/flow.sdc
+PNR_DIR      ?= build/pnr
+FRONTEND     ?= lib synth
+
+LIB_LISTS     = $(addprefix $(LIB_DIR)/,lef.txt liberty_ss.txt liberty_ff.txt macro_liberty.txt)
+FLOW         := flow
+SETTINGS     := $(sort $(wildcard $(FLOW)/settings/*.tcl))
+COMMON       := $(FLOW)/common.tcl $(FLOW)/layer_rc.tcl $(FLOW)/checks.tcl $(SETTINGS)
+P            := $(PNR_DIR)
+
+export FLOW_DIR     = $(abspath $(FLOW))
+export LIB_DIR     := $(abspath $(LIB_DIR))
+export PNR_DIR     := $(abspath $(P))
+export NETLIST     := $(abspath $(NETLIST))
+export SDC_FILE    := $(abspath $(SDC_FILE))
+export VIEW_SDC    := $(abspath $(VIEW_SDC))
+export SHIFT_SDC   := $(abspath $(SHIFT_SDC))
+export PLATFORM_DIR
+export QT_QPA_PLATFORM = offscreen
+
+.PHONY: floorplan grid place cts route finish views gds image handoff early \
+        signoff-layout check-floorplan check-floorplan-bad outline clean-pnr FORCE \
+        ci ci-function ci-equiv signoff
+
+# ----------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------
+# Each stage reruns only when the hash of its inputs changes, so an
+# edited comment in a script reruns it and a touched file does not.
+define run_stage
+	@mkdir -p $(P)/logs
+	@echo "== $(1)"
+	@/usr/bin/time -f "$(1): %e s wall, %M kB" -o $(P)/logs/$(1).time \
+	  $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(P)/logs/$(1).log $(FLOW)/$(1).tcl \
+	  > /dev/null || { tail -20 $(P)/logs/$(1).log; exit 1; }
+	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/$(1).log
+	@cat $(P)/logs/$(1).time
+endef
+
+$(P) $(P)/logs:
+	@mkdir -p $@
+
+$(P)/lib.hash: FORCE | $(P)
+	@test -f $(LIB_DIR)/lef.txt || { echo "$(LIB_DIR)/lef.txt is missing: run make lib"; exit 1; }
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(LIB_LISTS) $(shell cat $(LIB_LISTS) 2>/dev/null)
+
+$(P)/design.hash: FORCE | $(P)
+	@test -f $(NETLIST) || { echo "$(NETLIST) is missing: run make synth"; exit 1; }
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(NETLIST) $(SDC_FILE)
+
+# ----------------------------------------------------------------
+# Floorplan plan, die, macros and pins
+# ----------------------------------------------------------------
+$(P)/plan.hash: $(P)/design.hash FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $< $(FLOW)/floorplan.py $(FLOW)/settings.py $(SETTINGS)
+
+$(P)/plan.tcl: $(P)/plan.hash
+	$(PYTHON) $(FLOW)/floorplan.py --netlist $(NETLIST) --tcl $@ --json $(P)/plan.json
+
+$(P)/1_floorplan.hash: $(P)/plan.hash $(P)/lib.hash FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(P)/plan.hash $(P)/lib.hash $(FLOW)/1_floorplan.tcl $(COMMON)
+
+$(P)/1_floorplan.odb: $(P)/1_floorplan.hash $(P)/plan.tcl
+	$(call run_stage,1_floorplan)
+
+# ----------------------------------------------------------------
+# Stages after the floorplan
+# ----------------------------------------------------------------
+# stage_rule(name, previous stage, extra inputs)
+define stage_rule
+$(P)/$(1).hash: $(P)/$(2).hash $(3) FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $$@ $(P)/$(2).hash $(FLOW)/$(1).tcl $(COMMON) $(3)
+
+$(P)/$(1).odb: $(P)/$(1).hash $(P)/$(2).odb $(4)
+	$$(call run_stage,$(1))
+endef
+
+$(eval $(call stage_rule,2_grid,1_floorplan))
+$(eval $(call stage_rule,3_scan_swap,2_grid))
+$(eval $(call stage_rule,4_global_place,3_scan_swap))
+
+$(P)/scan_chains.hash: $(P)/4_global_place.hash FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $< $(FLOW)/scan.py $(FLOW)/settings.py $(SETTINGS)
+
+$(P)/scan_chains.tcl: $(P)/scan_chains.hash $(P)/4_global_place.odb
+	$(PYTHON) $(FLOW)/scan.py --flops $(P)/scan_flops.tsv --tcl $@ --report $(P)/scan_chains.json
+
+$(eval $(call stage_rule,5_scan_stitch,4_global_place,$(P)/scan_chains.hash,$(P)/scan_chains.tcl))
+$(eval $(call stage_rule,6_detail_place,5_scan_stitch))
+$(eval $(call stage_rule,7_cts,6_detail_place))
+$(eval $(call stage_rule,7_shift_hold,7_cts,$(SHIFT_SDC)))
+$(eval $(call stage_rule,8_global_route,7_shift_hold))
+$(eval $(call stage_rule,9_detail_route,8_global_route))
+$(eval $(call stage_rule,10_finish,9_detail_route))
+
+# ----------------------------------------------------------------
+# Stage targets
+# ----------------------------------------------------------------
+floorplan: $(FRONTEND) $(P)/1_floorplan.odb
+grid:      $(FRONTEND) $(P)/2_grid.odb
+cts:       place $(P)/7_shift_hold.odb
+route:     cts $(P)/9_detail_route.odb
+finish:    route $(P)/10_finish.odb
+
+place: $(FRONTEND) $(P)/6_detail_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(P)/6_detail_place.def \
+	  --plan $(P)/plan.json --chains $(P)/scan_chains.json
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --def $(P)/6_detail_place.def \
+	  --plan $(P)/plan.json --chains $(P)/scan_chains.json
+
+# ----------------------------------------------------------------
+# Outline from the synthesized netlist
+# ----------------------------------------------------------------
+# Run by hand at the first synthesis only. The result is committed and
+# the layout never recomputes it.
+outline: $(FRONTEND)
+	$(PYTHON) $(FLOW)/outline.py --netlist $(NETLIST) --lib-dir $(LIB_DIR) \
+	  --write $(FLOW)/settings/outline.tcl
+
+# ----------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------
+$(P)/$(TOP).gds: $(P)/10_finish.odb $(FLOW)/merge_gds.py
+	$(KIT_PYTHON) $(FLOW)/merge_gds.py --def $(P)/10_finish.def --lib-dir $(LIB_DIR) \
+	  --platform $(PLATFORM_DIR) --top $(TOP) --out $@ > $(P)/logs/merge_gds.log
+	@tail -1 $(P)/logs/merge_gds.log
+
+$(P)/$(TOP).png: $(P)/10_finish.odb $(FLOW)/draw.tcl
+	$(DRAW) -exit -no_init -threads $(THREADS) $(FLOW)/draw.tcl > $(P)/logs/draw.log 2>&1
+
+# One corner a session, from the SDC without its input drivers
+$(P)/$(TOP)_%.lib: $(P)/10_finish.odb $(FLOW)/views.tcl $(VIEW_SDC)
+	VIEW_CORNER=$* $(PNR_CMD) -exit -no_init -threads $(THREADS) \
+	  -log $(P)/logs/views_$*.log $(FLOW)/views.tcl > /dev/null
+	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/views_$*.log
+
+views: $(P)/$(TOP)_slow.lib $(P)/$(TOP)_fast.lib
+gds:   $(P)/$(TOP).gds
+image: $(P)/$(TOP).png
+
+HANDOFF_FILES := $(TOP).def $(TOP).v $(TOP).lef $(TOP).spef $(TOP).gds \
+                 $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).png
+
+$(P)/$(TOP).v $(P)/$(TOP).box.lef $(P)/$(TOP).spef: $(P)/10_finish.odb ;
+
+# The abstract's obstructions cover the bounding box, so they are cut
+# back to the L and the notch stays free for the parent's router.
+$(P)/$(TOP).lef: $(P)/$(TOP).box.lef $(FLOW)/abstract_outline.py
+	$(PYTHON) $(FLOW)/abstract_outline.py --lef $< --plan $(P)/plan.json --out $@
+
+$(HANDOFF)/$(TOP).def: $(P)/10_finish.odb
+	@mkdir -p $(HANDOFF)
+	cp $(P)/10_finish.def $@
+
+$(HANDOFF)/%: $(P)/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+handoff: finish $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+
+# ----------------------------------------------------------------
+# Sign-off on the layout
+# ----------------------------------------------------------------
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(P)/6_detail_place.def --out $(SIGNOFF_OUT)/$(TOP).early
+
+# The layout checks alone, to shake out the flow between full runs
+LAYOUT_CHECKS := slack,electrical,placement,macros,grid,routing,antenna
+
+signoff-layout: handoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).layout
+
+clean-pnr:
+	rm -rf $(P)
+
+# ----------------------------------------------------------------
+# Floorplan check on its bad case
+# ----------------------------------------------------------------
+# The committed case breaks orientation, the corner channel, halos, a
+# pin side, the grid layers and chain balance, so the check must fail.
+check-floorplan-bad: | $(P)
+	@$(PYTHON) scripts/check_floorplan.py --def tests/cases/bad_floorplan/placed.def \
+	  --plan tests/cases/bad_floorplan/plan.json --chains tests/cases/bad_floorplan/chains.json \
+	  > $(P)/check_floorplan_bad.log 2>&1 && { echo "check_floorplan passed a bad floorplan"; exit 1; } ; \
+	for fault in "is MX" "corner channel" "not on the notch edge" "lacks M8 or M9" "differ by"; do \
+	  grep -q "FAIL.*$$fault" $(P)/check_floorplan_bad.log || { echo "missed: $$fault"; exit 1; }; \
+	done; echo "check_floorplan rejects the bad case"
+
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
+CI_CHECKS := lock,design,bench,coverage,mutants
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/$(TOP).ci
+
+ci-equiv: place
+	$(MAKE) equiv EQUIV_NETLIST=$(P)/6_detail_place.v EQUIV_NAME=placed FRONTEND=
+
+ci: ci-function audit-selftest check-floorplan-bad place audit ci-equiv early
+
+# ----------------------------------------------------------------
+# Full sign-off from a clean build
+# ----------------------------------------------------------------
+signoff: handoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/$(TOP)

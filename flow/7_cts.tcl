@@ -1,0 +1,371 @@
+# ----------------------------------------------------------------
+# 7_cts.tcl
+# Scan enable tree, clock tree and timing repair
+# ----------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage 6_detail_place
+derate_macros
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------
+# Netlist helpers
+# ----------------------------------------------------------------
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc repeater_kind {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $name]} {
+    return buffer
+  }
+  if {[regexp {^INV} $name]} {
+    return inverter
+  }
+  return {}
+}
+
+proc is_buffer {inst} {
+  return [expr {[repeater_kind $inst] eq "buffer"}]
+}
+
+proc new_cell {master_name name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# ----------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------
+# Sign-off wants a buffer at every port that switches, and placement
+# repair left many ports on logic. The clock inputs are left out.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ----------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------
+# Placement left buffers and inverter pairs on scan_en wherever timing or
+# the fanout limit asked. They are taken out, and the net gets a tree of
+# its own, split by location into groups of at most scan_enable_fanout
+# loads a level. Loads behind an odd number of inverters keep one
+# inverter at the root.
+
+proc collect_repeaters {net inverted} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set kind [repeater_kind $inst]
+    if {$kind eq {}} {
+      lappend ::tree_loads($inverted) $iterm
+      continue
+    }
+    set output [[output_iterm $inst] getNet]
+    lappend ::tree_cells $inst
+    lappend ::tree_nets $output
+    collect_repeaters $output [expr {$kind eq "inverter" ? !$inverted : $inverted}]
+  }
+}
+
+proc buffer_group {root group cell name} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $group {
+    lassign [[$load getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [new_cell $cell ${name}_buf \
+    [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  set net [odb::dbNet_create $::block ${name}_net]
+  foreach load $group {
+    $load disconnect
+    $load connect $net
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  return [$buffer findITerm A]
+}
+
+# The last level hangs on one strong root buffer, so that the port drives
+# a single cell and not wires across the die.
+proc build_tree {root loads prefix} {
+  set level 0
+  while {[llength $loads] > $::scan_enable_fanout} {
+    set drivers {}
+    set index 0
+    foreach group [split_by_location $loads $::scan_enable_fanout] {
+      lappend drivers [buffer_group $root $group $::scan_enable_buffer ${prefix}_${level}_$index]
+      incr index
+    }
+    puts "$prefix tree: level $level has $index buffers"
+    set loads $drivers
+    incr level
+  }
+  buffer_group $root $loads $::scan_enable_root_buffer ${prefix}_root
+}
+
+proc split_by_location {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $load]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set keyed [lsort -integer -index $axis $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set groups {}
+  foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
+    lappend groups {*}[split_by_location [lmap item $part {lindex $item 2}] $size]
+  }
+  return $groups
+}
+
+set scan_net [$block findNet $scan_enable_port]
+set tree_cells {}
+set tree_nets {}
+set tree_loads(0) {}
+set tree_loads(1) {}
+collect_repeaters $scan_net 0
+foreach inverted {0 1} {
+  foreach load $tree_loads($inverted) {
+    $load disconnect
+  }
+}
+foreach inst $tree_cells {
+  odb::dbInst_destroy $inst
+}
+foreach net $tree_nets {
+  odb::dbNet_destroy $net
+}
+foreach load $tree_loads(0) {
+  $load connect $scan_net
+}
+build_tree $scan_net $tree_loads(0) scan_en
+if {$tree_loads(1) ne {}} {
+  lassign [[[lindex $tree_loads(1) 0] getInst] getLocation] x y
+  set inverter [new_cell $scan_enable_inverter scan_en_inv $x $y]
+  set inverted_net [odb::dbNet_create $block scan_en_inverted]
+  [$inverter findITerm A] connect $scan_net
+  [$inverter findITerm Y] connect $inverted_net
+  foreach load $tree_loads(1) {
+    $load connect $inverted_net
+  }
+  build_tree $inverted_net $tree_loads(1) scan_en_inverted
+}
+puts "scan enable tree: [llength $tree_loads(0)] loads and [llength $tree_loads(1)] inverted,\
+  [llength $tree_cells] placement repeaters replaced"
+detailed_placement
+connect_supplies
+
+# ----------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------
+# The tree builder puts SRAMs on a macro tree of their own, clocked far
+# ahead of the registers. Their pins come off before the tree, and each
+# is noted with the register of the same clock net nearest to it.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set nearest {}
+    set best 1e30
+    foreach sink [$net getITerms] {
+      set other [$sink getInst]
+      if {[[$other getMaster] isBlock] || [[$sink getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [$other getLocation] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $other
+      }
+    }
+    lappend sram_pins [list $iterm $net $nearest $x $y]
+    $iterm disconnect
+  }
+}
+
+# ----------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_sink_cluster_size \
+  -sink_clustering_max_diameter $cts_sink_cluster_diam \
+  -max_skew $cts_max_skew -balance_levels
+
+# ----------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------
+# A leaf wire out to the macro edge clocked the SRAMs about 40 ps after
+# the registers of that leaf. Each SRAM pin gets a buffer of its own
+# instead, beside the pin and driven from the leaf's parent net.
+set index 0
+set sram_buffers {}
+foreach entry $sram_pins {
+  lassign $entry iterm net register x y
+  set clock_net $net
+  if {$register ne {}} {
+    set clock_net [[$register findITerm CLK] getNet]
+  }
+  set driver [driver_of $clock_net]
+  set leaf [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  if {$leaf ne "NULL" && [is_buffer $leaf]} {
+    set buffer [new_cell [[$leaf getMaster] getName] clkbuf_sram_$index $x $y]
+    set sram_net [odb::dbNet_create $block clknet_sram_$index]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    lappend sram_buffers $buffer $iterm
+  } else {
+    $iterm connect $clock_net
+  }
+  incr index
+}
+puts "sram clock pins: $index hung on the register tree"
+detailed_placement
+connect_supplies
+
+# The SRAM clock pin is a far larger load than a leaf's registers, so
+# each SRAM buffer takes the tree cell that brings its pin nearest the
+# mean latency of the registers.
+set_propagated_clock [all_clocks]
+set register_pins [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]
+set best {}
+foreach cell $cts_buffers {
+  foreach {buffer iterm} $sram_buffers {
+    $buffer swapMaster [$db findMaster $cell]
+  }
+  estimate_parasitics -placement
+  set target 0.0
+  foreach pin $register_pins {
+    set target [expr {$target + [get_property $pin arrival_max_rise]}]
+  }
+  set target [expr {$target / [llength $register_pins]}]
+  foreach {buffer iterm} $sram_buffers {
+    set error [expr {abs([get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] - $target)}]
+    set name [$buffer getName]
+    if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 1]} {
+      dict set best $name [list $cell $error]
+    }
+  }
+}
+foreach {buffer iterm} $sram_buffers {
+  $buffer swapMaster [$db findMaster [lindex [dict get $best [$buffer getName]] 0]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------
+# Timing with the tree
+# ----------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+derate_macros
+estimate_parasitics -placement
+
+report_clock_skew
+report_corners 7_cts.tree
+
+# ----------------------------------------------------------------
+# Clock gate and SRAM balance
+# ----------------------------------------------------------------
+# Mean latency behind each clock gate and at each SRAM clock pin,
+# against the mean of all registers of that clock.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}]
+}
+
+proc sinks_behind {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend sinks {*}[sinks_behind [[output_iterm $inst] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks [sta::db_to_sta_pin $iterm]
+    }
+  }
+  return $sinks
+}
+
+set clock_mean [mean_arrival [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]]
+set balance [open $pnr_dir/7_cts.balance.rpt w]
+puts $balance [format "%-48s %9s %12s %10s" instance registers "latency ps" "vs clk ps"]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks [sinks_behind [[output_iterm $inst] getNet]]
+  set mean [mean_arrival $sinks]
+  puts $balance [format "%-48s %9d %12.1f %10.1f" [$inst getName] [llength $sinks] $mean [expr {$mean - $clock_mean}]]
+}
+foreach entry $sram_pins {
+  set pin [sta::db_to_sta_pin [lindex $entry 0]]
+  set arrival [get_property $pin arrival_max_rise]
+  puts $balance [format "%-48s %9s %12.1f %10.1f" [get_full_name $pin] sram $arrival [expr {$arrival - $clock_mean}]]
+}
+close $balance
+puts "clock mean latency [format %.1f $clock_mean] ps, balance in $pnr_dir/7_cts.balance.rpt"
+
+repair_timing -setup -setup_margin $setup_slack_margin
+repair_timing -hold -hold_margin $hold_slack_margin
+
+# Hold buffers at the SRAM inputs can drive several large pins past the
+# slew limit, so design repair runs after them.
+repair_design
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -placement
+report_clock_skew
+report_corners 7_cts
+save_stage 7_cts

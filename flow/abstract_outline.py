@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# abstract_outline.py
+# Cuts the abstract's obstructions back to the L outline
+# ----------------------------------------------------------------
+
+import argparse
+import json
+import re
+import sys
+
+RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
+LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
+
+
+def subtract(rect, hole):
+    x0, y0, x1, y1 = rect
+    hx0, hy0, hx1, hy1 = hole
+    if hx0 >= x1 or hx1 <= x0 or hy0 >= y1 or hy1 <= y0:
+        return [rect]
+    pieces = []
+    if hy0 > y0:
+        pieces.append((x0, y0, x1, hy0))
+    if hy1 < y1:
+        pieces.append((x0, hy1, x1, y1))
+    middle_y0, middle_y1 = max(y0, hy0), min(y1, hy1)
+    if hx0 > x0:
+        pieces.append((x0, middle_y0, hx0, middle_y1))
+    if hx1 < x1:
+        pieces.append((hx1, middle_y0, x1, middle_y1))
+    return pieces
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--clearance", type=float, default=0.072,
+                        help="wide-metal spacing kept beside a notch pin's way out")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    plan = json.load(open(args.plan))
+    width, height = plan["width"], plan["height"]
+    notch_x, notch_y = plan["notch_x"], plan["notch_y"]
+    lines = open(args.lef).read().splitlines()
+
+    # Pins set back from the notch edge get a way out through the
+    # obstruction of their layer, or the parent's router can't reach them.
+    ways_out = {}
+    layer = None
+    in_pin = False
+    for line in lines:
+        if re.match(r"^\s*PIN\s", line):
+            in_pin = True
+        elif re.match(r"^\s*OBS\b", line):
+            in_pin = False
+        match = LAYER.match(line)
+        if match:
+            layer = match.group(1)
+        match = RECT.match(line)
+        if in_pin and match:
+            x0, y0, x1, y1 = (float(value) for value in match.groups()[1:])
+            if x0 >= notch_x and notch_y - 1.0 < y1 < notch_y - 1e-6:
+                ways_out.setdefault(layer, []).append(
+                    (x0 - args.clearance, y1, x1 + args.clearance, height + 1.0))
+
+    notch = (notch_x, notch_y, width + 1.0, height + 1.0)
+    output = []
+    in_obs = False
+    cut = 0
+    for line in lines:
+        if re.match(r"^\s*OBS\b", line):
+            in_obs = True
+        elif re.match(r"^\s*END\b", line) and in_obs:
+            in_obs = False
+        match = LAYER.match(line)
+        if match:
+            layer = match.group(1)
+        match = RECT.match(line)
+        if not (in_obs and match):
+            output.append(line)
+            continue
+        indent = match.group(1)
+        pieces = subtract(tuple(float(value) for value in match.groups()[1:]), notch)
+        for hole in ways_out.get(layer, []):
+            pieces = [piece for rect in pieces for piece in subtract(rect, hole)]
+        cut += 1
+        for x0, y0, x1, y1 in pieces:
+            output.append(f"{indent}RECT  {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;")
+
+    if cut == 0:
+        sys.exit(f"abstract_outline: no obstruction found in {args.lef}")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(output) + "\n")
+    pins = sum(len(holes) for holes in ways_out.values())
+    print(f"abstract_outline: {cut} obstructions cut to the L, {pins} notch pins given a way out")
+
+
+if __name__ == "__main__":
+    main()

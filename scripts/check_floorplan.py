@@ -1,0 +1,322 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# check_floorplan.py
+# Holds the placed design to the floorplan and scan targets
+# ----------------------------------------------------------------
+
+import argparse
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import settings  # noqa: E402
+
+ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
+                "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+NOT_COUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+# ----------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------
+def lef_sizes(lib_dir):
+    sizes, macro = {}, None
+    for path in [line.strip() for line in open(os.path.join(lib_dir, "lef.txt")) if line.strip()]:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words == ["END", macro]:
+                    macro = None
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_sections(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [tuple(int(v) / units for v in point)
+           for point in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                   re.search(r"DIEAREA(.*?);", text, re.S).group(1))]
+
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        return [item.strip() for item in match.group(1).split(";")] if match else []
+
+    components = {}
+    for item in section("COMPONENTS"):
+        match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          match.group(3))
+        components[match.group(1)] = {
+            "master": match.group(2),
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None}
+
+    pins = {}
+    for item in section("PINS"):
+        match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", match.group(3))
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                          match.group(3))
+        pins[match.group(1)] = {
+            "net": match.group(2),
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "special": "+ SPECIAL" in match.group(3) or "USE POWER" in match.group(3)
+                       or "USE GROUND" in match.group(3)}
+
+    nets = {}
+    for item in section("NETS"):
+        match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+        if match:
+            body = match.group(2).split("+")[0]
+            nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+
+    special_layers = {}
+    for item in section("SPECIALNETS"):
+        match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+        if match:
+            special_layers[match.group(1)] = set(
+                re.findall(r"(?:ROUTED|NEW)\s+(M\d)", match.group(2)))
+    return die, components, pins, nets, special_layers
+
+
+# ----------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def component_box(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def l_shape(die):
+    xs = sorted({x for x, _ in die})
+    ys = sorted({y for _, y in die})
+    if len(die) != 6 or len(xs) != 3 or len(ys) != 3:
+        return None
+    width, height = xs[-1], ys[-1]
+    notch_x, notch_y = xs[1], ys[1]
+    corners = {(0.0, 0.0), (width, 0.0), (width, notch_y), (notch_x, notch_y),
+               (notch_x, height), (0.0, height)}
+    if set(die) != corners:
+        return None
+    return width, height, notch_x, notch_y
+
+
+# ----------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------
+def check(args):
+    values = settings.read()
+    plan = json.load(open(args.plan))
+    chains_report = json.load(open(args.chains))
+    sizes = lef_sizes(args.lib_dir)
+    die, components, pins, nets, special_layers = def_sections(args.def_file)
+    faults, notes = [], []
+
+    # outline
+    shape = l_shape(die)
+    if shape is None:
+        faults.append(f"die is not an L with its notch at the northeast: {die}")
+        return faults, notes
+    width, height, notch_x, notch_y = shape
+    if abs(width / height - values["aspect_ratio"]) > 0.02:
+        faults.append(f"box {width} x {height} is not {values['aspect_ratio']} wide")
+    if abs((width - notch_x) / width - values["notch_width_fraction"]) > 0.02 or \
+            abs((height - notch_y) / height - values["notch_height_fraction"]) > 0.02:
+        faults.append(f"notch {width - notch_x:.2f} x {height - notch_y:.2f} is off its fractions")
+    if abs(width - values["die_width"]) > 1e-3 or abs(height - values["die_height"]) > 1e-3:
+        faults.append(f"die {width} x {height} differs from the frozen outline "
+                      f"{values['die_width']} x {values['die_height']}")
+    l_area = width * height - (width - notch_x) * (height - notch_y)
+    notch = [notch_x, notch_y, width, height]
+
+    # components, macros and keep-outs
+    missing = sorted({c["master"] for c in components.values() if c["master"] not in sizes})
+    if missing:
+        faults.append(f"no LEF size for {', '.join(missing[:5])}")
+        return faults, notes
+    macro_masters = set(values["macro_masters"])
+    channel = plan["corner_channel"]
+    halo = values["tap_halo"]
+    used_area = 0.0
+    macros = []
+    for name, component in components.items():
+        if component["status"] == "UNPLACED":
+            faults.append(f"{name} is not placed")
+            continue
+        box = component_box(component, sizes)
+        if box[0] < -1e-6 or box[1] < -1e-6 or box[2] > width + 1e-6 or box[3] > height + 1e-6 \
+                or overlaps(box, notch):
+            faults.append(f"{name} lies outside the L")
+        if component["master"] in macro_masters:
+            macros.append((name, box))
+            orient = ORIENT_NAMES.get(component["orient"], component["orient"])
+            if orient not in values["macro_orientations"]:
+                faults.append(f"macro {name} is {orient}, not one of {values['macro_orientations']}")
+            if overlaps(box, channel):
+                faults.append(f"macro {name} lies in the corner channel")
+        if not NOT_COUNTED.match(component["master"]):
+            used_area += (box[2] - box[0]) * (box[3] - box[1])
+    if len(macros) != 11:
+        faults.append(f"{len(macros)} macros placed, 11 expected")
+    for name, component in components.items():
+        if component["master"] in macro_masters or component["status"] == "UNPLACED":
+            continue
+        box = component_box(component, sizes)
+        for macro, macro_box in macros:
+            keepout = [macro_box[0] - halo + 1e-3, macro_box[1] - halo + 1e-3,
+                       macro_box[2] + halo - 1e-3, macro_box[3] + halo - 1e-3]
+            if overlaps(box, keepout):
+                faults.append(f"{name} lies in the halo of {macro}")
+                break
+
+    utilization = used_area / l_area
+    low = values["target_utilization"] - values["utilization_tolerance"]
+    high = values["target_utilization"] + values["utilization_tolerance"]
+    notes.append(f"utilization over the L {100 * utilization:.1f}% "
+                 f"(cells and macros {used_area:.0f} um2, L {l_area:.0f} um2)")
+    if not low <= utilization <= high:
+        faults.append(f"utilization {100 * utilization:.1f}% outside {100 * low:.0f} to {100 * high:.0f}%")
+
+    # pin sides and layers
+    top_signal = values["signal_layers"].split("-")[-1]
+    for pin in plan["pins"]:
+        placed = pins.get(pin["port"])
+        if placed is None or placed["x"] is None:
+            faults.append(f"pin {pin['port']} is not placed")
+            continue
+        x, y = placed["x"], placed["y"]
+        side = {"south": abs(y) < 0.5, "west": abs(x) < 0.5,
+                "notch": abs(y - notch_y) < 0.5 and notch_x <= x <= width}[pin["side"]]
+        if not side:
+            faults.append(f"pin {pin['port']} at {x},{y} is not on the {pin['side']} edge")
+        if LAYER_ORDER.index(placed["layer"]) > LAYER_ORDER.index(top_signal):
+            faults.append(f"pin {pin['port']} is on {placed['layer']}, above {top_signal}")
+
+    # routing layers and grid
+    signal_low, signal_high = values["signal_layers"].split("-")
+    if LAYER_ORDER.index(signal_high) > LAYER_ORDER.index("M7") or signal_low not in ("M1", "M2"):
+        faults.append(f"signal layers {values['signal_layers']} leave M1 to M7")
+    for net in ("VDD", "VSS"):
+        layers = special_layers.get(net, set())
+        if not {"M8", "M9"} <= layers:
+            faults.append(f"{net} grid lacks M8 or M9 (has {sorted(layers)})")
+        supply_pins = [p for p in pins.values() if p["net"] == net]
+        if not supply_pins or any(p["layer"] not in (None, values["supply_pin_layer"])
+                                  for p in supply_pins):
+            faults.append(f"{net} pins are not on {values['supply_pin_layer']}")
+
+    # scan chains
+    pin_of = {}
+    for net, members in nets.items():
+        for inst, pin in members:
+            pin_of[(inst, pin)] = net
+    loads = {}
+    for net, members in nets.items():
+        loads[net] = members
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDF")}
+    seen, lengths = set(), []
+    count = values["scan_chain_count"]
+    out_port = values["scan_out_port"]
+
+    def next_stops(net):
+        # Repair buffers and inverters on a chain are looked through.
+        stops, frontier = [], [net]
+        for _ in range(8):
+            following = []
+            for current in frontier:
+                for inst, pin in loads.get(current, []):
+                    if inst == "PIN":
+                        if pin.startswith(out_port):
+                            stops.append(("PIN", pin))
+                        continue
+                    master = components.get(inst, {}).get("master", "")
+                    if pin == "SI" or (pin == "D" and master.startswith("DLL")):
+                        stops.append((inst, pin))
+                    elif pin == "A" and re.match(r"^(BUF|INV|HB)", master):
+                        output = pin_of.get((inst, "Y"))
+                        if output:
+                            following.append(output)
+            if not following:
+                break
+            frontier = following
+        return stops
+
+    for index in range(count):
+        net = pin_of.get(("PIN", f"{values['scan_in_port']}[{index}]"))
+        length, end = 0, None
+        for _ in range(len(components) + 10):
+            if net is None:
+                break
+            stops = next_stops(net)
+            if len(stops) != 1:
+                break
+            inst, pin = stops[0]
+            if inst == "PIN":
+                end = pin
+                break
+            if pin == "SI":
+                length += 1
+                seen.add(inst)
+                net = pin_of.get((inst, "QN"))
+            else:
+                net = pin_of.get((inst, "Q"))
+        if end != f"{out_port}[{index}]":
+            faults.append(f"chain {index} does not run from scan_in[{index}] to {out_port}[{index}]")
+        lengths.append(length)
+    unchained = scan_flops - seen
+    if unchained:
+        faults.append(f"{len(unchained)} scan flops in no chain, first {sorted(unchained)[0]}")
+    if lengths and max(lengths) > 0:
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        notes.append(f"chains {lengths}, spread {100 * spread:.1f}%")
+        if spread > values["scan_length_spread"]:
+            faults.append(f"chain lengths differ by {100 * spread:.1f}%")
+    if [c["flops"] for c in chains_report["chains"]] != lengths:
+        faults.append("traced chain lengths differ from the stitch report")
+    return faults, notes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--lib-dir", default=os.environ.get("LIB_DIR", "build/lib"))
+    args = parser.parse_args()
+
+    for path in (args.def_file, args.plan, args.chains):
+        if not os.path.isfile(path):
+            sys.exit(f"check_floorplan: {path} is missing")
+    faults, notes = check(args)
+    for note in notes:
+        print(f"check_floorplan: {note}")
+    for fault in faults:
+        print(f"check_floorplan: FAIL {fault}")
+    if faults:
+        sys.exit(1)
+    print("check_floorplan: PASS")
+
+
+if __name__ == "__main__":
+    main()
