@@ -28,7 +28,7 @@ Records per level                    1 to 65,535 per pass
 Throughput, both passes              Two records per cycle, no stall inside a pass
 Top k per level                      Up to 512, ties in arrival order
 Kept boxes                           128 per level, 512 per frame
-NMS lanes (``NMS_LANES``)            8, 6 to 8 accepted
+NMS lanes (``NMS_LANES``)            6, from the 6 to 8 accepted (section 11)
 NMS time per candidate               At most ceil(kept / ``NMS_LANES``) + 6 cycles
 Keep to next compare                 At most six cycles
 Memories                             Eleven single- and two-port SRAM macros
@@ -355,8 +355,21 @@ next candidate within six cycles.
 11. Size
 ========
 
-The planned size is about 50,000 placed instances, of which roughly 40,000
-come from synthesis. The IoU lanes are the largest single share, so
-``NMS_LANES`` is chosen after the first synthesis, within 6 to 8, to bring the
-count nearest to 50,000. The sign-off ceiling on synthesized cells is 100,000.
-The counts at each synthesis are in the run records.
+The plan was about 50,000 placed instances, of which roughly 40,000 from
+synthesis, with ``NMS_LANES`` chosen within 6 to 8 after the first synthesis
+to bring the placed count nearest to 50,000. The IoU lanes are the largest
+single share, at about 2,500 synthesized cells each. The first full layouts
+gave the counts in the next table.
+
+=============  ==================  ==============================================
+``NMS_LANES``  Synthesized cells   Placed instances (without fill)
+=============  ==================  ==============================================
+8              49,352              64,683, of them 4,410 taps and 6,722 hold buffers
+6              44,312              see the run records
+=============  ==================  ==============================================
+
+Six lanes come nearest to 50,000, so ``NMS_LANES`` is 6. A row of the kept
+macros then holds three boxes in each box macro and six scaled areas in the
+area macro. Most of the difference between synthesized and placed counts is
+taps, the clock tree and hold buffers on the scan paths. The sign-off ceiling
+on synthesized cells is 100,000.

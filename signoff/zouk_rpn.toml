@@ -68,15 +68,24 @@ reason = "test_mode bypasses reset_sync, so the tester drives each domain's rese
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_bridge.request_q", "u_apb_bridge.acknowledge_q"]
+from   = ["u_apb.request_q", "u_apb.acknowledge_q"]
 reason = "APB request level into clk and acknowledge level back into pclk, each through sync_cell"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_clk_reset_sync.stage3_q"]
+from   = ["u_clk_reset.stage3_q"]
 reason = "the clk domain's reset state reaches the APB side through sync_cell, so pclk answers with an error while clk is in reset"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_bridge.hold_*", "u_config_registers.response_*"]
+from   = ["u_apb.hold_*", "u_registers.response_*"]
 reason = "APB fields are held while the request is out, and the response is held until the acknowledge has been seen"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-addressed, so the byte offset is ignored"
