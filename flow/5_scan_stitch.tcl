@@ -23,21 +23,43 @@ proc output_net {inst} {
 }
 
 # A scan output port loses its tie-off driver to the chain's last flop.
+# The RTL ties each scan output low, through a port buffer. Once the port
+# is taken by its chain, the dead tie and buffers are removed, or the old
+# net keeps the port's name with a second driver.
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]] != 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match HB* $master] || [string match BUF* $master]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$input ne "NULL"} {
+        remove_dead_net $input
+      }
+    }
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
 proc drive_port {port net} {
   set bterm [$::block findBTerm $port]
   set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$old getITerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+  if {$old ne "NULL"} {
+    remove_dead_net $old
   }
 }
 

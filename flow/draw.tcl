@@ -14,4 +14,4 @@ close $handle
 read_def $::env(PNR_DIR)/10_finish.def
 
 # About 0.3 um a pixel keeps the picture under 1000 pixels wide.
-save_image -resolution 0.3 $::env(PNR_DIR)/$design_top.png
+save_image -resolution 0.45 $::env(PNR_DIR)/$design_top.png

@@ -62,7 +62,7 @@ reason = "each raw reset enters only reset_sync and the bridge's sync_cell that 
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "presetn"]
+from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses reset_sync, so the tester drives each domain's reset directly"
 
@@ -89,3 +89,20 @@ reason = "APB fields are held while the request is out, and the response is held
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word-addressed, so the byte offset is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["anc_tdata[56]", "anc_tdata[57]", "anc_tdata[58]", "anc_tdata[59]",
+          "anc_tdata[60]", "anc_tdata[61]", "anc_tdata[62]", "anc_tdata[63]",
+          "anc_tdata[104]", "anc_tdata[105]", "anc_tdata[106]", "anc_tdata[107]",
+          "anc_tdata[108]", "anc_tdata[109]", "anc_tdata[110]", "anc_tdata[111]",
+          "anc_tdata[112]", "anc_tdata[113]", "anc_tdata[114]", "anc_tdata[115]",
+          "anc_tdata[116]", "anc_tdata[117]", "anc_tdata[118]", "anc_tdata[119]",
+          "anc_tdata[120]", "anc_tdata[121]", "anc_tdata[122]", "anc_tdata[123]",
+          "anc_tdata[124]", "anc_tdata[125]", "anc_tdata[126]", "anc_tdata[127]"]
+reason = "each record's reserved byte is ignored, and lane 1's anchor index is not needed, because positions come from counters and only lane 0's index marks a frame start"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from pclk to clk registers"
