@@ -110,15 +110,13 @@ The block checks every beat and aborts the frame on the first error. The
 checks are listed in the next table, with the interrupt status bit that each
 sets.
 
-==================  =============================================================  ==========
-Error               Condition                                                      Status bit
-==================  =============================================================  ==========
-Sequence            ``anc_tuser`` differs from the next pass in frame order         1
-Count               ``anc_tlast`` with a record count other than ``LEVEL_SIZE``,    2
-                    or a beat that would take the count past ``LEVEL_SIZE``
-Keep                ``anc_tkeep`` other than ``16'hffff``, or ``16'h00ff`` without  3
-                    ``anc_tlast``
-==================  =============================================================  ==========
+========  ====================================================================================================================  ==========
+Error     Condition                                                                                                             Status bit
+========  ====================================================================================================================  ==========
+Sequence  ``anc_tuser`` differs from the next pass in frame order                                                               1
+Count     ``anc_tlast`` with a record count other than ``LEVEL_SIZE``, or a beat that would take the count past ``LEVEL_SIZE``  2
+Keep      ``anc_tkeep`` other than ``16'hffff``, or ``16'h00ff`` without ``anc_tlast``                                          3
+========  ====================================================================================================================  ==========
 
 On an error the block discards the erroneous beat and every later beat until a
 frame start, counting them in ``DISCARD_COUNT``. A frame start is a beat whose
