@@ -245,3 +245,5 @@ ci: ci-function audit-selftest check-floorplan-bad place audit ci-equiv early
 # ----------------------------------------------------------------
 signoff: handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/$(TOP)
+
+include tools/checks.mk
