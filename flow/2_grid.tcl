@@ -41,14 +41,31 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch_m8_m9 $cut_pitch_m8_m9]
 
 # ----------------------------------------------------------------
-# Macro grid
+# Macro grids
 # ----------------------------------------------------------------
-# M5 straps over each macro reach its horizontal M4 supply pins.
-define_pdn_grid -name macros -macro -cells $macro_masters -orient $macro_orientations \
+# The histogram register files draw the most current per area, so they get
+# their own stack up to M7, joined to every M8 strap that crosses them. The
+# larger SRAMs keep M5 straps into the core's M6, because a macro M6 over
+# their pin edges crowded the signal routing there.
+define_pdn_grid -name dense_macros -macro -cells $dense_macro_masters -orient $macro_orientations \
   -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
-add_strap macros $strap_macro_m5
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+foreach strap [list $strap_macro_m5 $strap_macro_m6 $strap_macro_m7] {
+  add_strap dense_macros $strap
+}
+add_pdn_connect -grid dense_macros -layers {M4 M5}
+add_pdn_connect -grid dense_macros -layers {M5 M6}
+add_pdn_connect -grid dense_macros -layers {M6 M7} -cut_pitch [list $cut_pitch_m6_m7 $cut_pitch_m6_m7]
+add_pdn_connect -grid dense_macros -layers {M7 M8}
+
+set sparse_macro_masters [lmap master $macro_masters {
+  if {$master in $dense_macro_masters} continue
+  set master
+}]
+define_pdn_grid -name sparse_macros -macro -cells $sparse_macro_masters -orient $macro_orientations \
+  -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+add_strap sparse_macros $strap_macro_m5
+add_pdn_connect -grid sparse_macros -layers {M4 M5}
+add_pdn_connect -grid sparse_macros -layers {M5 M6}
 
 pdngen
 
