@@ -197,7 +197,13 @@ $(HANDOFF)/%: $(P)/%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-handoff: finish $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The final netlist goes out with its cell audit beside it.
+handoff: finish $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+	$(MAKE) audit AUDIT_NETLIST=$(HANDOFF)/$(TOP).v FRONTEND=
 
 # ----------------------------------------------------------------
 # Sign-off on the layout

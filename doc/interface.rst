@@ -118,15 +118,16 @@ Count     ``anc_tlast`` with a record count other than ``LEVEL_SIZE``, or a beat
 Keep      ``anc_tkeep`` other than ``16'hffff``, or ``16'h00ff`` without ``anc_tlast``                                          3
 ========  ====================================================================================================================  ==========
 
-On an error the block discards the erroneous beat and every later beat until a
-frame start, counting them in ``DISCARD_COUNT``. A frame start is a beat whose
-``anc_tuser`` is level 0 pass 1 and whose lane 0 ``index`` is 0. An erroneous
-beat that is itself a frame start is not discarded and begins the next frame.
-Levels of the aborted frame that were complete keep running through NMS, but
-none of their proposals are sent. The aborted frame ends on the proposal
-stream with one end beat whose ``empty`` and ``aborted`` bits are set (section
-3.2). After an abort the histogram is zeroed again before the next frame's
-first beat is taken.
+A beat that breaks several checks sets the bit of each. On an error the block
+discards the erroneous beat and every later beat until a frame start, counting
+them in ``DISCARD_COUNT``. A frame start is a beat whose ``anc_tuser`` is
+level 0 pass 1 and whose lane 0 ``index`` is 0. An erroneous beat that is
+itself a frame start is not discarded and begins the next frame. Levels of the
+aborted frame that were complete keep running through NMS, but none of their
+proposals are sent. The aborted frame ends on the proposal stream with one end
+beat whose ``empty`` and ``aborted`` bits are set (section 3.2). After an
+abort the histogram is zeroed again before the next frame's first beat is
+taken.
 
 The same search for a frame start runs after every release of ``rst_n``, so a
 detector head that resumes a frame in mid-pass is resynchronized at its next
@@ -235,7 +236,9 @@ frame start, and every earlier frame has ended on the proposal stream.
 ``ZEROING`` is 1 while the histogram is being zeroed, and ``SEEKING`` while
 beats are discarded in search of a frame start. ``TOPK`` values above 512 act
 as 512, and 0 keeps no candidate. ``NMS_CYCLES`` and ``RESULT`` are written
-when the level's NMS ends. ``irq`` is the OR of ``IRQ_STATUS`` and
+when the level's NMS ends. The frame done bit is set by every beat that
+leaves with ``prop_tlast``, the end beat of an empty or aborted frame
+included, and the cap bit whenever a cap drops a candidate. ``irq`` is the OR of ``IRQ_STATUS`` and
 ``IRQ_ENABLE``, registered, so it rises one cycle after the status bit.
 
 4.3 Configuration changes

@@ -141,23 +141,22 @@ The workload run prints two figures last, before ``BENCH PASS``.
 Figure                       Meaning
 ===========================  ================================================================
 ``pass_stall_cycles``        Cycles with ``anc_tvalid`` high and ``anc_tready`` low between a
-                             pass's third and last beat, over every pass
+                             pass's first and last beat, over every pass
 ``nms_excess_cycles``        The larger of ``NMS_MAX_EXCESS`` and, for the worst level,
                              ``NMS_CYCLES`` minus the model's budget sum
 ===========================  ================================================================
 
-The input slice may take the first two beats of a pass before the pause
-that precedes the pass (interface document, section 2.3), so stall cycles
-count from the third beat. The summary line of every run also gives the
-count from the first beat. The workload reports the figures only. The wide
-run fails on a stall, and the runs that check NMS cycles fail on an excess
-above 0.
+The anchor slice closes after each pass's last beat and opens only when
+the block can take the next pass at full rate (interface document, section
+2.3), so stall cycles count from the first beat of each pass. The workload
+reports the figures only. The wide run fails on a stall, and the runs that
+check NMS cycles fail on an excess above 0.
 
 6. Interpretations
 ==================
 
-The interface leaves a few outcomes open, and the testbench takes them as
-listed in the next table.
+The testbench reads a few outcomes of the interface as listed in the next
+table.
 
 =====================================  ========================================================
 Case                                   Taken as
