@@ -121,13 +121,13 @@ Keep      ``anc_tkeep`` other than ``16'hffff``, or ``16'h00ff`` without ``anc_t
 A beat that breaks several checks sets the bit of each. On an error the block
 discards the erroneous beat and every later beat until a frame start, counting
 them in ``DISCARD_COUNT``. A frame start is a beat whose ``anc_tuser`` is
-level 0 pass 1 and whose lane 0 ``index`` is 0. An erroneous beat that is
-itself a frame start is not discarded and begins the next frame. Levels of the
-aborted frame that were complete keep running through NMS, but none of their
-proposals are sent. The aborted frame ends on the proposal stream with one end
-beat whose ``empty`` and ``aborted`` bits are set (section 3.2). After an
-abort the histogram is zeroed again before the next frame's first beat is
-taken.
+level 0 pass 1 and whose lane 0 ``index`` is 0. A frame start that breaks only
+the sequence check is not discarded and begins the next frame, and one that
+breaks the count or keep check is discarded as well. Levels of the aborted
+frame that were complete keep running through NMS, but none of their proposals
+are sent. The aborted frame ends on the proposal stream with one end beat
+whose ``empty`` and ``aborted`` bits are set (section 3.2). After an abort the
+histogram is zeroed again before the next frame's first beat is taken.
 
 The same search for a frame start runs after every release of ``rst_n``, so a
 detector head that resumes a frame in mid-pass is resynchronized at its next
