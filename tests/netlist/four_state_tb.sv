@@ -93,6 +93,9 @@ module four_state_tb;
     end
   endtask
 
+  // scan_out is left out: in functional mode it shows the last flip-flop of
+  // each chain, which may hold a data word such as an SRAM read, so it is no
+  // control output and may stay unknown until that data is written.
   always @(negedge clk)
     if (checking) begin
       samples++;
@@ -100,7 +103,6 @@ module four_state_tb;
       watch("prop_tvalid", prop_tvalid, 1);
       watch("prop_tlast", prop_tlast, 1);
       watch("irq", irq, 1);
-      watch("scan_out", scan_out, 8);
     end
 
   always @(negedge pclk)
