@@ -59,7 +59,7 @@ export QT_QPA_PLATFORM = offscreen
 
 .PHONY: floorplan grid place cts route finish views gds image handoff early \
         signoff-layout check-floorplan check-floorplan-bad outline clean-pnr FORCE \
-        ci ci-function ci-equiv signoff
+        ci ci-function ci-equiv signoff clock-report
 
 # ----------------------------------------------------------------
 # Stage runner
@@ -174,6 +174,15 @@ $(P)/$(TOP)_%.lib: $(P)/10_finish.odb $(FLOW)/views.tcl $(VIEW_SDC)
 	VIEW_CORNER=$* $(PNR_CMD) -exit -no_init -threads $(THREADS) \
 	  -log $(P)/logs/views_$*.log $(FLOW)/views.tcl > /dev/null
 	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/views_$*.log
+
+# Insertion delay and skew of both clocks on the routed database
+$(P)/clocks.rpt: $(P)/10_finish.odb $(FLOW)/report_clocks.tcl
+	$(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(P)/logs/clocks.log \
+	  $(FLOW)/report_clocks.tcl > /dev/null
+	@sed -n '/^corner/,$$p' $(P)/logs/clocks.log > $@
+	@cat $@
+
+clock-report: $(P)/clocks.rpt
 
 views: $(P)/$(TOP)_slow.lib $(P)/$(TOP)_fast.lib
 gds:   $(P)/$(TOP).gds

@@ -361,12 +361,12 @@ to bring the placed count nearest to 50,000. The IoU lanes are the largest
 single share, at about 2,500 synthesized cells each. The first full layouts
 gave the counts in the next table.
 
-=============  ==================  ==============================================
-``NMS_LANES``  Synthesized cells   Placed instances (without fill)
-=============  ==================  ==============================================
-8              49,352              64,683, of them 4,410 taps and 6,722 hold buffers
-6              44,312              see the run records
-=============  ==================  ==============================================
+=============  ==================  ==================================================
+``NMS_LANES``  Synthesized cells   Placed instances without taps and fill
+=============  ==================  ==================================================
+8              49,352              60,262, of them 6,722 hold buffers (run r03)
+6              44,674              54,608, of them 5,947 hold buffers (run r07)
+=============  ==================  ==================================================
 
 Six lanes come nearest to 50,000, so ``NMS_LANES`` is 6. A row of the kept
 macros then holds three boxes in each box macro and six scaled areas in the

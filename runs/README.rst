@@ -12,9 +12,12 @@ Run    Commit    Stage reached             WNS (ps)   TNS    Hold (ps)  Overflow
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 r01    e35b030   synthesis, 8 lanes        -266       \-     \-         \-        \-           45828  \-      ``r01_first_synthesis.rst``
 r02    c361f8c   synthesis, 8 lanes        -187 (a)   \-     \-         \-        \-           49352  \-      ``r01_first_synthesis.rst``
-r03    c361f8c   GDS, 8 lanes              +45        0      +8 (b)     0         0            64683  \-      ``r02_lane_count.rst``
+r03    c361f8c   GDS, 8 lanes              +45        0      +8 (b)     0         0            60262  \-      ``r02_lane_count.rst``
 r04    f627cb4   full sign-off, 6 lanes    +41 (c)    0      +13 (c)    0         0            54582  6896    ``r03_first_signoff.rst``
 r05    4ccfb38   GDS, 6 lanes              +49        0      +8         0         0            53333  \-      ``r03_first_signoff.rst``
+r06    4ccfb38   GDS, grid trial           +32        0      +9         2         0            \-     \-      ``r04_power_grid.rst``
+r07    ef5565b   full sign-off             +61 (c)    0      +11 (c)    0         0            54608  6895    ``r04_power_grid.rst``
+r08    6eca8ef   make signoff, clean       +61 (c)    0      +11 (c)    0         0            54608  6895    ``r05_signed_off.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own
@@ -23,4 +26,16 @@ layout estimate met the clock by 2 ps.
 (c) Sign-off, SS setup and FF hold with extracted parasitics.
 
 Cells are synthesized cells for synthesis runs and placed instances without
-taps and fill for layouts.
+taps and fill for layouts. Run r07 passed every check of the sign-off but
+two rows of the open-item list under which nothing failed any more, and
+wrote ``signoff.csv``. Its static drop was 1.13% (7.9 mV) and its power
+79.2 mW.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit f9fe39c. Its synthesis has 44,674 cells, the
+layout 54,608 placed instances without taps and fill, and the outline
+derived from it at 52% utilization is a bounding box of 208.2 x 162.0 um
+with 29,050 um2 of L. Later RTL changes need a reason from a report, a
+review or a failing test.
