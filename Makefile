@@ -189,7 +189,7 @@ gds:   $(P)/$(TOP).gds
 image: $(P)/$(TOP).png
 
 HANDOFF_FILES := $(TOP).def $(TOP).v $(TOP).lef $(TOP).spef $(TOP).gds \
-                 $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).png
+                 $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).png scan_chains.json
 
 $(P)/$(TOP).v $(P)/$(TOP).box.lef $(P)/$(TOP).spef: $(P)/10_finish.odb ;
 

@@ -21,6 +21,7 @@ Liberty, SS and FF          Timing models of the block at both sign-off corners
 Netlist                     Final netlist with scan, and its cell audit
 SPEF                        Extracted parasitics of the final layout
 SDC                         Constraints of both modes
+Scan chains                 Order of every chain (``scan_chains.json``)
 ==========================  =========================================================
 
 2. Clocks and resets
@@ -40,8 +41,11 @@ frame start.
 In scan shift ``scan_en`` and ``test_mode`` are 1, and ``clk`` and ``pclk``
 are both driven from the tester at 100 MHz as one synchronous pair. There are
 eight chains from ``scan_in[i]`` to ``scan_out[i]``. The scan flip-flops have
-only an inverted output, so a chain may invert its data, and the chain
-lengths and polarities are given with the netlist.
+only an inverted output, so a chain may invert its data. The chain order
+goes out with the netlist as ``scan_chains.json``. In run r08 chains 0 to 4
+hold 1,121 flip-flops and invert, and chains 5 to 7 hold 1,120 and do not.
+Chains 5 and 6 each pass one lock-up latch where they go from pclk to clk
+registers.
 
 4. Power
 ========
