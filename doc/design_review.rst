@@ -108,3 +108,44 @@ The findings and their fixes are listed in the next table.
      - medium
      - ``NMS_MAX_EXCESS`` holds the largest excess of one candidate. The bench reports the larger of that and the level figure as ``nms_excess_cycles``.
      - ``workload``, ``caps``
+
+2. Found during implementation
+==============================
+
+Runs of the bench, the sign-off and the equivalence proof found the faults
+in the next table after the plan was fixed. None changed the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - After an ``rst_n`` release ``anc_tready`` rose within four cycles and the input slice took two beats during the 128-cycle zeroing, and a pause before a pass fell after that pass's first two beats.
+     - high
+     - The anchor slice closes after each pass's last beat and opens only when the block can take the next pass at full rate, so every pause falls before a pass's first beat.
+     - ``clkreset``, ``minreset``, ``workload`` (pass_stall_cycles counted from each pass's first beat)
+   * - L-2
+     - Synthesis merged the test bypass of ``reset_sync`` into the clock-gate enables, so the raw ``rst_n`` reached 2,700 gate pins and case analysis could not cut it.
+     - medium
+     - The bypass select is built from kit cells that synthesis keeps.
+     - sign-off crossings check (run r05 on)
+   * - L-3
+     - Static drop reached 8.3% at the histogram register files, which draw about 12 mA each through narrow M5 straps into a 43.2 um mesh.
+     - high
+     - Denser M7 to M9 mesh with 19 supply pins a net, and an M5 to M7 stack over each register file.
+     - sign-off ir check (run r07 on)
+   * - L-4
+     - From an all-unknown start ``prop_tlast`` stayed unknown after reset, because the slice's data had no reset.
+     - low
+     - The slice's top bit, which carries tlast, is cleared with the port.
+     - four-state simulation of the final netlist
+   * - L-5
+     - Reads of the level configuration and anchor sizes could pass the end of their arrays, where simulation gives x and the netlist any value, and the equivalence proof had no answer.
+     - medium
+     - Each select is a case with a default inside the array.
+     - equivalence proof in CI
