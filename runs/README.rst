@@ -18,6 +18,7 @@ r05    4ccfb38   GDS, 6 lanes              +49        0      +8         0       
 r06    4ccfb38   GDS, grid trial           +32        0      +9         2         0            \-     \-      ``r04_power_grid.rst``
 r07    ef5565b   full sign-off             +61 (c)    0      +11 (c)    0         0            54608  6895    ``r04_power_grid.rst``
 r08    6eca8ef   make signoff, clean       +61 (c)    0      +11 (c)    0         0            54608  6895    ``r05_signed_off.rst``
+r09    620492b   make signoff, clean       +61 (c)    0      +11 (c)    0         0            54608  6895    ``r05_signed_off.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own

@@ -1,6 +1,6 @@
-=====================================
-r08: sign-off from a clean checkout
-=====================================
+============================================
+r08 and r09: sign-off from a clean checkout
+============================================
 
 ``make signoff`` was run in a fresh clone of commit 6eca8ef. It derived the
 approved library, synthesized, laid the block out to GDS and the hand-off
@@ -44,7 +44,11 @@ pclk       SS      89.8 to 132.6       42.8
 pclk       FF      53.5 to 78.0        24.5
 =========  ======  ==================  ==========
 
-``runs/r08_signoff_summary.txt`` holds the check lines of the run.
+``runs/r08_signoff_summary.txt`` holds the check lines of the run. Run r09
+repeated ``make signoff`` in a fresh clone of 620492b, after changes to the
+hand-off target, the documents and the netlist checks only. It gave the
+same netlist, the same figures and SIGNOFF PASS again
+(``runs/r09_signoff_summary.txt``).
 
 Not judged here: antenna rules (ASAP7 has none), the SRAMs' own timing and
 power beyond their typical Liberty and the flat 4 mW, and DRC outside the

@@ -9,19 +9,19 @@ proposals out on a 64-bit AXI4-Stream, highest score first. It is one flat
 block in ASAP7 at 850 MHz on an approved cell list, with eleven SRAM macros
 and an L-shaped outline whose notch holds the cluster's NoC router.
 
-![Layout of run r08](runs/zouk_rpn.png)
+![Layout of runs r08 and r09](runs/zouk_rpn.png)
 
 ## Status
 
 The block is **signed off**: `make signoff` from a clean checkout of commit
-6eca8ef (run r08) ended in SIGNOFF PASS, with 29 checks passed in both modes
-(func and shift) at the slow, typical and fast corners, and frozen, antenna,
-rebuilt, levels and faults not applicable. The own checks pass on that
-netlist: the cell audit, the scan shift through all eight chains and the
-four-state simulation. No item is open.
+620492b (run r09, repeating r08 at 6eca8ef) ended in SIGNOFF PASS, with 29
+checks passed in both modes (func and shift) at the slow, typical and fast
+corners, and frozen, antenna, rebuilt, levels and faults not applicable. The
+own checks pass on that netlist: the cell audit, the scan shift through all
+eight chains and the four-state simulation. No item is open.
 
 The targets and the measured results are in the next table. The figures
-come from run r08 at commit 6eca8ef, a full build from a clean checkout
+come from run r09 at commit 620492b, a full build from a clean checkout
 by `make signoff`, unless another run is named. zouk_rpn is one flat level,
 so its flat timing is the sign-off's own.
 
