@@ -51,7 +51,8 @@
       "+test=errors +seed=8",
       "+test=clkreset +seed=9",
       "+test=apbreset +seed=10",
-      "+test=minreset +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=minreset +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=multierror +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -106,9 +106,10 @@ after its first beats until ``RUN`` is set.
 2.4 Stream errors and frame abort
 ---------------------------------
 
-The block checks every beat and aborts the frame on the first error. The
-checks are listed in the next table, with the interrupt status bit that each
-sets.
+The block checks every beat of a frame and aborts the frame on the first beat
+that breaks a check. Each check is made against the pass that the block
+expects next in frame order, whatever ``anc_tuser`` says. The checks are listed
+in the next table, with the interrupt status bit that each sets.
 
 ========  ====================================================================================================================  ==========
 Error     Condition                                                                                                             Status bit
@@ -118,15 +119,34 @@ Count     ``anc_tlast`` with a record count other than ``LEVEL_SIZE``, or a beat
 Keep      ``anc_tkeep`` other than ``16'hffff``, or ``16'h00ff`` without ``anc_tlast``                                          3
 ========  ====================================================================================================================  ==========
 
-A beat that breaks several checks sets the bit of each. On an error the block
-discards the erroneous beat and every later beat until a frame start, counting
-them in ``DISCARD_COUNT``. A frame start is a beat whose ``anc_tuser`` is
-level 0 pass 1 and whose lane 0 ``index`` is 0. A frame start that breaks only
-the sequence check is not discarded and begins the next frame, and one that
-breaks the count or keep check is discarded as well. Levels of the aborted
-frame that were complete keep running through NMS, but none of their proposals
-are sent. The aborted frame ends on the proposal stream with one end beat
-whose ``empty`` and ``aborted`` bits are set (section 3.2). After an abort the
+For the count check a beat holds two records when bit 8 of ``anc_tkeep`` is
+set and one record otherwise, also when the beat fails the keep check. A beat
+that breaks several checks sets the bit of each in the same cycle, and no check
+takes priority over another. It is still one error, so the frame is aborted
+once, one end beat is sent and ``DISCARD_COUNT`` rises by one.
+
+On an error the block discards the erroneous beat and every later beat until a
+frame start, counting them in ``DISCARD_COUNT``. A frame start is a beat whose
+``anc_tuser`` is level 0 pass 1 and whose lane 0 ``index`` is 0. The other
+beats discarded in the search are not checked and set no status bit. Inside
+level 0 pass 1 a frame start breaks no check by itself and is taken as a
+record of the pass, because ``index`` is not checked.
+
+A frame start that breaks a check inside a frame aborts that frame. The beat
+is held in the input register slice until the abort has ended and is then
+checked again as the first beat of the next frame. If it passes, it begins
+that frame and is not discarded. If it breaks the keep check, or the count
+check of level 0 pass 1, the new frame is aborted as well, with its own status
+bits and end beat, and the beat is discarded. A frame start that breaks a
+check while the block seeks one likewise begins a frame that is aborted at
+once, and the beat is discarded.
+
+Levels of the aborted frame that were complete keep running through NMS and
+write their ``NMS_CYCLES`` and ``RESULT``, but none of their proposals are
+sent. This holds for an error on the last beat of the frame as well. The
+aborted frame ends on the proposal stream with one end beat whose ``empty`` and
+``aborted`` bits are set (section 3.2). Like any other last beat, it sets the
+frame done bit and counts in ``FRAME_COUNT`` (section 4.2). After an abort the
 histogram is zeroed again before the next frame's first beat is taken.
 
 The same search for a frame start runs after every release of ``rst_n``, so a
@@ -211,8 +231,8 @@ Offset   Name                Access  Reset       Fields
 0x014    ``IMAGE``           RW      0           [10:0] ``XMAX``, [26:16] ``YMAX``
 0x018    ``FRAME_COUNT``     RO      0           [31:0] frames ended on the proposal stream, end beats included
 0x01c    ``DISCARD_COUNT``   RO      0           [15:0] beats discarded, saturating
-0x020    ``NMS_MAX_EXCESS``  RO, W   0x00008000  [15:0] signed, largest per-candidate excess; any write
-                                                 sets it back to 0x8000
+0x020    ``NMS_MAX_EXCESS``  RO, W   0x00008000  [15:0] signed, largest per-candidate excess; any write,
+                                                 whatever its strobes, sets it back to 0x8000
 =======  ==================  ======  ==========  =========================================================
 
 Each level l (0 to 4) has eight registers at 0x100 + 0x20 x l, in the next
@@ -238,8 +258,10 @@ beats are discarded in search of a frame start. ``TOPK`` values above 512 act
 as 512, and 0 keeps no candidate. ``NMS_CYCLES`` and ``RESULT`` are written
 when the level's NMS ends. The frame done bit is set by every beat that
 leaves with ``prop_tlast``, the end beat of an empty or aborted frame
-included, and the cap bit whenever a cap drops a candidate. ``irq`` is the OR of ``IRQ_STATUS`` and
-``IRQ_ENABLE``, registered, so it rises one cycle after the status bit.
+included, and the cap bit whenever a cap drops a candidate. The error bits are
+set as section 2.4 describes. ``irq`` is the OR of the bits that are set in
+both ``IRQ_STATUS`` and ``IRQ_ENABLE``, registered, so it rises one cycle
+after the status bit.
 
 4.3 Configuration changes
 -------------------------
@@ -322,4 +344,12 @@ APB access and pclk-domain reset     Dropped, no effect. ``apb_pready`` stays lo
 update in the same cycle
 ``IRQ_STATUS`` clear and a new       The new event wins, and the bit stays set.
 event in the same cycle
+Several interrupt events in the      Every event sets its own bit.
+same cycle
+Several checks broken by one beat    Every broken check sets its bit, with no priority. One abort, one
+                                     end beat and one discarded beat (section 2.4).
+Error on a frame start inside a      The frame in progress is aborted, and the beat is checked again as
+frame                                the first beat of the next frame (section 2.4).
+Error on the last beat of a frame    The frame is aborted. Its complete levels run through NMS, and
+                                     only the end beat is sent.
 ===================================  =================================================================

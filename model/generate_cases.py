@@ -12,11 +12,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from zouk_rpn_model import (  # noqa: E402
-    LANE_COUNTS, Model, NUM_LEVELS, OFF_ANCHOR0, OFF_GRID, OFF_LEVEL_SIZE,
-    OFF_NMS_CYCLES, OFF_RESULT, OFF_SELECT, REG_CTRL, REG_DISCARD_COUNT,
-    REG_FRAME_COUNT, REG_ID, REG_IMAGE, REG_IRQ_ENABLE, REG_IRQ_STATUS,
-    REG_NMS_MAX_EXCESS, REG_STATUS, frame_beats, level_register, pack_anchor,
-    pass_beats,
+    IRQ_COUNT, IRQ_FRAME_DONE, IRQ_KEEP, IRQ_SEQUENCE, LANE_COUNTS, Model,
+    NUM_LEVELS, OFF_ANCHOR0, OFF_GRID, OFF_LEVEL_SIZE, OFF_NMS_CYCLES,
+    OFF_RESULT, OFF_SELECT, REG_CTRL, REG_DISCARD_COUNT, REG_FRAME_COUNT,
+    REG_ID, REG_IMAGE, REG_IRQ_ENABLE, REG_IRQ_STATUS, REG_NMS_MAX_EXCESS,
+    REG_STATUS, frame_beats, level_register, pack_anchor, pass_beats,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -541,12 +541,12 @@ def case_errors():
                 total += len(pass_beats(frame[level], level, second))
         return positions
 
-    def after_abort(masked_done=True):
+    def after_abort():
         case.idle(300)
         case.wait_output()
         case.check(REG_STATUS, STATUS_IDLE | STATUS_SEEKING, STATUS_IDLE | STATUS_SEEKING)
         case.check(REG_DISCARD_COUNT, 0xFFFF)
-        case.check(REG_IRQ_STATUS, 0x1E if masked_done else 0x1F)
+        case.check(REG_IRQ_STATUS, 0x1F)
         case.irq_check()
         case.write(REG_IRQ_STATUS, 0x1F)
         case.irq_check()
@@ -634,6 +634,148 @@ def case_errors():
     case.check(REG_DISCARD_COUNT, 0xFFFF)
     case.check(REG_FRAME_COUNT)
     assert levels[0]["size"] % 2 == 0 and levels[3]["size"] >= 7
+    return case
+
+
+def case_multierror():
+    case = Case("multierror", 1212)
+    levels = standard_levels(scale=0.06, topk=(80, 60, 40, 20, 12))
+    assert [setting["size"] % 2 for setting in levels] == [0, 1, 0, 1, 1]
+    start(case, levels)
+    case.write(REG_IRQ_ENABLE, IRQ_FRAME_DONE)
+    rng = case.rng
+
+    def beats_and_offsets():
+        frame = error_frame(rng, levels)
+        positions = []
+        total = 0
+        for level in range(NUM_LEVELS):
+            for second in (0, 1):
+                positions.append(total)
+                total += len(pass_beats(frame[level], level, second))
+        return frame_beats(frame), positions
+
+    def bad_beat(beat, tkeep=None, tlast=None, tuser=None):
+        tdata, old_keep, old_last, old_user = beat
+        return (tdata,
+                old_keep if tkeep is None else tkeep,
+                old_last if tlast is None else tlast,
+                old_user if tuser is None else tuser)
+
+    def before_error():
+        case.check(REG_IRQ_STATUS, ALL_IRQ)
+
+    def after_abort(expected_errors):
+        case.idle(300)
+        case.wait_output()
+        assert case.model.irq_status == IRQ_FRAME_DONE | expected_errors, hex(case.model.irq_status)
+        case.check(REG_STATUS, STATUS_IDLE | STATUS_SEEKING, STATUS_IDLE | STATUS_SEEKING)
+        case.check(REG_DISCARD_COUNT, 0xFFFF)
+        case.results_check()
+        case.irq_check()
+
+        # the frame done bit of the end beat alone holds irq
+        case.write(REG_IRQ_STATUS, ALL_IRQ & ~IRQ_FRAME_DONE)
+        case.check(REG_IRQ_STATUS, ALL_IRQ)
+        case.irq_check()
+        case.write(REG_IRQ_STATUS, IRQ_FRAME_DONE)
+        case.irq_check()
+
+    # sequence and keep: a level 2 beat with a partial keep inside level 1 pass 1
+    beats, at = beats_and_offsets()
+    case.beats(beats[:at[2] + 4])
+    before_error()
+    case.beats([bad_beat(beats[at[2] + 4], tkeep=0x0FFF, tuser=0x2)])
+    case.beats(beats[at[2] + 5:at[2] + 9])
+    after_abort(IRQ_SEQUENCE | IRQ_KEEP)
+
+    # sequence and count: a level 3 beat that ends level 2 pass 2 early
+    beats, at = beats_and_offsets()
+    case.beats(beats[:at[5] + 4])
+    before_error()
+    case.beats([bad_beat(beats[at[5] + 4], tlast=1, tuser=0x3)])
+    case.beats(beats[at[5] + 5:at[6] + 2])
+    after_abort(IRQ_SEQUENCE | IRQ_COUNT)
+
+    # keep and count: the half beat that ends level 1 pass 2 enables lane 1 bytes
+    beats, at = beats_and_offsets()
+    case.beats(beats[:at[4] - 1])
+    before_error()
+    case.beats([bad_beat(beats[at[4] - 1], tkeep=0x0FFF)])
+    case.beats(beats[at[4]:at[4] + 3])
+    after_abort(IRQ_KEEP | IRQ_COUNT)
+
+    # keep alone: without bit 8 of tkeep the half beat that ends level 3 pass 1 counts one record
+    beats, at = beats_and_offsets()
+    case.beats(beats[:at[7] - 1])
+    before_error()
+    case.beats([bad_beat(beats[at[7] - 1], tkeep=0x000F)])
+    case.beats(beats[at[7]:at[7] + 2])
+    after_abort(IRQ_KEEP)
+
+    # all three: a level 1 beat with a partial keep and last inside level 0 pass 2
+    case.write(REG_IRQ_ENABLE, ALL_IRQ)
+    beats, at = beats_and_offsets()
+    case.beats(beats[:at[1] + 7])
+    before_error()
+    case.beats([bad_beat(beats[at[1] + 7], tkeep=0x0FFF, tlast=1, tuser=0x1)])
+    case.beats(beats[at[1] + 8:at[1] + 12])
+    after_abort(IRQ_SEQUENCE | IRQ_COUNT | IRQ_KEEP)
+
+    # sequence and count on the last beat of the frame, after four complete levels
+    beats, _ = beats_and_offsets()
+    case.beats(beats[:-1])
+    before_error()
+    case.beats([bad_beat(beats[-1], tkeep=0xFFFF, tuser=0x4)])
+    case.idle(3000)
+    after_abort(IRQ_SEQUENCE | IRQ_COUNT)
+
+    # a frame start with a partial keep inside level 2: two frames end aborted
+    frames = case.model.frame_count
+    beats, at = beats_and_offsets()
+    following, _ = beats_and_offsets()
+    case.beats(beats[:at[4] + 3])
+    before_error()
+    case.beats([bad_beat(following[0], tkeep=0x0FFF)])
+    case.beats(following[1:6])
+    after_abort(IRQ_SEQUENCE | IRQ_KEEP)
+    assert case.model.frame_count == frames + 2
+
+    # a frame start that overruns level 3 pass 1 begins the next frame
+    case.write(REG_IRQ_ENABLE, IRQ_FRAME_DONE)
+    frames = case.model.frame_count
+    beats, at = beats_and_offsets()
+    case.beats(beats[:at[7] - 1])
+    before_error()
+    case.frame(error_frame(rng, levels))
+    case.wait_output()
+    case.check(REG_STATUS, STATUS_IDLE, STATUS_IDLE)
+    case.check(REG_DISCARD_COUNT, 0xFFFF)
+    case.results_check()
+    case.irq_check()
+    assert case.model.irq_status == IRQ_FRAME_DONE | IRQ_SEQUENCE | IRQ_COUNT
+    assert case.model.frame_count == frames + 2 and not case.model.frames[-1]["aborted"]
+    case.write(REG_IRQ_STATUS, ALL_IRQ)
+    case.irq_check()
+
+    # a frame start with last while seeking: a frame of one beat, aborted
+    beats, _ = beats_and_offsets()
+    before_error()
+    case.beats([bad_beat(beats[0], tlast=1)])
+    case.beats(beats[1:4])
+    after_abort(IRQ_COUNT)
+
+    # a frame start inside level 0 pass 1 is a record like any other
+    frame = error_frame(rng, levels)
+    frame[0][12] &= ~(0xFFFF << 40)
+    beats = frame_beats(frame)
+    assert beats[6][3] == 0 and (beats[6][0] >> 40) & 0xFFFF == 0
+    case.frame(frame)
+    case.wait_output()
+    case.check(REG_DISCARD_COUNT, 0xFFFF)
+    case.results_check()
+    case.irq_check()
+    assert case.model.irq_status == IRQ_FRAME_DONE
     return case
 
 
@@ -727,7 +869,8 @@ def case_minreset():
 
 
 CASE_BUILDERS = [case_workload, case_backtoback, case_ties, case_wide, case_caps, case_minside,
-                 case_config, case_errors, case_clkreset, case_apbreset, case_minreset]
+                 case_config, case_errors, case_clkreset, case_apbreset, case_minreset,
+                 case_multierror]
 
 
 def main():

@@ -401,8 +401,8 @@ class Model:
         if result.cap_dropped:
             self.irq_status |= IRQ_CAP
 
-    def _abort(self, error_bit):
-        self.irq_status |= error_bit
+    def _abort(self, errors):
+        self.irq_status |= errors
         self.frames.append({"aborted": True, "results": self.frame["results"]})
         self._emit([END_BEAT_ABORTED])
         self.frame = None
@@ -411,45 +411,57 @@ class Model:
     def _discard(self):
         self.discard_count = min(self.discard_count + 1, 0xFFFF)
 
+    # checks of one beat against the pass expected next
+    def _check(self, tkeep, tlast, tuser):
+        frame = self.frame
+        level = frame["pass_index"] // 2
+        second = frame["pass_index"] % 2
+        if not second and frame["count"] == 0:
+            size = LevelConfig(self.registers, level).level_size
+        else:
+            size = frame["configs"][level].level_size
+
+        errors = 0
+        if tuser != (level | second << 3):
+            errors |= IRQ_SEQUENCE
+        if tkeep != 0xFFFF and not (tkeep == 0x00FF and tlast):
+            errors |= IRQ_KEEP
+        # Bit 8 of tkeep alone decides the record count, even on a bad keep.
+        total = frame["count"] + (2 if tkeep & 0x100 else 1)
+        if total > size or (tlast and total != size):
+            errors |= IRQ_COUNT
+        return errors
+
     # one accepted beat of the anchor stream
     def beat(self, tdata, tkeep, tlast, tuser):
         lane0 = tdata & MASK64
         lane1 = (tdata >> 64) & MASK64
         frame_start = tuser == 0 and (lane0 >> 40) & 0xFFFF == 0
 
+        began = False
         if self.seeking:
             if not frame_start:
                 self._discard()
                 return
             self._start_frame()
+            began = True
 
-        frame = self.frame
-        level = frame["pass_index"] // 2
-        second = frame["pass_index"] % 2
-        expected_user = level | second << 3
-        if not second and frame["count"] == 0 and tuser == expected_user:
-            frame["configs"][level] = LevelConfig(self.registers, level)
-
-        error = 0
-        if tuser != expected_user:
-            error = IRQ_SEQUENCE
-        elif tkeep not in (0xFFFF, 0x00FF) or (tkeep == 0x00FF and not tlast):
-            error = IRQ_KEEP
-        else:
-            size = frame["configs"][level].level_size
-            records = 2 if tkeep == 0xFFFF else 1
-            total = frame["count"] + records
-            if total > size or (tlast and total != size):
-                error = IRQ_COUNT
-
-        if error:
-            self._abort(error)
-            if frame_start:
-                self._start_frame()
+        errors = self._check(tkeep, tlast, tuser)
+        if errors:
+            self._abort(errors)
+            # A frame start that ends a frame is checked again as the first
+            # beat of the next one, and discarded only if it fails there too.
+            if frame_start and not began:
                 self.beat(tdata, tkeep, tlast, tuser)
             else:
                 self._discard()
             return
+
+        frame = self.frame
+        level = frame["pass_index"] // 2
+        second = frame["pass_index"] % 2
+        if not second and frame["count"] == 0:
+            frame["configs"][level] = LevelConfig(self.registers, level)
 
         store = frame["records"][level][second]
         store.append(unpack_anchor(lane0))
