@@ -253,7 +253,7 @@ ci-function:
 ci-equiv: place
 	$(MAKE) equiv EQUIV_NETLIST=$(P)/6_detail_place.v EQUIV_NAME=placed FRONTEND=
 
-ci: ci-function audit-selftest check-floorplan-bad place audit ci-equiv early
+ci: ci-function unit unit-bad audit-selftest check-floorplan-bad place audit ci-equiv early
 
 # ----------------------------------------------------------------
 # Full sign-off from a clean build
@@ -262,3 +262,4 @@ signoff: handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/$(TOP)
 
 include tools/checks.mk
+include tools/unit.mk

@@ -4,7 +4,7 @@ zouk-rpn verification plan
 
 zouk-rpn is verified at its ports by one self-checking testbench,
 ``tb/zouk_rpn_tb.sv``, written from the specification and the interface
-document. A reference model in Python gives every expected proposal beat and
+document, and three of its units by testbenches of their own (section 8). A reference model in Python gives every expected proposal beat and
 register value, and the testbench compares the block against them cycle by
 cycle. The testbench never looks inside the design and overrides no
 parameter, so the same runs serve on RTL and on netlists.
@@ -130,6 +130,13 @@ apbreset        ``presetn`` falling in each cycle of an APB write while two fram
 minreset        Random initial state, both resets at 80 ns from time zero, then
                 ``rst_n`` alone, ``presetn`` alone and both together at 80 ns in
                 mid-traffic, each followed by a full frame
+multierror      Sequence and keep, sequence and count, keep and count and all three in
+                one beat, keep alone on a half beat (bit 8 of ``anc_tkeep`` sets the
+                record count), errors on the frame's last beat, frame starts that break
+                a check inside a frame and while seeking, and a frame start inside
+                level 0 pass 1. End beats, ``IRQ_STATUS`` unmasked, ``irq`` from the
+                frame done bit alone, ``STATUS``, ``DISCARD_COUNT``, ``RESULT`` and
+                ``FRAME_COUNT``
 ==============  ==========================================================================
 
 5. Figures
@@ -161,10 +168,14 @@ table.
 =====================================  ========================================================
 Case                                   Taken as
 =====================================  ========================================================
-Frame done bit for an aborted frame    Not checked (masked after aborts)
+Frame done bit for an aborted frame    Set by the end beat and checked after every abort,
+                                       with ``irq`` when only that bit is enabled (errors,
+                                       multierror)
 Cap reached bit                        Set when a candidate is dropped by the 128 or 512 cap
-Several errors in one beat             Not stimulated, because the interface names no
-                                       priority
+Several errors in one beat             Every broken check sets its bit, as the interface
+                                       document states. Stimulated in multierror
+Frame start that breaks a check        Checked again as the next frame's first beat. It
+inside a frame                         begins that frame, or that frame ends aborted too
 ``presetn`` in an APB write            No effect when it falls before the access phase is
                                        sampled. Once the request has crossed, the register
                                        holds either the old or the new value
@@ -182,3 +193,172 @@ The sign-off command builds the testbench with the simulator and runs every
 plusargs entry of ``design.json``. The case files are rebuilt by
 ``python3 model/generate_cases.py``, which prints the kept counts of every
 level.
+
+8. Unit testbenches
+===================
+
+Three units are also verified alone, for cases whose timing the port-level
+testbench cannot set to the cycle: the same-cycle races of the register
+file, histogram forwarding at each distance, and the NMS cycle budget at
+every accepted lane count. Each testbench in ``tb/unit`` drives its unit
+from a table of cycles that ``model/generate_unit_cases.py`` writes from the
+reference model, and compares every output that the table marks. The tables
+are in ``tests/unit``, one folder per unit, and their first line states that
+they are generated.
+
+8.1 Testbenches
+---------------
+
+The testbenches and what each one checks are given in the next table. The
+units run with the memory and clock gate models of ``sim/models``, so a read
+of unknown data reaches the compared outputs.
+
+=========================  ===========================  ===============================================
+Testbench                  Unit                         Checks
+=========================  ===========================  ===============================================
+``config_registers_tb``    ``config_registers``         ``irq`` in every cycle, read data and
+                                                        error of ``ID``, ``IRQ_STATUS``,
+                                                        ``IRQ_ENABLE`` and ``NMS_MAX_EXCESS``
+``score_histogram_tb``     ``score_histogram``, one     Position of every update, every row read by
+                           lane                         the select sweep, ``zeroing`` and ``busy``
+``nms_engine_tb``          ``nms_engine`` with its      Kept boxes in order, kept and capped counts
+                           ``iou_lane`` instances       and ``NMS_CYCLES`` of each level, the
+                                                        excess of each candidate, cycles of each
+                                                        candidate against its budget
+=========================  ===========================  ===============================================
+
+The register and histogram testbenches compare the outputs at each falling
+edge and then change the inputs. Their tables rely on the latencies in the
+next table, given in clk cycles from the request.
+
+=============================  =======
+Output                         Cycles
+=============================  =======
+Register read data             1
+Histogram select row           2
+Histogram update position      3
+=============================  =======
+
+8.2 Expected results
+--------------------
+
+The expected result of each case comes from the reference model, with the
+same-cycle outcomes of the interface document (section 6) and the
+per-candidate budget of its section 4.4 added in the generator. The cases are
+listed in the next table.
+
+=====================================  ===================================================================
+Case                                   Expected result
+=====================================  ===================================================================
+``IRQ_STATUS`` clear and a new event   The bit stays set and ``irq`` stays high. The clear is also applied
+in the same cycle                      two and one cycles before and after the event, for every bit, with
+                                       the bit set and clear beforehand. A clear without strobe 0 has no
+                                       effect
+``NMS_MAX_EXCESS`` write and an        The register reads 0x8000, and the update of that cycle is lost.
+update in the same cycle               An update one cycle later is taken. Every write sets 0x8000,
+                                       including one without strobes
+``NMS_MAX_EXCESS`` updates             The largest signed value since the last write
+Random traffic                         Register values and ``irq`` as the model gives them, over 3,000
+                                       cycles of random events, updates, clears, enables and reads
+Same-row updates                       Bins 10 and 11, 0 and 1, 254 and 255 in pairs at distances 1, 2
+                                       and 3, with idle cycles or other rows between, in runs and
+                                       alternately, at both tags. Every position is the count of the
+                                       earlier updates of its bin in the level
+Select sweep and pass 2                Rows 127 down to 0 read as written, base pointers written back two
+                                       cycles after each read, then pass 2 positions are base plus rank.
+                                       Updates of rows 0 and 1 follow the last base pointer write at
+                                       distances 1 to 3
+Tags                                   A bin written at the other tag counts from 0, also when the tag
+                                       changes one to three cycles after the last update of a row
+Zeroing                                ``zeroing`` is high for exactly 128 cycles after the release of
+                                       ``reset_n`` and after ``zero_start``, then every row reads 0
+NMS kept boxes                         The model's kept boxes, in NMS order, at 6, 7 and 8 lanes
+NMS caps                               Each level's kept and capped counts, ``cap_reached`` with the level
+                                       end. The 128 cap is reached inside levels, and the 512 cap inside a
+                                       level and at a level's start
+NMS budget                             Each candidate within ceil(kept / ``NMS_LANES``) + 6 cycles, from
+                                       the cycle it is taken to the next take or the level end, and each
+                                       level within the model's budget sum. ``candidate_excess`` equals
+                                       the measured excess, and ``NMS_CYCLES`` the measured sum
+=====================================  ===================================================================
+
+The NMS cases are eight frames of five levels, made by the model from
+anchor records, as listed in the next table.
+
+=======  ==========================================================================
+Frames   Levels
+=======  ==========================================================================
+1        300 spread boxes per level, so kept runs from 0 to 128 in every level and
+         the frame cap stops level 4 at its start
+2        The frame cap is reached inside level 4
+3        Clustered boxes at thresholds 128 and 0, mixed boxes at threshold 255,
+         a level with ``TOPK`` 0 and one where every box is under ``MIN_SIDE``
+4        Equal scores, boxes clipped at the image edge, levels of one and two
+         candidates
+5 to 8   Random shapes, sizes, ``TOPK``, thresholds and minimum sides
+=======  ==========================================================================
+
+A candidate whose compares run to its last row uses its whole budget, so
+the largest excess is 0 at every lane count and one more cycle per
+candidate fails the run.
+
+8.3 Running
+-----------
+
+The unit runs are make targets of ``tools/unit.mk``, run from the
+repository root.
+
+.. code-block:: sh
+
+   make unit                # every unit run, one result line each
+   make unit-bad            # every planted fault must fail its run
+   python3 model/generate_unit_cases.py   # rebuild tests/unit
+
+``make unit`` first regenerates the tables into ``build/unit`` and fails if
+they differ from ``tests/unit``. It then runs ``config_registers_tb``,
+``score_histogram_tb`` and ``nms_engine_tb`` at 6, 7 and 8 lanes. A run
+passes only when the simulator exits without error within 300 s and the
+log ends with ``UNIT PASS`` and the unit's name. Each run leaves its file
+list and log in its own folder of ``build/unit``. Runs that fail against
+the specification would be listed as known misses in ``tools/unit.mk`` and
+still fail the target. There are none.
+
+``make unit-bad`` copies one source into ``build/unit/bad``, edits it, and
+passes only if the run on that copy fails with the expected message. The
+faults are listed in the next table.
+
+=======================  ========================  =================================================
+Fault                    Run                       Edit
+=======================  ========================  =================================================
+``irq_clear_wins``       ``config_registers``      A clear wins over a new event
+``excess_update_wins``   ``config_registers``      An update wins over a write of ``NMS_MAX_EXCESS``
+``no_young_forward``     ``score_histogram``       No forwarding from the younger write in flight
+``no_old_forward``       ``score_histogram``       No forwarding from the older write in flight
+``unknown_row``          ``score_histogram``       As ``no_old_forward``, with the read of the row
+                                                   being written no longer held back
+``short_zeroing``        ``score_histogram``       Zeroing stops after 127 rows
+``late_take``            ``nms_engine``, 6 lanes   The next candidate is taken one cycle after the
+                                                   decision
+``loose_compare``        ``nms_engine``, 7 lanes   The IoU compare drops its carry bit
+``early_level_cap``      ``nms_engine``, 8 lanes   The level cap stops at 127
+=======================  ========================  =================================================
+
+8.4 Not covered
+---------------
+
+The unit runs leave the following to the port-level runs or leave them
+open.
+
+* The APB side of the register races. The requests enter at the register
+  file's clk-domain port. The crossing is covered by the port-level runs,
+  which do not align a clear with an event.
+* Select port accesses while an update is in flight. The select starts only
+  once ``busy`` is low and ends before the next pass, and the tables keep to
+  that.
+* The candidate store's timing. The testbench presents the next candidate in
+  the cycle after ``candidate_take``, the store's fastest, so the budget is
+  measured on the engine alone.
+* Aborted levels, ``scan_en``, resets in mid-level, the level registers and
+  the counters.
+* Other seeds. The tables are fixed, and the seed only changes the NMS
+  testbench's ``keep_ready`` and the gaps between levels.
