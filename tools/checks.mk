@@ -14,7 +14,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))tools.mk
 # NETLIST names the synthesized netlist for the layout flow, so these
 # checks take it only from the command line and default to the hand-off.
 CHECK_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(HANDOFF)/$(TOP).v)
-CHAINS       ?= $(PNR_DIR)/scan_chains.json
+CHAINS       ?= $(PNR_DIR)/scan_order.json
 CHECKS_DIR   ?= build/checks
 CHECK_DIR    ?= $(CHECKS_DIR)
 
