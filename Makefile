@@ -233,12 +233,14 @@ clean-pnr:
 # Floorplan check on its bad case
 # ----------------------------------------------------------------
 # The committed case breaks orientation, the corner channel, halos, a
-# pin side, the grid layers and chain balance, so the check must fail.
+# pin side, a pin span, the grid layers and chain balance, so the check
+# must fail.
 check-floorplan-bad: | $(P)
 	@$(PYTHON) scripts/check_floorplan.py --def tests/cases/bad_floorplan/placed.def \
 	  --plan tests/cases/bad_floorplan/plan.json --chains tests/cases/bad_floorplan/chains.json \
 	  > $(P)/check_floorplan_bad.log 2>&1 && { echo "check_floorplan passed a bad floorplan"; exit 1; } ; \
-	for fault in "is MX" "corner channel" "not on the notch edge" "lacks M8 or M9" "differ by"; do \
+	for fault in "is MX" "corner channel" "not on the notch edge" "lacks M8 or M9" "differ by" \
+	             "anchor leaves its span" "group anchor are not in the middle third"; do \
 	  grep -q "FAIL.*$$fault" $(P)/check_floorplan_bad.log || { echo "missed: $$fault"; exit 1; }; \
 	done; echo "check_floorplan rejects the bad case"
 

@@ -315,6 +315,25 @@ proposal pins                               notch's south-facing edge
 APB bridge, registers, test pins            Northwest                              APB and interrupt pins are on the west edge
 ==========================================  =====================================  ===============================================
 
+The pins of each group lie within a span of their edge, given in the next
+table in um from the edge's south or west end. The anchor group is centred on
+the histogram pair, near the input register slice, and ends 3.5 um short of
+the first candidate bank. At 151 pins over 58 um its pitch is 0.384 um, eight
+M5 tracks. Its handshake and sideband pins (``anc_tvalid``, ``anc_tready``,
+``anc_tkeep``, ``anc_tlast`` and ``anc_tuser``) sit in the middle third of
+the group, with ``clk`` among them.
+
+==========  ==============  ==============  ====================================
+Group       Edge            Span (um)       Pins
+==========  ==============  ==============  ====================================
+Anchor      South, M5       66.8 to 124.8   ``anc_*`` and ``clk``
+Proposal    Notch, M5       135.7 to 189.5  ``prop_*``
+APB         West, M4        95.0 to 149.2   ``apb_*``, ``irq``, ``pclk``,
+                                            ``presetn``, ``rst_n``
+Test        West, M4        149.2 to 160.0  ``scan_en``, ``test_mode``,
+                                            ``scan_in``, ``scan_out``
+==========  ==============  ==============  ====================================
+
 The inner corner of the L stays free of macros as a routing channel, because
 the candidate-to-NMS and NMS-to-proposal paths pass it. Both carry one record
 per NMS candidate, so they are pipelined rather than placed short.

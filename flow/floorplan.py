@@ -240,20 +240,22 @@ def pin_places(values, ports, slots, width, height, notch_x, notch_y):
     places = []
     sides = {"south": (margin, width - margin), "west": (margin, height - margin),
              "notch": (notch_x + values["corner_channel"] / 2, width - margin)}
-    by_side = {}
     for group in groups:
-        by_side.setdefault(values[f"pin_side_{group}"], []).append(group)
-
-    for side, side_groups in by_side.items():
-        spans = free_spans(sides[side], blocked_along(side))
-        names = []
-        for group in side_groups:
-            if group == "clock":
-                continue
-            names += members[group]
-        if "clock" in side_groups:
-            middle = len(names) // 2
-            names = names[:middle] + members["clock"] + names[middle:]
+        if group == "clock":
+            continue
+        side = values[f"pin_side_{group}"]
+        span = tuple(float(v) for v in values[f"pin_span_{group}"])
+        if span[0] < sides[side][0] - 1e-6 or span[1] > sides[side][1] + 1e-6:
+            sys.exit(f"floorplan: the {group} span {span} leaves the {side} edge {sides[side]}")
+        spans = free_spans(span, blocked_along(side))
+        names = members[group]
+        middle = [n for n in names
+                  if any(fnmatch.fnmatchcase(n, pat) for pat in values.get(f"pins_middle_{group}", []))]
+        rest = [n for n in names if n not in middle]
+        names = rest[:len(rest) // 2] + middle + rest[len(rest) // 2:]
+        if values["pin_side_clock"] == side and tuple(float(v) for v in values["pin_span_clock"]) == span:
+            half = len(names) // 2
+            names = names[:half] + members["clock"] + names[half:]
         layer = values["pin_layer_horizontal"] if side == "west" else values["pin_layer_vertical"]
         pitch = pitch_h if side == "west" else pitch_v
         for name, position in spread(names, spans, pitch):
@@ -270,11 +272,14 @@ def pin_places(values, ports, slots, width, height, notch_x, notch_y):
                 xy = (inset, position)
             else:
                 xy = (position, notch_y - inset)
-            group = next(g for g in groups if name in members[g])
-            places.append({"port": name, "group": group, "side": side, "layer": layer,
+            owner = next(g for g in groups if name in members[g])
+            places.append({"port": name, "group": owner, "side": side, "layer": layer,
                            "x": round(xy[0], 3), "y": round(xy[1], 3),
                            "size": [0.024, values["pin_length"]] if side != "west"
                            else [values["pin_length"], 0.024]})
+    placed = {place["port"] for place in places}
+    if placed != set(ports):
+        sys.exit(f"floorplan: pins without a place: {' '.join(sorted(set(ports) - placed)[:10])}")
     return places
 
 

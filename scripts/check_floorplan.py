@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -212,6 +213,36 @@ def check(args):
             faults.append(f"pin {pin['port']} at {x},{y} is not on the {pin['side']} edge")
         if LAYER_ORDER.index(placed["layer"]) > LAYER_ORDER.index(top_signal):
             faults.append(f"pin {pin['port']} is on {placed['layer']}, above {top_signal}")
+
+    # pin spans along each edge, with each group's middle pins in its middle third
+    along = {}
+    for pin in plan["pins"]:
+        placed = pins.get(pin["port"])
+        if placed is None or placed["x"] is None:
+            continue
+        position = placed["y"] if pin["side"] == "west" else placed["x"]
+        along.setdefault(pin["group"], []).append((position, pin["port"]))
+    for group, members in sorted(along.items()):
+        span = values.get(f"pin_span_{group}")
+        if span is None:
+            faults.append(f"pin group {group} has no span in the settings")
+            continue
+        low, high = (float(v) for v in span)
+        outside = [port for position, port in members if not low - 1e-3 <= position <= high + 1e-3]
+        if outside:
+            faults.append(f"pin group {group} leaves its span {low} to {high} um "
+                          f"at {len(outside)} pins, such as {outside[0]}")
+        positions = sorted(position for position, port in members)
+        first, last = positions[0], positions[-1]
+        notes.append(f"pin group {group}: {len(members)} pins from {first:.2f} to {last:.2f} um")
+        middle = values.get(f"pins_middle_{group}", [])
+        third = (last - first) / 3
+        astray = [port for position, port in members
+                  if any(fnmatch.fnmatchcase(port, pattern) for pattern in middle)
+                  and not first + third - 1e-3 <= position <= last - third + 1e-3]
+        if astray:
+            faults.append(f"{len(astray)} pins of group {group} are not in the middle third "
+                          f"of its group, such as {astray[0]}")
 
     # routing layers and grid
     signal_low, signal_high = values["signal_layers"].split("-")

@@ -63,3 +63,13 @@ set pins_proposal          {prop_*}
 set pins_apb               {apb_* irq pclk presetn rst_n}
 set pins_test              {scan_en test_mode scan_in* scan_out*}
 set pins_clock             {clk}
+
+# Span of each group along its edge (um from the south or west end). The
+# anchor group is centred on the histogram pair and stops short of the
+# candidate banks, with its handshake pins and the clock in the middle.
+set pin_span_anchor        {66.8 124.8}
+set pin_span_clock         {66.8 124.8}
+set pin_span_proposal      {135.7 189.5}
+set pin_span_apb           {95.0 149.2}
+set pin_span_test          {149.2 160.0}
+set pins_middle_anchor     {anc_tvalid anc_tready anc_tkeep* anc_tlast anc_tuser*}

@@ -45,6 +45,9 @@ def main():
 
     # the proposal valid pin is on the west edge instead of the notch
     pins = [("prop_tvalid", 0.12, 140.0, "OUTPUT")]
+    # the anchor handshake sits far east of its group, outside the span
+    pins += [("anc_tdata[0]", 100.0, 0.12, "INPUT"), ("anc_tdata[1]", 110.0, 0.12, "INPUT"),
+             ("anc_tvalid", 190.0, 0.12, "INPUT")]
     pins += [(f"scan_in[{c}]", 0.12, 150 + c, "INPUT") for c in range(8)]
     pins += [(f"scan_out[{c}]", 0.12, 158 + c * 0.5, "OUTPUT") for c in range(8)]
     lines.append(f"PINS {len(pins) + 2} ;")
@@ -82,7 +85,9 @@ def main():
         handle.write("\n".join(lines) + "\n")
 
     plan = {"corner_channel": [105.84, 84.24, 149.04, 127.44],
-            "pins": [{"port": "prop_tvalid", "group": "proposal", "side": "notch", "layer": "M5"}]}
+            "pins": [{"port": "prop_tvalid", "group": "proposal", "side": "notch", "layer": "M5"}]
+            + [{"port": port, "group": "anchor", "side": "south", "layer": "M5"}
+               for port in ("anc_tdata[0]", "anc_tdata[1]", "anc_tvalid")]}
     with open("plan.json", "w") as handle:
         json.dump(plan, handle, indent=1)
     chains = {"chains": [{"index": c, "flops": 6 if c == 0 else 3} for c in range(8)]}
