@@ -166,8 +166,10 @@ $(P)/$(TOP).gds: $(P)/10_finish.odb $(FLOW)/merge_gds.py
 	  --platform $(PLATFORM_DIR) --top $(TOP) --out $@ > $(P)/logs/merge_gds.log
 	@tail -1 $(P)/logs/merge_gds.log
 
-$(P)/$(TOP).png: $(P)/10_finish.odb $(FLOW)/draw.tcl
-	$(DRAW) -exit -no_init -threads $(THREADS) $(FLOW)/draw.tcl > $(P)/logs/draw.log 2>&1
+$(P)/$(TOP).png $(P)/$(TOP)_density.png &: $(P)/10_finish.odb $(FLOW)/draw.tcl $(FLOW)/draw_view.tcl \
+    $(FLOW)/settings/common.tcl $(FLOW)/settings/floorplan.tcl
+	$(DRAW) -exit -no_init -threads $(THREADS) $(FLOW)/draw.tcl > $(P)/logs/draw.log 2>&1 \
+	  || { tail -5 $(P)/logs/draw.log; exit 1; }
 
 # One corner a session, from the SDC without its input drivers
 $(P)/$(TOP)_%.lib: $(P)/10_finish.odb $(FLOW)/views.tcl $(VIEW_SDC)
