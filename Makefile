@@ -37,7 +37,7 @@ SHIFT_SDC    ?= constraints/shift.sdc
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT  ?= build/signoff
 NETLIST      ?= build/synth/$(TOP).v
-SDC_FILE     ?= constraints/flow.sdc
+SDC_FILE     ?= constraints/func.sdc
 PNR_DIR      ?= build/pnr
 FRONTEND     ?= lib synth
 
@@ -57,7 +57,7 @@ export SHIFT_SDC   := $(abspath $(SHIFT_SDC))
 export PLATFORM_DIR
 export QT_QPA_PLATFORM = offscreen
 
-.PHONY: floorplan grid place cts route finish views gds image handoff early \
+.PHONY: floorplan grid place cts route finish views gds image handoff early hold-report hold-shift \
         signoff-layout check-floorplan check-floorplan-bad outline clean-pnr FORCE \
         ci ci-function ci-equiv signoff clock-report
 
@@ -127,10 +127,24 @@ $(P)/scan_chains.tcl: $(P)/scan_chains.hash $(P)/4_global_place.odb
 $(eval $(call stage_rule,5_scan_stitch,4_global_place,$(P)/scan_chains.hash,$(P)/scan_chains.tcl))
 $(eval $(call stage_rule,6_detail_place,5_scan_stitch))
 $(eval $(call stage_rule,7_cts,6_detail_place))
-$(eval $(call stage_rule,7_shift_hold,7_cts,$(SHIFT_SDC)))
+
+# The chains are stitched again once the tree stands, in the order of
+# its clock gates and leaf nets.
+$(P)/scan_order.hash: $(P)/7_cts.hash FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $< $(FLOW)/scan.py $(FLOW)/settings.py $(SETTINGS)
+
+$(P)/scan_order.tcl: $(P)/scan_order.hash $(P)/7_cts.odb
+	$(PYTHON) $(FLOW)/scan.py --flops $(P)/scan_flops.tsv --clocks $(P)/scan_clocks.tsv \
+	  --tcl $@ --report $(P)/scan_order.json
+
+$(eval $(call stage_rule,7_restitch,7_cts,$(P)/scan_order.hash,$(P)/scan_order.tcl))
+$(eval $(call stage_rule,7_repair,7_restitch))
+$(eval $(call stage_rule,7_shift_hold,7_repair,$(SHIFT_SDC)))
 $(eval $(call stage_rule,8_global_route,7_shift_hold))
 $(eval $(call stage_rule,9_detail_route,8_global_route))
-$(eval $(call stage_rule,10_finish,9_detail_route))
+$(eval $(call stage_rule,9_eco_func,9_detail_route,$(FLOW)/eco.tcl))
+$(eval $(call stage_rule,9_eco_shift,9_eco_func,$(FLOW)/eco.tcl $(SHIFT_SDC)))
+$(eval $(call stage_rule,10_finish,9_eco_shift))
 
 # ----------------------------------------------------------------
 # Stage targets
@@ -138,7 +152,7 @@ $(eval $(call stage_rule,10_finish,9_detail_route))
 floorplan: $(FRONTEND) $(P)/1_floorplan.odb
 grid:      $(FRONTEND) $(P)/2_grid.odb
 cts:       place $(P)/7_shift_hold.odb
-route:     cts $(P)/9_detail_route.odb
+route:     cts $(P)/9_eco_shift.odb
 finish:    route $(P)/10_finish.odb
 
 place: $(FRONTEND) $(P)/6_detail_place.odb
@@ -186,9 +200,40 @@ $(P)/clocks.rpt: $(P)/10_finish.odb $(FLOW)/report_clocks.tcl
 
 clock-report: $(P)/clocks.rpt
 
+# Worst hold path through every hold cell of the final layout, in both
+# modes, and the classes of the endpoints that they repair
+$(P)/hold_paths_%.tsv: $(P)/10_finish.odb $(FLOW)/hold_paths.tcl
+	HOLD_STAGE=10_finish HOLD_SDC=$(abspath constraints/$*.sdc) HOLD_SPEF=$(abspath $(P)/$(TOP).spef) \
+	HOLD_OUT=$(abspath $@) $(PNR_CMD) -exit -no_init -threads $(THREADS) \
+	  -log $(P)/logs/hold_paths_$*.log $(FLOW)/hold_paths.tcl > /dev/null
+	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/hold_paths_$*.log
+
+$(P)/hold_classes.rpt: $(P)/hold_paths_func.tsv $(P)/hold_paths_shift.tsv $(FLOW)/hold_classes.py
+	$(PYTHON) $(FLOW)/hold_classes.py --netlist $(P)/$(TOP).v --lef $$(cat $(LIB_DIR)/lef.txt) \
+	  --paths $(P)/hold_paths_func.tsv $(P)/hold_paths_shift.tsv --out $@
+
+hold-report: $(P)/hold_classes.rpt
+
+# Slack that the placement and global-route estimates lose once the same
+# layout is extracted, the ground of the repair margins
+$(P)/slack_%.tsv: $(P)/10_finish.odb $(FLOW)/slack_dump.tcl
+	mode=$$(echo $* | cut -d_ -f1); wires=$$(echo $* | cut -d_ -f2); \
+	DUMP_STAGE=10_finish DUMP_SDC=$(abspath constraints)/$$mode.sdc DUMP_PARASITICS=$$wires \
+	DUMP_SPEF=$(abspath $(P)/$(TOP).spef) DUMP_OUT=$(abspath $@) $(PNR_CMD) -exit -no_init -threads 4 \
+	  -log $(P)/logs/slack_$*.log $(FLOW)/slack_dump.tcl > /dev/null
+	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/slack_$*.log
+
+$(P)/hold_shift_%.rpt: $(P)/slack_%_spef.tsv $(P)/slack_%_placement.tsv $(P)/slack_%_global.tsv $(FLOW)/hold_shift.py
+	$(PYTHON) $(FLOW)/hold_shift.py --routed $< --estimate placement=$(P)/slack_$*_placement.tsv \
+	  global=$(P)/slack_$*_global.tsv --out $@
+
+hold-shift: $(P)/hold_shift_func.rpt $(P)/hold_shift_shift.rpt
+
+.SECONDARY:
+
 views: $(P)/$(TOP)_slow.lib $(P)/$(TOP)_fast.lib
 gds:   $(P)/$(TOP).gds
-image: $(P)/$(TOP).png
+image: $(P)/$(TOP).png $(P)/$(TOP)_density.png
 
 HANDOFF_FILES := $(TOP).def $(TOP).v $(TOP).lef $(TOP).spef $(TOP).gds \
                  $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).png scan_chains.json
@@ -203,6 +248,10 @@ $(P)/$(TOP).lef: $(P)/$(TOP).box.lef $(FLOW)/abstract_outline.py
 $(HANDOFF)/$(TOP).def: $(P)/10_finish.odb
 	@mkdir -p $(HANDOFF)
 	cp $(P)/10_finish.def $@
+
+$(HANDOFF)/scan_chains.json: $(P)/scan_order.json
+	@mkdir -p $(HANDOFF)
+	cp $< $@
 
 $(HANDOFF)/%: $(P)/%
 	@mkdir -p $(HANDOFF)

@@ -19,19 +19,18 @@ set_clock_uncertainty -hold   8 [all_clocks]
 # Mode
 # ----------------------------------------------------------------
 
-if {![info exists ::zouk_scan_free] || !$::zouk_scan_free} {
-    # Scan shift is off while the block runs. The layout flow leaves it free (flow.sdc).
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Scan shift is off while the block runs.
+set_case_analysis 0 [get_ports scan_en]
 # The reset_sync bypass belongs to scan test and is off while the block runs.
 set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------
-# Drive and load
+# Drive, load and fanout
 # ----------------------------------------------------------------
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+set_max_fanout 24 [current_design]
 
 # ----------------------------------------------------------------
 # Derates

@@ -27,11 +27,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------
-# Drive and load
+# Drive, load and fanout
 # ----------------------------------------------------------------
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+set_max_fanout 24 [current_design]
 
 # ----------------------------------------------------------------
 # Derates

@@ -273,8 +273,12 @@ stage and the rest of the domain the third. In ``test_mode`` each
 ``reset_sync`` passes its pin straight through. Registers with an enable are
 gated by ``clock_gate`` cells whose test enable is ``scan_en``. Scan replaces
 every flip-flop with a scan flip-flop and stitches eight chains whose lengths
-differ by at most 5%, ordered by placement, with a lock-up latch where a
-chain passes from pclk to clk registers. In scan shift both clocks run at
+differ by at most 5%, with a lock-up latch where a chain passes from pclk to
+clk registers. The chains are first ordered by placement and stitched again
+once the clock tree stands, clock gate by clock gate and leaf net by leaf
+net, so that most hops join two flip-flops on one leaf and need no hold
+buffer. The lock-up latch hangs on the leaf net of the pclk flip-flop before
+it. In scan shift both clocks run at
 100 MHz from the tester as one synchronous pair.
 
 8. Floorplan
@@ -370,6 +374,45 @@ Register to interrupt           about 490     1,176 - 590 output delay - 35 - ab
 Every multiplier is one pipeline stage, and the NMS compare from kept macro
 read to keep decision is five stages, so the keep decision is visible to the
 next candidate within six cycles.
+
+10.1 Repair margins
+-------------------
+
+The layout repairs timing three times: on placement estimates after the
+clock tree, on global routes, and on extracted wires after detailed routing
+(the ECO stage, in both modes). Each repair aims at a margin that covers what
+its wire estimate loses once the same layout is extracted, plus 5 ps that the
+block keeps for being timed flat inside its parent. The loss was measured on
+the final layout of run r10 over the 16,200 endpoints whose estimated hold
+slack is under 60 ps, and the margins follow from it as the next table shows.
+
+=================  =====================  ==================  =====================================
+Repair on          Hold loss, p99.9 (ps)  Hold margin (ps)    Derivation
+=================  =====================  ==================  =====================================
+Placement          13.8                   20                  5 + 13.8, rounded up
+Global routes      8.9                    15                  5 + 8.9, rounded up
+Extracted wires    0                      5                   5, since sign-off extracts alike
+=================  =====================  ==================  =====================================
+
+Setup loses less. Its loss at the 99th percentile is 11.6 ps from placement
+and 13.9 ps from global routes over the endpoints with under 150 ps of
+slack, and most endpoints gain about 9 ps. The setup margins are 10 ps on
+placement, 5 ps on global routes and 0 on extracted wires, where the ECO
+stage repairs what the earlier margins leave.
+
+The SRAMs need 50 ps of hold at their inputs, against a few ps for a
+register, while their input paths have over 100 ps of setup to spare. Each
+SRAM is therefore clocked 50 ps ahead of the registers' mean latency, which
+also moves its read data 50 ps earlier.
+
+10.2 Fanout
+-----------
+
+Both modes limit every net to a fanout of 24. With the scan enable pin of
+SDFHx1 at 1.02 fF, 24 loads and the wire of a 50 um cluster come to about
+35 fF, which a BUFx4 drives at the slow corner with a transition of about
+130 ps, against the library's limit of 320 ps. The clock tree's leaves hold
+at most 20 registers and the scan enable tree at most 24 loads a buffer.
 
 11. Size
 ========

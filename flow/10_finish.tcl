@@ -5,7 +5,7 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
-load_stage 9_detail_route
+load_stage 9_eco_shift
 set_propagated_clock [all_clocks]
 derate_macros
 

@@ -13,9 +13,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------
-# The fanout bound also gives scan_en its buffer tree.
+# The constraints' fanout bound also gives scan_en a first buffer tree.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------
 # 7_cts.tcl
-# Scan enable tree, clock tree and timing repair
+# Port buffers, scan enable tree and clock tree
 # ----------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
@@ -59,8 +59,23 @@ proc new_cell {master_name name x y} {
 # ----------------------------------------------------------------
 # Sign-off wants a buffer at every port that switches, and placement
 # repair left many ports on logic. The clock inputs are left out.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 detailed_placement
+
+# Scan ports are untimed in functional mode, where setup repair takes
+# their buffers for redundant, so every port buffer is kept as placed.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $port_buffer_cell} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 
 # ----------------------------------------------------------------
 # Scan enable tree
@@ -186,6 +201,14 @@ if {$tree_loads(1) ne {}} {
 }
 puts "scan enable tree: [llength $tree_loads(0)] loads and [llength $tree_loads(1)] inverted,\
   [llength $tree_cells] placement repeaters replaced"
+
+# Timing repair removes buffers that it finds redundant, which merged
+# levels of this tree up to 64 loads a net, so the tree is kept as built.
+foreach inst [$block getInsts] {
+  if {[string match scan_en_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 detailed_placement
 connect_supplies
 
@@ -266,32 +289,61 @@ puts "sram clock pins: $index hung on the register tree"
 detailed_placement
 connect_supplies
 
-# The SRAM clock pin is a far larger load than a leaf's registers, so
-# each SRAM buffer takes the tree cell that brings its pin nearest the
-# mean latency of the registers.
+# The SRAMs hold their inputs for 50 ps, against a few for a register,
+# and their inputs have setup to spare. Each SRAM is clocked
+# sram_clock_lead ahead of the registers' mean latency, so that its
+# inputs need few hold buffers and its read data leaves earlier. Each
+# SRAM buffer takes the tree level and cell that come nearest.
 set_propagated_clock [all_clocks]
 set register_pins [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]
 set best {}
-foreach cell $cts_buffers {
-  foreach {buffer iterm} $sram_buffers {
-    $buffer swapMaster [$db findMaster $cell]
+foreach {buffer iterm} $sram_buffers {
+  set net [[$buffer findITerm A] getNet]
+  set levels {}
+  for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+    lappend levels $net
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  estimate_parasitics -placement
-  set target 0.0
-  foreach pin $register_pins {
-    set target [expr {$target + [get_property $pin arrival_max_rise]}]
-  }
-  set target [expr {$target / [llength $register_pins]}]
+  dict set sram_levels [$buffer getName] $levels
+}
+for {set level 0} {$level < 3} {incr level} {
   foreach {buffer iterm} $sram_buffers {
-    set error [expr {abs([get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] - $target)}]
-    set name [$buffer getName]
-    if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 1]} {
-      dict set best $name [list $cell $error]
+    set levels [dict get $sram_levels [$buffer getName]]
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex $levels [expr {min($level, [llength $levels] - 1)}]]
+  }
+  foreach cell $cts_buffers {
+    foreach {buffer iterm} $sram_buffers {
+      $buffer swapMaster [$db findMaster $cell]
+    }
+    estimate_parasitics -placement
+    set target 0.0
+    foreach pin $register_pins {
+      set target [expr {$target + [get_property $pin arrival_max_rise]}]
+    }
+    set target [expr {$target / [llength $register_pins] - $sram_clock_lead}]
+    foreach {buffer iterm} $sram_buffers {
+      set error [expr {abs([get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] - $target)}]
+      set name [$buffer getName]
+      if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 2]} {
+        dict set best $name [list $level $cell $error]
+      }
     }
   }
 }
 foreach {buffer iterm} $sram_buffers {
-  $buffer swapMaster [$db findMaster [lindex [dict get $best [$buffer getName]] 0]]
+  lassign [dict get $best [$buffer getName]] level cell error
+  set levels [dict get $sram_levels [$buffer getName]]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $levels [expr {min($level, [llength $levels] - 1)}]]
+  $buffer swapMaster [$db findMaster $cell]
+  puts [format "sram clock %s: level %d, %s, %.1f ps from target" [$buffer getName] $level $cell $error]
 }
 detailed_placement
 
@@ -305,7 +357,7 @@ derate_macros
 estimate_parasitics -placement
 
 report_clock_skew
-report_corners 7_cts.tree
+report_corners 7_cts
 
 # ----------------------------------------------------------------
 # Clock gate and SRAM balance
@@ -355,17 +407,47 @@ foreach entry $sram_pins {
 close $balance
 puts "clock mean latency [format %.1f $clock_mean] ps, balance in $pnr_dir/7_cts.balance.rpt"
 
-repair_timing -setup -setup_margin $setup_slack_margin
-repair_timing -hold -hold_margin $hold_slack_margin
+# ----------------------------------------------------------------
+# Clock list for the scan order
+# ----------------------------------------------------------------
+# Clock domain, first clock gate and leaf net of every scan flop, from
+# which the chains are stitched again in tree order.
+proc clock_path {iterm} {
+  set gate -
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gate]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {$gate eq "-"} {
+        set gate [$inst getName]
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  error "no clock port behind [[$iterm getInst] getName]"
+}
 
-# Hold buffers at the SRAM inputs can drive several large pins past the
-# slew limit, so design repair runs after them.
-repair_design
-detailed_placement
-check_placement -verbose
-connect_supplies
+set clock_list [open $pnr_dir/scan_clocks.tsv w]
+puts $clock_list "name\tx\ty\tdomain\tgate\tleaf"
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  lassign [clock_path $clock_pin] domain gate
+  lassign [$inst getLocation] x y
+  puts $clock_list [join [list [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    $domain $gate [[$clock_pin getNet] getName]] "\t"]
+}
+close $clock_list
 
-estimate_parasitics -placement
-report_clock_skew
-report_corners 7_cts
 save_stage 7_cts

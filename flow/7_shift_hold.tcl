@@ -9,13 +9,13 @@
 # shift constraints alone and repairs hold at both corners.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
-load_stage 7_cts $::env(SHIFT_SDC)
+load_stage 7_repair $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 derate_macros
 estimate_parasitics -placement
 
 report_corners 7_shift_hold.before
-repair_timing -hold -hold_margin $hold_slack_margin
+repair_timing -hold -hold_margin $hold_margin_place
 
 # Hold buffers at the SRAM inputs can drive several large pins past the
 # slew limit, so design repair runs after them.

@@ -29,8 +29,8 @@ repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_mar
 # ----------------------------------------------------------------
 estimate_parasitics -global_routing
 report_corners 8_global_route.before
-repair_timing -setup -setup_margin $setup_slack_margin
-repair_timing -hold -hold_margin $hold_slack_margin
+repair_timing -setup -setup_margin $setup_margin_global
+repair_timing -hold -hold_margin $hold_margin_global
 
 # Hold buffers at the SRAM inputs can drive several large pins past the
 # slew limit, so design repair runs after them.

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------
 # scan.py
-# Orders scan flops into balanced chains by location
+# Orders scan flops into balanced chains
 # ----------------------------------------------------------------
 
 import argparse
@@ -30,6 +30,46 @@ def snake_order(flops, bands):
         members = [f for f in flops if band * height <= f["y"] < (band + 1) * height]
         members.sort(key=lambda f: (f["x"], f["y"]), reverse=band % 2 == 1)
         ordered += members
+    return ordered
+
+
+def nearest_tour(items, start, position):
+    # greedy nearest-neighbour walk from a start point
+    left = list(items)
+    tour = []
+    x, y = start
+    while left:
+        index = min(range(len(left)), key=lambda i: abs(position(left[i])[0] - x) + abs(position(left[i])[1] - y))
+        item = left.pop(index)
+        tour.append(item)
+        x, y = position(item)
+    return tour
+
+
+def centroid(flops):
+    return (sum(f["x"] for f in flops) / len(flops), sum(f["y"] for f in flops) / len(flops))
+
+
+def clock_order(flops, launch_first):
+    # Flops behind one clock gate stay together, and within a gate the
+    # flops of one leaf net, so that a hop sees the least skew.
+    groups = {}
+    for flop in flops:
+        groups.setdefault((flop["domain"], flop["gate"]), {}).setdefault(flop["leaf"], []).append(flop)
+    ordered = []
+    position = (0.0, 0.0)
+    domains = sorted({key[0] for key in groups}, key=lambda d: d != launch_first)
+    for domain in domains:
+        keys = [key for key in groups if key[0] == domain]
+        centres = {key: centroid([f for leaf in groups[key].values() for f in leaf]) for key in keys}
+        for key in nearest_tour(sorted(keys, key=str), position, lambda k: centres[k]):
+            leaves = groups[key]
+            leaf_centres = {leaf: centroid(members) for leaf, members in leaves.items()}
+            for leaf in nearest_tour(sorted(leaves), position, lambda l: leaf_centres[l]):
+                members = sorted(leaves[leaf], key=lambda f: f["name"])
+                for flop in nearest_tour(members, position, lambda f: (f["x"], f["y"])):
+                    ordered.append(flop)
+                    position = (flop["x"], flop["y"])
     return ordered
 
 
@@ -73,6 +113,7 @@ def main():
     parser.add_argument("--flops", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--clocks", help="clock gate and leaf net of each flop, after the tree")
     args = parser.parse_args()
 
     values = settings.read("place.tcl")
@@ -81,7 +122,22 @@ def main():
     if len(flops) < count:
         sys.exit(f"scan: {len(flops)} flops for {count} chains")
 
-    ordered = snake_order(flops, bands=2 * count)
+    if args.clocks:
+        clocks = {}
+        with open(args.clocks) as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                clocks[row["name"]] = row
+        missing = [f["name"] for f in flops if f["name"] not in clocks]
+        if missing or len(clocks) != len(flops):
+            sys.exit(f"scan: the clock list and the flop list differ ({len(missing)} flops without a clock)")
+        for flop in flops:
+            row = clocks[flop["name"]]
+            if row["domain"] != flop["domain"]:
+                sys.exit(f"scan: {flop['name']} moved from {flop['domain']} to {row['domain']}")
+            flop.update(x=float(row["x"]), y=float(row["y"]), gate=row["gate"], leaf=row["leaf"])
+        ordered = clock_order(flops, values["scan_launch_first"])
+    else:
+        ordered = snake_order(flops, bands=2 * count)
     chains, start = [], 0
     for length in chain_lengths(len(ordered), count):
         chains.append(order_chain(ordered[start:start + length], values["scan_launch_first"]))
@@ -104,6 +160,23 @@ def main():
                           "first": chain[0], "last": chain[-1]}
                          for index, chain in enumerate(chains)],
               "spread": spread}
+    if args.clocks:
+        by_name = {f["name"]: f for f in flops}
+        hops = {"same leaf": 0, "across leaf buffers": 0, "across clock gates": 0, "across clocks": 0}
+        for chain in chains:
+            names = [name for name in chain if name != "LOCKUP"]
+            for first, second in zip(names, names[1:]):
+                a, b = by_name[first], by_name[second]
+                if a["domain"] != b["domain"]:
+                    hops["across clocks"] += 1
+                elif a["leaf"] == b["leaf"]:
+                    hops["same leaf"] += 1
+                elif a["gate"] == b["gate"]:
+                    hops["across leaf buffers"] += 1
+                else:
+                    hops["across clock gates"] += 1
+        report["hops"] = hops
+        print("scan hops: " + ", ".join(f"{k} {v}" for k, v in hops.items()))
     with open(args.report, "w") as handle:
         json.dump(report, handle, indent=1)
     print(f"scan: {count} chains of {min(lengths)} to {max(lengths)} flops, "

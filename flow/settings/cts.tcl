@@ -14,6 +14,14 @@ set cts_max_skew             30
 set cts_sink_cluster_size    20
 set cts_sink_cluster_diam    50
 set macro_clock_pins         {clk rclk wclk}
+set sram_clock_lead          50.0
+
+# ----------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------
+# Each port sees a BUFx4 driver or a 10 fF load, which a BUFx2 meets
+# with room to spare. RVT keeps the leakage of 370 cells low.
+set port_buffer_cell         BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------
 # Scan enable tree
@@ -26,7 +34,12 @@ set scan_enable_fanout       24
 # ----------------------------------------------------------------
 # Repair margins (ps)
 # ----------------------------------------------------------------
-# Hold keeps 20 ps in hand for the routed wires and for timing the block
-# flat inside its parent.
-set setup_slack_margin       10.0
-set hold_slack_margin        20.0
+# Each stage repairs against the slack that its own wire estimate may
+# lose once the block is routed and extracted, plus 5 ps for timing the
+# block flat inside its parent. The specification derives the values.
+set setup_margin_place       10.0
+set setup_margin_global       5.0
+set setup_margin_routed       0.0
+set hold_margin_place        20.0
+set hold_margin_global       15.0
+set hold_margin_routed        5.0

@@ -23,5 +23,4 @@ set scan_flop_twins        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFH
 set place_density          0.62
 set place_pad_left         0
 set place_pad_right        0
-set max_fanout             24
 set corner_channel_density 0.5
