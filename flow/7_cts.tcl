@@ -243,6 +243,19 @@ foreach inst [$block getInsts] {
         set nearest $other
       }
     }
+    # The buffer stands sram_buffer_inset away from the macro's edge, off
+    # the ends of the rows that stop at the halo, whose rails are fed from
+    # one side only.
+    set box [[$iterm getInst] getBBox]
+    set inset [ord::microns_to_dbu $sram_buffer_inset]
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+      [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set x [expr {[$box xMin] - $inset}] }
+      1 { set x [expr {[$box xMax] + $inset}] }
+      2 { set y [expr {[$box yMin] - $inset}] }
+      3 { set y [expr {[$box yMax] + $inset}] }
+    }
     lappend sram_pins [list $iterm $net $nearest $x $y]
     $iterm disconnect
   }

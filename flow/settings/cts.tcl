@@ -15,6 +15,7 @@ set cts_sink_cluster_size    20
 set cts_sink_cluster_diam    50
 set macro_clock_pins         {clk rclk wclk}
 set sram_clock_lead          50.0
+set sram_buffer_inset        6.0
 
 # ----------------------------------------------------------------
 # Port buffers
