@@ -57,7 +57,7 @@ export SHIFT_SDC   := $(abspath $(SHIFT_SDC))
 export PLATFORM_DIR
 export QT_QPA_PLATFORM = offscreen
 
-.PHONY: floorplan grid place cts route finish views gds image handoff early hold-report hold-shift \
+.PHONY: floorplan grid place cts route finish views gds image handoff early hold-report hold-shift view-check pin-table \
         signoff-layout check-floorplan check-floorplan-bad outline clean-pnr FORCE \
         ci ci-function ci-equiv signoff clock-report
 
@@ -185,6 +185,14 @@ $(P)/$(TOP).png $(P)/$(TOP)_density.png &: $(P)/10_finish.odb $(FLOW)/draw.tcl $
 	$(DRAW) -exit -no_init -threads $(THREADS) $(FLOW)/draw.tcl > $(P)/logs/draw.log 2>&1 \
 	  || { tail -5 $(P)/logs/draw.log; exit 1; }
 
+# The sign-off procs that the SDCs source are resolved on the routed
+# layout, so the hand-off copies read without the sign-off installation.
+$(P)/%.sdc: $(P)/10_finish.odb $(FLOW)/handoff_sdc.tcl constraints/%.sdc
+	SDC_IN=$(abspath constraints/$*.sdc) SDC_OUT=$(abspath $@) \
+	  $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(P)/logs/handoff_$*.log \
+	  $(FLOW)/handoff_sdc.tcl > /dev/null || { tail -20 $(P)/logs/handoff_$*.log; exit 1; }
+	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/handoff_$*.log
+
 # One corner a session, from the SDC without its input drivers
 $(P)/$(TOP)_%.lib: $(P)/10_finish.odb $(FLOW)/views.tcl $(VIEW_SDC)
 	VIEW_CORNER=$* $(PNR_CMD) -exit -no_init -threads $(THREADS) \
@@ -257,13 +265,50 @@ $(HANDOFF)/%: $(P)/%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(HANDOFF)
-	cp $< $@
-
 # The final netlist goes out with its cell audit beside it.
 handoff: finish $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
 	$(MAKE) audit AUDIT_NETLIST=$(HANDOFF)/$(TOP).v FRONTEND=
+
+# ----------------------------------------------------------------
+# Views read back in fresh sessions
+# ----------------------------------------------------------------
+# The abstract and both timing models in a parent that instantiates the
+# block, the netlist with SPEF and the hand-off SDC timed flat at each
+# corner and mode, and the models' port timing against the flat timing.
+STA        ?= sta
+VIEW_CHECK := $(P)/view_check
+VIEW_ENV    = SDC_DIR=$(PNR_DIR) CHECK_DIR=$(abspath $(VIEW_CHECK))
+VIEW_INPUTS = $(addprefix $(P)/,$(TOP).v $(TOP).spef $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib func.sdc shift.sdc)
+
+$(VIEW_CHECK)/port_timing.rst: $(VIEW_INPUTS) scripts/compare_views.py $(wildcard $(FLOW)/view_check_*.tcl)
+	@mkdir -p $(VIEW_CHECK)
+	$(PYTHON) scripts/compare_views.py parent --netlist $(P)/$(TOP).v --top $(TOP) \
+	  --lef $(P)/$(TOP).lef --liberty $(P)/$(TOP)_slow.lib --liberty $(P)/$(TOP)_fast.lib \
+	  --out $(VIEW_CHECK)/parent.v
+	$(VIEW_ENV) $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(VIEW_CHECK)/abstract.log \
+	  $(FLOW)/view_check_abstract.tcl > /dev/null || { tail -20 $(VIEW_CHECK)/abstract.log; exit 1; }
+	@for corner in slow fast; do \
+	  for mode in func shift; do \
+	    log=$(VIEW_CHECK)/flat_$${mode}_$$corner.log; echo "== flat timing, $$mode, $$corner"; \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(VIEW_ENV) $(STA) -no_init -no_splash \
+	      -threads $(THREADS) -exit $(FLOW)/view_check_flat.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  done; \
+	  log=$(VIEW_CHECK)/model_$$corner.log; echo "== timing model, $$corner"; \
+	  VIEW_CORNER=$$corner $(VIEW_ENV) $(STA) -no_init -no_splash \
+	    -threads $(THREADS) -exit $(FLOW)/view_check_model.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	$(PYTHON) scripts/compare_views.py compare --tolerance 5 \
+	  --flat slow=$(VIEW_CHECK)/flat_slow.csv --flat fast=$(VIEW_CHECK)/flat_fast.csv \
+	  --model slow=$(VIEW_CHECK)/model_slow.csv --model fast=$(VIEW_CHECK)/model_fast.csv \
+	  --logs $(VIEW_CHECK)/abstract.log $(VIEW_CHECK)/flat_*.log $(VIEW_CHECK)/model_*.log \
+	  --csv $(VIEW_CHECK)/port_timing.csv --rst $@
+
+view-check: $(VIEW_CHECK)/port_timing.rst
+
+$(P)/pins.rst: $(P)/$(TOP).lef $(P)/plan.json scripts/pin_table.py $(FLOW)/settings/floorplan.tcl
+	$(PYTHON) scripts/pin_table.py --lef $(P)/$(TOP).lef --plan $(P)/plan.json > $@
+
+pin-table: $(P)/pins.rst
 
 # ----------------------------------------------------------------
 # Sign-off on the layout

@@ -1,16 +1,41 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------
 # abstract_outline.py
-# Cuts the abstract's obstructions back to the L outline
+# Abstract obstructions cut to the L on routing layers
 # ----------------------------------------------------------------
 
 import argparse
 import json
+import os
 import re
 import sys
 
 RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
+ROUTER_LAYER_TYPES = ("ROUTING", "CUT")
+
+
+def layer_types(path):
+    types = {}
+    name = None
+    for line in open(path):
+        words = line.split()
+        if len(words) == 2 and words[0] == "LAYER":
+            name = words[1]
+        elif name and words[:1] == ["TYPE"]:
+            types[name] = words[1].rstrip(";")
+        elif name and words == ["END", name]:
+            name = None
+    return types
+
+
+def technology_lef(path):
+    if path:
+        return path
+    lists = os.path.join(os.environ.get("LIB_DIR", ""), "lef.txt")
+    if not os.path.isfile(lists):
+        sys.exit("abstract_outline: give --tech-lef, or LIB_DIR with its lef.txt")
+    return open(lists).readline().strip()
 
 
 def subtract(rect, hole):
@@ -37,8 +62,16 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--clearance", type=float, default=0.072,
                         help="wide-metal spacing kept beside a notch pin's way out")
+    parser.add_argument("--tech-lef", help="technology LEF; default the first of $LIB_DIR/lef.txt")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    # Only routing and cut layers stay obstructed. The parent's placer and
+    # router place and route exactly alike without the implant, well and
+    # base layer obstructions, which only burden the abstract.
+    types = layer_types(technology_lef(args.tech_lef))
+    if not any(kind in ROUTER_LAYER_TYPES for kind in types.values()):
+        sys.exit(f"abstract_outline: no routing layer in {technology_lef(args.tech_lef)}")
 
     plan = json.load(open(args.plan))
     width, height = plan["width"], plan["height"]
@@ -65,10 +98,14 @@ def main():
                 ways_out.setdefault(layer, []).append(
                     (x0 - args.clearance, y1, x1 + args.clearance, height + 1.0))
 
+    # Obstructions are clipped to the outline as well. The abstract writer
+    # bloats them past the south and north edges, over the pins there,
+    # which the parent's router then cannot reach.
     notch = (notch_x, notch_y, width + 1.0, height + 1.0)
     output = []
     in_obs = False
     cut = 0
+    dropped = set()
     for line in lines:
         if re.match(r"^\s*OBS\b", line):
             in_obs = True
@@ -77,12 +114,20 @@ def main():
         match = LAYER.match(line)
         if match:
             layer = match.group(1)
+            if in_obs and types.get(layer) not in ROUTER_LAYER_TYPES:
+                if layer not in types:
+                    sys.exit(f"abstract_outline: obstruction layer {layer} is not in the technology LEF")
+                dropped.add(layer)
+                continue
+        if in_obs and layer in dropped:
+            continue
         match = RECT.match(line)
         if not (in_obs and match):
             output.append(line)
             continue
         indent = match.group(1)
-        pieces = subtract(tuple(float(value) for value in match.groups()[1:]), notch)
+        x0, y0, x1, y1 = (float(value) for value in match.groups()[1:])
+        pieces = subtract((max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height)), notch)
         for hole in ways_out.get(layer, []):
             pieces = [piece for rect in pieces for piece in subtract(rect, hole)]
         cut += 1
@@ -94,7 +139,8 @@ def main():
     with open(args.out, "w") as handle:
         handle.write("\n".join(output) + "\n")
     pins = sum(len(holes) for holes in ways_out.values())
-    print(f"abstract_outline: {cut} obstructions cut to the L, {pins} notch pins given a way out")
+    print(f"abstract_outline: {cut} obstructions cut to the L, {pins} notch pins given a way out, "
+          f"obstructions on {len(dropped)} layers dropped ({' '.join(sorted(dropped))})")
 
 
 if __name__ == "__main__":
