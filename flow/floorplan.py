@@ -235,6 +235,17 @@ def pin_places(values, ports, slots, width, height, notch_x, notch_y):
                 spans.append((y0 - margin, y1 + margin))
             if side == "notch" and abs(y1 - notch_y) < 1e-6 and x1 > notch_x:
                 spans.append((x0 - margin, x1 + margin))
+        # A pin beside an M5 strap pair cuts the pair back from the edge,
+        # and the edge row's rails then lose their vias to it, so pins on
+        # the M5 edges keep clear of every pair.
+        if side in ("south", "notch"):
+            layer, strap_width, spacing, pitch, offset = values["strap_m5"]
+            strap_width, spacing, pitch, offset = (float(v) for v in (strap_width, spacing, pitch, offset))
+            clear = values["strap_pin_clearance"]
+            x = offset
+            while x < width:
+                spans.append((x - strap_width / 2 - clear, x + spacing + 1.5 * strap_width + clear))
+                x += pitch
         return spans
 
     places = []
@@ -297,7 +308,7 @@ def main():
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
 
-    values = settings.read("common.tcl", "floorplan.tcl", "outline.tcl")
+    values = settings.read("common.tcl", "floorplan.tcl", "outline.tcl", "grid.tcl")
     width, height, notch_x, notch_y, polygon = outline(values)
     slots = macro_slots(values, width, height, notch_x, notch_y)
     channel = corner_channel(values, notch_x, notch_y)

@@ -73,3 +73,4 @@ set pin_span_proposal      {135.7 189.5}
 set pin_span_apb           {95.0 149.2}
 set pin_span_test          {149.2 160.0}
 set pins_middle_anchor     {anc_tvalid anc_tready anc_tkeep* anc_tlast anc_tuser*}
+set strap_pin_clearance    0.120
