@@ -149,3 +149,59 @@ in the next table after the plan was fixed. None changed the architecture.
      - medium
      - Each select is a case with a default inside the array.
      - equivalence proof in CI
+
+3. Found at closure
+===================
+
+A reading of the signed-off layout for what a chip team would accept found
+the cases in the next table. None changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - Hold was repaired by bulk buffering: 5,947 hold cells, 3,773 of them on scan hops between flip-flops behind different clock gates, because the chains were ordered before the tree existed, and 1,105 at SRAM inputs, which need 50 ps of hold. The flat 20 ps margin had no derivation, and the flow had no repair on extracted wires.
+     - high
+     - Chains are stitched again in clock gate and leaf order after the tree, the SRAMs are clocked 50 ps ahead of the registers, each repair margin follows from the measured loss of its wire estimate (specification section 10.1), and an ECO stage repairs both modes on the routed, extracted layout. 1,659 hold cells remain (run r11).
+     - run r11 (``make hold-report``, ``make hold-shift``), sign-off slack check
+   * - C-2
+     - The 151 anchor pins were spread from x = 35.7 to 206 um, past both candidate-bank columns, with every handshake pin 100 um from the input register slice.
+     - medium
+     - The anchor group lies within 66.8 to 124.8 um, centred on the histogram pair, with its handshake pins and ``clk`` in the middle third.
+     - floorplan check and its bad case
+   * - C-3
+     - Neither SDC limited fanout. Setup repair merged levels of the scan enable tree into nets of 64 loads, and other nets reached 51.
+     - medium
+     - Both SDCs limit fanout to 24 (specification section 10.2), and the scan enable tree is kept as built.
+     - sign-off electrical check
+   * - C-4
+     - The port buffers were SLVT hold cells (HB1xp67), chosen as the smallest buffer.
+     - low
+     - A BUFx2 in RVT is named in the settings, and every port buffer is kept once placed.
+     - cell audit, sign-off electrical check (a buffer at each port)
+   * - C-5
+     - With scan untimed in functional mode, setup repair took the buffer of ``scan_in[0]`` for redundant and removed it.
+     - low
+     - As C-4, port buffers are kept.
+     - sign-off electrical check
+   * - C-6
+     - The interface left open the outcome of several errors in one beat and the frame done bit of an aborted frame, and the bench masked that bit.
+     - medium
+     - Both are specified (interface section 2.4) and checked in every run.
+     - ``multierror``, ``errors``
+   * - C-7
+     - The same-cycle register races, histogram forwarding and NMS at 7 and 8 lanes were claimed as tested at unit level without a committed testbench.
+     - medium
+     - Unit testbenches with the model's expected results and planted faults run in CI.
+     - ``make unit``, ``make unit-bad``
+   * - C-8
+     - The static drop of VSS rose to 1.64% (run r10), at an SRAM clock buffer at the end of a row beside a histogram register file, and then to 1.43% on the first row under the anchor pins, whose new pitch had cut the M5 strap pairs back from the south edge.
+     - medium
+     - SRAM clock buffers stand 6 um off the macro edge, and pins on the M5 edges keep clear of every strap pair.
+     - sign-off ir check (run r11: 0.87% VDD, 0.82% VSS)

@@ -57,9 +57,9 @@ centres along the edge, from its south or west end.
 ========  ====================================  =============  =====  ==================  ==============  =====
 Group     Pins                                  Edge           Layer  Centres (um)        Pitch (um)      Count
 ========  ====================================  =============  =====  ==================  ==============  =====
-Anchor    ``anc_*``                             South          M5     67.020 to 124.620   0.384           151
-Clock     ``clk``                               South          M5     95.628              \-              1
-Proposal  ``prop_*``                            Notch, south   M5     136.092 to 189.132  0.816           67
+Anchor    ``anc_*``                             South          M5     66.972 to 124.620   0.384           151
+Clock     ``clk``                               South          M5     95.340              \-              1
+Proposal  ``prop_*``                            Notch, south   M5     136.092 to 189.132  0.768           67
                                                 facing
 APB       ``apb_*``, ``irq``, ``pclk``,         West           M4     96.156 to 148.908   0.576           89
           ``presetn``, ``rst_n``
@@ -100,10 +100,10 @@ it again.
 =====  ======  ===============  ==================
 Clock  Corner  Mean (ps)        Range (ps)
 =====  ======  ===============  ==================
-clk    SS      250.6            189.8 to 304.0
-clk    FF      142.1            107.3 to 172.7
-pclk   SS      122.2            107.8 to 143.8
-pclk   FF      69.4             60.0 to 77.3
+clk    SS      234.3            173.5 to 290.2
+clk    FF      132.1            97.7 to 163.9
+pclk   SS      134.7            123.2 to 158.6
+pclk   FF      75.8             69.2 to 85.1
 =====  ======  ===============  ==================
 
 Both resets may be asserted asynchronously, and each must be held low for its
@@ -132,15 +132,16 @@ Ports                        Clock  Budget outside the block     Hold
 ===========================  =====  ===========================  ======
 
 The timing models agree with flat timing of the hand-off netlist, SPEF and SDC
-within 2.5 ps at both corners, for setup, hold and clock to output at the
+within 2.2 ps at both corners, for setup, hold and clock to output at the
 anchor, proposal and APB ports. The figures are measured from the clock edge
-at the block's clock pin with the SDC's drivers and loads.
-``runs/r11_port_timing.rst`` holds the table. The one port over 5 ps is the
-hold at ``prop_tready`` at SS, 5.3 ps larger in the model. The router's
-timer, which writes the models, gives the AOI221 ahead of the input register
-a falling slew of 9.7 ps where OpenSTA gives 21.3 ps, so the model's early
-path is 3.8 ps faster and its hold requirement larger. The model is
-pessimistic there.
+at the block's clock pin with the SDC's drivers and loads, and
+``runs/r11_port_timing.rst`` holds the table. No port differs by more than
+5 ps in this layout. Earlier layouts of the same flow showed two that did,
+the hold at ``anc_tvalid`` (up to 24 ps) and at ``prop_tready`` (5.3 ps),
+both larger in the model. In each case the router's timer, which writes the
+models, gave the AOI221 ahead of the input register a faster output slew
+than OpenSTA did, so the model's early path was faster and its hold
+requirement larger. A model that differs there is pessimistic.
 
 5. Power
 ========
@@ -155,17 +156,15 @@ rail.
 ====  ===============  ========================  ================================
 Rail  Drop in block    Worst place               Left to the parent of 2% a rail
 ====  ===============  ========================  ================================
-VDD   1.04% (7.3 mV)   Row end beside the west   0.96% (6.7 mV)
+VDD   0.87% (6.1 mV)   Between the histogram     1.13% (7.9 mV)
+                       register files
+VSS   0.82% (5.8 mV)   Beside the west           1.18% (8.2 mV)
                        histogram register file
-VSS   1.43% (10.0 mV)  First row under the       0.57% (4.0 mV)
-                       anchor pins
 ====  ===============  ========================  ================================
 
 Drops add across the hierarchy, so if the chip holds each rail to 2%, the
 parent's grid and bumps may drop at most the last column's figure at the
-block's M9 pins. Under the anchor pins the first row holds the input port
-buffers and the hold cells of the anchor inputs, which draw on the die's
-edge rail.
+block's M9 pins.
 
 6. Routing
 ==========

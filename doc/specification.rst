@@ -383,20 +383,20 @@ clock tree, on global routes, and on extracted wires after detailed routing
 (the ECO stage, in both modes). Each repair aims at a margin that covers what
 its wire estimate loses once the same layout is extracted, plus 5 ps that the
 block keeps for being timed flat inside its parent. The loss was measured on
-the final layout of run r10 over the 16,200 endpoints whose estimated hold
+the final layout of run r11 over the 16,150 endpoints whose estimated hold
 slack is under 60 ps, and the margins follow from it as the next table shows.
 
 =================  =====================  ==================  =====================================
 Repair on          Hold loss, p99.9 (ps)  Hold margin (ps)    Derivation
 =================  =====================  ==================  =====================================
-Placement          13.8                   20                  5 + 13.8, rounded up
-Global routes      8.9                    15                  5 + 8.9, rounded up
+Placement          13.5                   20                  5 + 13.5, rounded up
+Global routes      8.4                    15                  5 + 8.4, rounded up
 Extracted wires    0                      5                   5, since sign-off extracts alike
 =================  =====================  ==================  =====================================
 
-Setup loses less. Its loss at the 99th percentile is 11.6 ps from placement
-and 13.9 ps from global routes over the endpoints with under 150 ps of
-slack, and most endpoints gain about 9 ps. The setup margins are 10 ps on
+Setup loses less. Its loss at the 99th percentile is 7.3 ps from placement
+and 5.2 ps from global routes over the endpoints with under 150 ps of
+slack, and the median endpoint gains 4 to 10 ps. The setup margins are 10 ps on
 placement, 5 ps on global routes and 0 on extracted wires, where the ECO
 stage repairs what the earlier margins leave.
 
@@ -432,6 +432,8 @@ gave the counts in the next table.
 
 Six lanes come nearest to 50,000, so ``NMS_LANES`` is 6. A row of the kept
 macros then holds three boxes in each box macro and six scaled areas in the
-area macro. Most of the difference between synthesized and placed counts is
-taps, the clock tree and hold buffers on the scan paths. The sign-off ceiling
-on synthesized cells is 100,000.
+area macro. Once hold was repaired at its causes (section 10.1), the layout
+of run r11 held 49,529 placed instances from 44,487 synthesized cells, of
+them 1,659 hold cells. The rest of the difference is taps, the clock tree,
+the scan enable tree and the port buffers. The sign-off ceiling on
+synthesized cells is 100,000.

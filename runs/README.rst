@@ -19,12 +19,15 @@ r06    4ccfb38   GDS, grid trial           +32        0      +9         2       
 r07    ef5565b   full sign-off             +61 (c)    0      +11 (c)    0         0            54608  6895    ``r04_power_grid.rst``
 r08    6eca8ef   make signoff, clean       +61 (c)    0      +11 (c)    0         0            54608  6895    ``r05_signed_off.rst``
 r09    620492b   make signoff, clean       +61 (c)    0      +11 (c)    0         0            54608  6895    ``r05_signed_off.rst``
+r10    4c7582e   make signoff, clean (d)   +79 (c)    0      +15 (c)    0         0            49344  6555    ``r10_closure.rst``
+r11    98954a9   full sign-off, recorded   +48 (c)    0      +16 (c)    0         0            49529  6552    ``r10_closure.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own
 layout estimate met the clock by 2 ps.
 (b) After 6,722 hold buffers, most of them on scan paths.
 (c) Sign-off, SS setup and FF hold with extracted parasitics.
+(d) Every check passed but the record, whose figures had moved as intended.
 
 Cells are synthesized cells for synthesis runs and placed instances without
 taps and fill for layouts. Run r07 passed every check of the sign-off but

@@ -1,16 +1,16 @@
 name,figure,value
 zouk_rpn,bench_nms_excess_cycles,0
 zouk_rpn,bench_pass_stall_cycles,0
-zouk_rpn,cell_area_um2,6895.2
+zouk_rpn,cell_area_um2,6552.03
 zouk_rpn,core_area_um2,33732.3
 zouk_rpn,die_area_um2,33732.3
-zouk_rpn,excepted_endpoints,190
+zouk_rpn,excepted_endpoints,186
 zouk_rpn,exceptions,10
-zouk_rpn,hold_slack_ns,0.010951
+zouk_rpn,hold_slack_ns,0.016289
 zouk_rpn,max_delays_ns,1.176
 zouk_rpn,period_ns,1.176
-zouk_rpn,power_mw,79.1522
-zouk_rpn,setup_slack_ns,0.061309
-zouk_rpn,synth_cells,44674
-zouk_rpn,timed_endpoints,38582
-zouk_rpn,wire_length_um,282410
+zouk_rpn,power_mw,79.0592
+zouk_rpn,setup_slack_ns,0.048373
+zouk_rpn,synth_cells,44487
+zouk_rpn,timed_endpoints,38580
+zouk_rpn,wire_length_um,299132

@@ -9,49 +9,80 @@ proposals out on a 64-bit AXI4-Stream, highest score first. It is one flat
 block in ASAP7 at 850 MHz on an approved cell list, with eleven SRAM macros
 and an L-shaped outline whose notch holds the cluster's NoC router.
 
-![Layout of runs r08 and r09](runs/zouk_rpn.png)
+![Layout of run r11: macros by function, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
 
-## Status
+## Release 1.0
 
-The block is **signed off**: `make signoff` from a clean checkout of commit
-620492b (run r09, repeating r08 at 6eca8ef) ended in SIGNOFF PASS, with 29
+Release 1.0 is built by `make handoff` from this repository. Its layout is
+that of run r11, the whole sign-off at commit 98954a9: SIGNOFF PASS, 28
 checks passed in both modes (func and shift) at the slow, typical and fast
-corners, and frozen, antenna, rebuilt, levels and faults not applicable. The
-own checks pass on that netlist: the cell audit, the scan shift through all
-eight chains and the four-state simulation. No item is open.
+corners, with frozen, antenna, rebuilt, levels and faults not applicable and
+the record written by that run. The `ID` register reads 0x5a520106, version
+1 with six NMS lanes. The own checks pass on the same netlist: the cell
+audit, the scan shift through all eight chains, the four-state simulation
+and the view check.
 
-The targets and the measured results are in the next table. The figures
-come from run r09 at commit 620492b, a full build from a clean checkout
-by `make signoff`, unless another run is named. zouk_rpn is one flat level,
-so its flat timing is the sign-off's own.
+The hand-off goes to `build/layout` with `make handoff`:
+
+| File | Contents |
+|---|---|
+| `zouk_rpn.gds` | Merged layout with the kit's cell layouts |
+| `zouk_rpn.lef` | L-shaped abstract, pins, obstructions on the routing layers |
+| `zouk_rpn_slow.lib`, `zouk_rpn_fast.lib` | Timing models at SS and FF |
+| `zouk_rpn.v`, `zouk_rpn.audit.txt` | Final netlist with scan, and its cell audit |
+| `zouk_rpn.spef` | Extracted parasitics |
+| `func.sdc`, `shift.sdc` | Constraints of both modes, readable without the sign-off installation |
+| `scan_chains.json` | Order of the eight scan chains |
+| `zouk_rpn.def`, `zouk_rpn.png` | Placed and routed design, and its picture |
+
+`doc/integration.rst` tells chip integration what the views do not: pins,
+clock insertion, port budgets, power and drop per rail, routing in the
+notch and test.
+
+The targets and the measured results of run r11 are given in the next
+table. zouk_rpn is one flat level, so its flat timing is the sign-off's own.
 
 | Target | Required | Measured |
 |---|---|---|
-| clk, setup at SS | 850 MHz, 35 ps uncertainty, 5% OCV | +61 ps slack |
-| Hold at FF, both modes | 8 ps uncertainty | +11 ps slack |
+| clk, setup at SS | 850 MHz, 35 ps uncertainty, 5% OCV | +48 ps slack |
+| Hold at FF, both modes | 8 ps uncertainty | +16 ps slack |
 | pclk | 100 MHz, asynchronous | met, crossings bounded at 1.176 ns |
 | Anchor stream, proposal stream | 530 ps and 470 ps in and out | met |
 | APB, interrupt | 5.0 ns on pclk, 590 ps | met |
 | Scan shift | 100 MHz, 8 chains within 5% | met, chains of 1,120 and 1,121, flushed by `make scan-shift` |
-| Starting utilization | 52% | outline sized at 52%, 54.3% over the L after scan and taps |
-| SLVT share | at most 32% | 3.7% (`make audit` of the final netlist) |
+| Fanout | 24 in both modes | met, no net above 24 |
+| Starting utilization | 52% | outline sized at 52%, 54.1% over the L after scan and taps |
+| SLVT share | at most 32% | 2.1% (`make audit` of the final netlist) |
 | Withdrawn cells, SLVT sequential cells | none | none |
-| Static IR drop | at most 2% per rail | 1.13% VDD, 1.11% VSS |
+| Static IR drop | at most 2% per rail | 0.87% VDD, 0.82% VSS |
 | Pass stall cycles | 0 | 0 |
 | NMS excess cycles | at most 0 | 0 |
-| Synthesized cells | at most 100,000 | 44,674 |
-| Placed instances | about 50,000 | 54,608 without taps and fill |
+| Synthesized cells | at most 100,000 | 44,487 |
+| Placed instances | about 50,000 | 49,529 without taps and fill, 1,659 of them hold cells |
+| Outline | at most 33,733 um2 | 33,732 um2 bounding box, 29,050 um2 of L |
 | DRC, LVS | clean | pass |
-| Power at the workload | (recorded) | 79.2 mW, 75.2 mW of it in the macros |
+| Power at the workload | (recorded) | 79.1 mW, 75.2 mW of it in the macros |
 
-The outline is a bounding box of 208.2 x 162.0 um with the northeast
-corner notched by 40% of the width and 35% of the height, 29,050 um2 of L.
 The RTL is frozen at commit f9fe39c (see `runs/README.rst`).
 
-Timing that involves the SRAM macros rests on their typical-only Liberty
-with a 10% derate, and their power on a flat 4 mW each, so those figures
-are estimates. The DRC deck ran on a sample of the die's windows, as the
-sign-off command does on a die of this size.
+## Open and unchecked
+
+Nothing stands open in the sign-off. These are not checked, or rest on
+estimates:
+
+- The SRAM macros have typical-only Liberty with a 10% derate, and their
+  power is a flat 4 mW each, so timing through them, the power figure and
+  the drop are estimates.
+- The DRC deck ran on the windows that the sign-off samples on a die of this
+  size. ASAP7 has no antenna rules and no LVS deck of its own.
+- Capture mode under scan is not constrained, and no test pattern was made.
+- The equivalence proof runs with registers free and its control rule off,
+  so a pass says less than a paired proof, and the sign-off's own RTL check
+  rests part of its points on random cycles.
+- Scan shift was simulated without delays, so lock-up latch timing rests on
+  the sign-off's shift-mode timing.
+- 48 endpoints between clk and pclk, timed only in shift mode, take 131 hold
+  cells, because the two trees are not balanced for shift.
 
 ## Contents
 
@@ -59,12 +90,13 @@ sign-off command does on a die of this size.
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file |
-| `sim/models/` | Behavioural models of the three SRAM macros |
+| `sim/models/` | Behavioural models of the three SRAM macros and the clock gate |
 | `tb/`, `model/`, `tests/cases/` | Testbench, reference model and generated test cases |
+| `tb/unit/`, `tests/unit/` | Unit testbenches and their generated tables |
 | `tests/netlist/` | Scan shift and four-state simulations of the final netlist |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `scripts/` | Approved library, cell audit, floorplan check, scan trace |
-| `flow/` | Layout stages and their settings |
+| `scripts/` | Approved library, cell audit, floorplan check, scan trace, view and pin tables |
+| `flow/` | Layout stages, the ECO stage, their settings and reports |
 | `tools/` | Tool commands, synthesis script and their versions |
 | `signoff/` | Sign-off configuration and locked limits |
 | `runs/` | Run table, run records, recorded figures and report excerpts |
@@ -72,14 +104,17 @@ sign-off command does on a die of this size.
 ## Use
 
 The tools are the machine's installed synthesis, layout, simulation and
-equivalence tools, named in `tools/README.rst`, OpenROAD and KLayout for
-pictures and the GDS merge, and the installed `signoff` command, which is
-the project's sign-off. Only its SIGNOFF PASS counts as signed off.
+equivalence tools, named in `tools/README.rst`, OpenROAD, OpenSTA and
+KLayout for pictures, the view check and the GDS merge, and the installed
+`signoff` command, which is the project's sign-off. Only its SIGNOFF PASS
+counts as signed off.
 
-    make ci          # function checks, placement, equivalence, early sign-off (the CI entry)
-    make handoff     # GDS, LEF, SS and FF Liberty, netlist with its audit, SPEF and SDC under build/layout
+    make ci          # function checks, unit tests, placement, equivalence, early sign-off (the CI entry)
+    make handoff     # every hand-off view under build/layout
     make signoff     # the hand-off, then the whole sign-off
     make scan-shift four-state   # the own netlist simulations
-    make checks-bad audit-selftest check-floorplan-bad   # the own checks on their planted bad inputs
+    make view-check pin-table    # views read back in fresh sessions, and the pin table
+    make hold-report hold-shift clock-report   # hold cells by cause, estimate losses, clock insertion
+    make unit unit-bad checks-bad audit-selftest check-floorplan-bad   # own checks and their planted faults
 
 `.ci/run` runs `make ci`.
