@@ -134,6 +134,18 @@ Forty-eight endpoints between clk and pclk, timed only in shift mode, take
 pclk's is 56 ps (FF) to 100 ps (SS) shorter. Balancing the two trees in
 shift mode was not tried.
 
+``make view-check`` read the hand-off of r11 back in fresh sessions. The
+abstract and both timing models went into a parent netlist that instantiates
+the block, in the router and in OpenROAD, and the netlist with its SPEF and
+each hand-off SDC was timed flat in OpenSTA, one session for each corner and
+mode. The hand-off SDCs source nothing, so these sessions had no sign-off
+installation loaded.
+
+.. code-block:: text
+
+   ok   7 sessions read their views without a warning or an error
+   compare_views: 1140 figures compared, 0 differ by more than 5 ps
+
 ``runs/r11_density.png`` shows the placement density of r11. The check lines
 of the run are in ``runs/r11_signoff_summary.txt``, and the view check of
 its hand-off in ``runs/r11_port_timing.rst``.
