@@ -136,7 +136,7 @@ shift mode was not tried.
 
 ``make view-check`` read the hand-off of r11 back in fresh sessions. The
 abstract and both timing models went into a parent netlist that instantiates
-the block, in the router and in OpenROAD, and the netlist with its SPEF and
+the block, in a session of the router, and the netlist with its SPEF and
 each hand-off SDC was timed flat in OpenSTA, one session for each corner and
 mode. The hand-off SDCs source nothing, so these sessions had no sign-off
 installation loaded.
