@@ -17,7 +17,7 @@ of them from the repository into ``build/layout``.
 View                        Contents
 ==========================  =========================================================
 GDS                         Merged layout with the kit's cell layouts
-LEF abstract                L-shaped outline, pins, obstructions on M1 to M9 and Pad
+LEF abstract                L-shaped outline, pins, obstructions on M1 to M9
 Liberty, SS and FF          Timing models of the block at both sign-off corners
 Netlist                     Final netlist with scan, and its cell audit
 SPEF                        Extracted parasitics of the final layout
@@ -25,11 +25,13 @@ SDC, func and shift         Constraints of both modes, for this layout only
 Scan chains                 Order of every chain (``scan_chains.json``)
 ==========================  =========================================================
 
-The abstract's obstructions cover the L on the routing and cut layers and
-end at the outline, so the parent's router reaches every edge pin. The
-implant, well and base layers carry none, because the parent's placer and
-router do not read them. With and without them a parent that placed 324
-buffers round the block placed and routed alike.
+The abstract's obstructions cover the L on M1 to M9 and end at the
+outline, so the parent's router reaches every edge pin. The layers above M9
+carry none, because the block draws nothing there, and neither do the
+implant, well and base layers, which the parent's placer and router do not
+read. With and without those a parent that placed 324 buffers round the
+block placed and routed alike. The supply straps reach 9 nm past the
+outline in the layout, but their pin shapes in the abstract end at it.
 
 The hand-off SDCs read in any timer without the sign-off installation. Their
 port delays count from one register clock pin per clock, the pin nearest the
@@ -169,9 +171,10 @@ block's M9 pins.
 6. Routing
 ==========
 
-The parent may not route over the block on any layer: the abstract
-obstructs M1 to M9 and Pad over the whole L, and the block's own mesh
-occupies M8 and M9. The notch is free for the router on every layer. The
+The parent may not route over the block on M1 to M9: the abstract
+obstructs them over the whole L, and the block's own mesh occupies M8 and
+M9. Above M9 the parent is free, for the bumps that feed the block's M9
+supply pins among others. The notch is free for the router on every layer. The
 obstructions end at the outline, so the parent's wires in the notch keep
 the spacing rule of their layer from the L's edges. Above each notch pin the
 abstract leaves a way out 0.072 um wider than the pin on each side, the

@@ -10,12 +10,15 @@ import os
 import re
 import sys
 
+import settings
+
 RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
 ROUTER_LAYER_TYPES = ("ROUTING", "CUT")
 
 
 def layer_types(path):
+    # layer name to type, in the technology LEF's order
     types = {}
     name = None
     for line in open(path):
@@ -27,6 +30,11 @@ def layer_types(path):
         elif name and words == ["END", name]:
             name = None
     return types
+
+
+def clip(rect, width, height):
+    x0, y0, x1, y1 = rect
+    return (max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height))
 
 
 def technology_lef(path):
@@ -63,6 +71,8 @@ def main():
     parser.add_argument("--clearance", type=float, default=0.072,
                         help="wide-metal spacing kept beside a notch pin's way out")
     parser.add_argument("--tech-lef", help="technology LEF; default the first of $LIB_DIR/lef.txt")
+    parser.add_argument("--top-layer", help="the block's highest metal, default the grid's top layer;"
+                        " no obstruction above it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -72,6 +82,15 @@ def main():
     types = layer_types(technology_lef(args.tech_lef))
     if not any(kind in ROUTER_LAYER_TYPES for kind in types.values()):
         sys.exit(f"abstract_outline: no routing layer in {technology_lef(args.tech_lef)}")
+
+    # The block draws nothing above its top metal, so the parent keeps the
+    # layers above it, for bumps over the block among others.
+    order = list(types)
+    if args.top_layer is None:
+        args.top_layer = settings.read()["grid_top_layer"]
+    if args.top_layer not in order:
+        sys.exit(f"abstract_outline: {args.top_layer} is not in the technology LEF")
+    above = set(order[order.index(args.top_layer) + 1:])
 
     plan = json.load(open(args.plan))
     width, height = plan["width"], plan["height"]
@@ -105,6 +124,7 @@ def main():
     output = []
     in_obs = False
     cut = 0
+    clipped = 0
     dropped = set()
     for line in lines:
         if re.match(r"^\s*OBS\b", line):
@@ -114,7 +134,7 @@ def main():
         match = LAYER.match(line)
         if match:
             layer = match.group(1)
-            if in_obs and types.get(layer) not in ROUTER_LAYER_TYPES:
+            if in_obs and (types.get(layer) not in ROUTER_LAYER_TYPES or layer in above):
                 if layer not in types:
                     sys.exit(f"abstract_outline: obstruction layer {layer} is not in the technology LEF")
                 dropped.add(layer)
@@ -122,6 +142,16 @@ def main():
         if in_obs and layer in dropped:
             continue
         match = RECT.match(line)
+        if match and not in_obs:
+            # The supply straps reach 9 nm past the outline, and their pin
+            # shapes with them.
+            rect = tuple(float(value) for value in match.groups()[1:])
+            inside = clip(rect, width, height)
+            if inside != rect:
+                clipped += 1
+                line = f"{match.group(1)}RECT  {inside[0]:.3f} {inside[1]:.3f} {inside[2]:.3f} {inside[3]:.3f} ;"
+            output.append(line)
+            continue
         if not (in_obs and match):
             output.append(line)
             continue
@@ -140,6 +170,7 @@ def main():
         handle.write("\n".join(output) + "\n")
     pins = sum(len(holes) for holes in ways_out.values())
     print(f"abstract_outline: {cut} obstructions cut to the L, {pins} notch pins given a way out, "
+          f"{clipped} pin shapes clipped to the outline, "
           f"obstructions on {len(dropped)} layers dropped ({' '.join(sorted(dropped))})")
 
 

@@ -27,7 +27,7 @@ The hand-off goes to `build/layout` with `make handoff`:
 | File | Contents |
 |---|---|
 | `zouk_rpn.gds` | Merged layout with the kit's cell layouts |
-| `zouk_rpn.lef` | L-shaped abstract, pins, obstructions on the routing layers |
+| `zouk_rpn.lef` | L-shaped abstract, pins, obstructions on M1 to M9 |
 | `zouk_rpn_slow.lib`, `zouk_rpn_fast.lib` | Timing models at SS and FF |
 | `zouk_rpn.v`, `zouk_rpn.audit.txt` | Final netlist with scan, and its cell audit |
 | `zouk_rpn.spef` | Extracted parasitics |
