@@ -173,8 +173,9 @@ block's M9 pins.
 
 The parent may not route over the block on M1 to M9: the abstract
 obstructs them over the whole L, and the block's own mesh occupies M8 and
-M9. Above M9 the parent is free, for the bumps that feed the block's M9
-supply pins among others. The notch is free for the router on every layer. The
+M9. Above M9 the parent is free, for bumps over the block among others. A
+connection from above onto the M9 supply pins, which the M9 obstruction
+overlaps, was not tried with the parent's tools. The notch is free for the router on every layer. The
 obstructions end at the outline, so the parent's wires in the notch keep
 the spacing rule of their layer from the L's edges. Above each notch pin the
 abstract leaves a way out 0.072 um wider than the pin on each side, the
