@@ -5,7 +5,8 @@ zouk-rpn integration notes
 zouk-rpn is one flat hard block with an L-shaped outline. The cluster's NoC
 router sits in the notch, next to the proposal stream pins. These notes give
 what chip integration must know beyond the interface document. Every figure
-comes from run r11, the layout of release 1.0, unless another run is named.
+comes from the layout of release 1.0 (runs r11 and r12, which built it alike),
+unless another run is named.
 
 1. Views
 ========
@@ -95,9 +96,20 @@ The insertion delay from each clock pin to the block's registers is given in
 the next table, as the mean over the registers and the range over registers
 and macros. The SRAM macros are clocked 50 ps ahead of the registers on
 purpose, which sets the low end of the clk range. The parent balances its own
-sinks against the register mean. The timing models carry this latency inside
-their arcs, measured from the block's clock pins, so the parent must not add
-it again.
+sinks against the register mean. The timing models carry the tree in their
+setup, hold and output arcs, measured from the block's clock pins, so the
+parent must not add it again. They also state it as minimum and maximum
+clock tree paths, which the next table gives for a rising edge at an input
+slew of 0.
+
+=====  ======  ===========================
+Clock  Model   Clock tree path (ps)
+=====  ======  ===========================
+clk    SS      155.5 to 239.3
+clk    FF      92.4 to 140.2
+pclk   SS      106.9 to 116.1
+pclk   FF      63.8 to 69.2
+=====  ======  ===========================
 
 =====  ======  ===============  ==================
 Clock  Corner  Mean (ps)        Range (ps)

@@ -323,7 +323,9 @@ The pins of each group lie within a span of their edge, given in the next
 table in um from the edge's south or west end. The anchor group is centred on
 the histogram pair, near the input register slice, and ends 3.5 um short of
 the first candidate bank. At 151 pins over 58 um its pitch is 0.384 um, eight
-M5 tracks. Its handshake and sideband pins (``anc_tvalid``, ``anc_tready``,
+M5 tracks. Pins on the M5 edges keep 0.12 um clear of every M5 strap pair,
+because a pin beside a pair cuts the pair back from the edge, and the edge
+row's rail then loses its vias. Its handshake and sideband pins (``anc_tvalid``, ``anc_tready``,
 ``anc_tkeep``, ``anc_tlast`` and ``anc_tuser``) sit in the middle third of
 the group, with ``clk`` among them.
 

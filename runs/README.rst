@@ -21,6 +21,7 @@ r08    6eca8ef   make signoff, clean       +61 (c)    0      +11 (c)    0       
 r09    620492b   make signoff, clean       +61 (c)    0      +11 (c)    0         0            54608  6895    ``r05_signed_off.rst``
 r10    4c7582e   make signoff, clean (d)   +79 (c)    0      +15 (c)    0         0            49344  6555    ``r10_closure.rst``
 r11    98954a9   full sign-off, recorded   +48 (c)    0      +16 (c)    0         0            49529  6552    ``r10_closure.rst``
+r12    de8fc44   make signoff, release     +48 (c)    0      +16 (c)    0         0            49529  6552    ``r12_release.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own

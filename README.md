@@ -9,18 +9,19 @@ proposals out on a 64-bit AXI4-Stream, highest score first. It is one flat
 block in ASAP7 at 850 MHz on an approved cell list, with eleven SRAM macros
 and an L-shaped outline whose notch holds the cluster's NoC router.
 
-![Layout of run r11: macros by function, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
+![Layout of release 1.0 (runs r11 and r12): macros by function, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
 
 ## Release 1.0
 
-Release 1.0 is built by `make handoff` from this repository. Its layout is
-that of run r11, the whole sign-off at commit 98954a9: SIGNOFF PASS, 28
-checks passed in both modes (func and shift) at the slow, typical and fast
-corners, with frozen, antenna, rebuilt, levels and faults not applicable and
-the record written by that run. The `ID` register reads 0x5a520106, version
-1 with six NMS lanes. The own checks pass on the same netlist: the cell
-audit, the scan shift through all eight chains, the four-state simulation
-and the view check.
+Release 1.0 is commit de8fc44. `make signoff` from a clean checkout of it
+(run r12) rebuilt the database and every view and ended in SIGNOFF PASS:
+29 checks passed in both modes (func and shift) at the slow, typical and
+fast corners, the locked limits with the outline goal compared, and frozen,
+antenna, rebuilt, levels and faults not applicable. The own checks passed
+on the same netlist: the cell audit, the scan shift through all eight
+chains, the four-state simulation and the view check. The `ID` register
+reads 0x5a520106, version 1 with six NMS lanes. Later commits change
+documents and records only, unless `runs/README.rst` lists a newer run.
 
 The hand-off goes to `build/layout` with `make handoff`:
 
@@ -39,7 +40,7 @@ The hand-off goes to `build/layout` with `make handoff`:
 clock insertion, port budgets, power and drop per rail, routing in the
 notch and test.
 
-The targets and the measured results of run r11 are given in the next
+The targets and the measured results of run r12 are given in the next
 table. zouk_rpn is one flat level, so its flat timing is the sign-off's own.
 
 | Target | Required | Measured |
