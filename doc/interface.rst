@@ -202,7 +202,10 @@ word. The register file lives in the clk domain, so every access crosses to
 clk and back and takes at least two wait states. ``apb_pready`` is high for
 exactly one pclk cycle per access, in its access phase. An access to an address that
 is not in the map completes with ``apb_pslverr`` and has no effect, and reads
-there return 0. A write to a read-only register has no effect and no error.
+there return 0. A write to a read-only register (access RO in section 4.2)
+has no effect and completes with ``apb_pslverr`` from release 1.1. In release
+1.0 it completes without an error. A write to ``NMS_MAX_EXCESS`` keeps its
+action and completes without an error in both releases.
 
 While the clk domain is in reset, every access completes with
 ``apb_pslverr``, read data 0 and no effect. The pclk side learns of that
@@ -222,7 +225,8 @@ The global registers are in the next table. Reset values apply after
 =======  ==================  ======  ==========  =========================================================
 Offset   Name                Access  Reset       Fields
 =======  ==================  ======  ==========  =========================================================
-0x000    ``ID``              RO      0x5a52010N  [31:16] 0x5a52, [15:8] version 1, [3:0] ``NMS_LANES``
+0x000    ``ID``              RO      0x5a5201RN  [31:16] 0x5a52, [15:8] version 1, [7:4] revision R,
+                                                 [3:0] ``NMS_LANES``
 0x004    ``CTRL``            RW      0           [0] ``RUN``
 0x008    ``STATUS``          RO      \-          [0] ``IDLE``, [1] ``ZEROING``, [2] ``SEEKING``
 0x00c    ``IRQ_STATUS``      RW1C    0           [0] frame done, [1] sequence, [2] count, [3] keep,
@@ -234,6 +238,10 @@ Offset   Name                Access  Reset       Fields
 0x020    ``NMS_MAX_EXCESS``  RO, W   0x00008000  [15:0] signed, largest per-candidate excess; any write,
                                                  whatever its strobes, sets it back to 0x8000
 =======  ==================  ======  ==========  =========================================================
+
+The revision R in ``ID[7:4]`` is 0 in release 1.0 and 1 from release 1.1,
+so release 1.1 with six lanes reads 0x5a520116. Reads return 0 in bits that
+no field names.
 
 Each level l (0 to 4) has eight registers at 0x100 + 0x20 x l, in the next
 table. The writable ones reset to 0.
@@ -339,6 +347,12 @@ Proposal merge and the next          The next frame's first keep waits until the
 frame's first keep                   every entry of the frame.
 Configuration write during a level   Takes effect from the next level (section 4.3).
 APB access and clk-domain reset      Completes with ``apb_pslverr`` and no effect.
+Read-only write and clk-domain       Completes with ``apb_pslverr`` and no effect (release 1.1). An
+reset                                access that the clk side finished just before ``rst_n`` fell
+                                     (section 4.1) ends with the register file's error, so the
+                                     write never ends without ``apb_pslverr``.
+Read-only write as the first access  Completes with ``apb_pslverr`` and no effect (release 1.1), as
+after either reset                   at any other time.
 APB access and pclk-domain reset     Dropped, no effect. ``apb_pready`` stays low in reset.
 ``NMS_MAX_EXCESS`` write and an      The write wins, and the update of that cycle is lost.
 update in the same cycle
@@ -353,3 +367,17 @@ frame                                the first beat of the next frame (section 2
 Error on the last beat of a frame    The frame is aborted. Its complete levels run through NMS, and
                                      only the end beat is sent.
 ===================================  =================================================================
+
+7. Releases
+===========
+
+The next table lists what changed at the ports and registers in each
+release.
+
+=======  ==========  ===========================================================
+Release  ``ID``      Change
+=======  ==========  ===========================================================
+1.0      0x5a52010N  First release.
+1.1      0x5a52011N  A write to a read-only register completes with
+                     ``apb_pslverr``. ``ID[7:4]`` holds the revision.
+=======  ==========  ===========================================================
