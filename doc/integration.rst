@@ -160,12 +160,12 @@ requirement larger. A model that differs there is pessimistic.
 5. Power
 ========
 
-At the workload the block draws 79.2 mW, 75.2 mW of it in the eleven
-macros, which is 113 mA into VDD and out of VSS at 0.7 V. Each net has 19
-supply pins on M9, 1.6 um wide at a 10.8 um pitch, VSS offset 3.2 um west of
-VDD. The static drop inside the block, with ideal supplies at those pins and
-every macro at 4 mW, is given in the next table against the limit of 2% per
-rail.
+In the release run r12 the block draws 79.1 mW at the workload, 75.2 mW of
+it in the eleven macros, which is 113 mA into VDD and out of VSS at 0.7 V.
+Each net has 19 supply pins on M9, 1.6 um wide at a 10.8 um pitch, VSS
+offset 3.2 um west of VDD. The static drop inside the block, with ideal
+supplies at those pins and every macro at 4 mW, is given in the next table
+against the limit of 2% per rail.
 
 ====  ===============  ========================  ================================
 Rail  Drop in block    Worst place               Left to the parent of 2% a rail
