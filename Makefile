@@ -59,7 +59,7 @@ export QT_QPA_PLATFORM = offscreen
 
 .PHONY: floorplan grid place cts route finish views gds image handoff early hold-report hold-shift view-check pin-table \
         signoff-layout check-floorplan check-floorplan-bad outline clean-pnr FORCE \
-        ci ci-function ci-equiv signoff clock-report
+        ci ci-function ci-equiv signoff clock-report release-compare-bad
 
 # ----------------------------------------------------------------
 # Stage runner
@@ -341,6 +341,29 @@ check-floorplan-bad: | $(P)
 	done; echo "check_floorplan rejects the bad case"
 
 # ----------------------------------------------------------------
+# Release comparison on its bad case
+# ----------------------------------------------------------------
+# The committed case moves a pin, swaps two pins along the south edge,
+# cuts an obstruction and delays one arc, so the comparison must fail
+# on the abstract and still list the arc.
+RELEASE_CASE := tests/cases/release_compare
+
+release-compare-bad: | $(P)
+	@$(PYTHON) scripts/compare_releases.py --base-lef $(RELEASE_CASE)/base.lef --new-lef $(RELEASE_CASE)/new.lef \
+	  --base-liberty slow=$(RELEASE_CASE)/base_slow.lib --base-liberty fast=$(RELEASE_CASE)/base_fast.lib \
+	  --new-liberty slow=$(RELEASE_CASE)/new_slow.lib --new-liberty fast=$(RELEASE_CASE)/new_fast.lib \
+	  --rst $(P)/release_compare_bad.rst --csv $(P)/release_compare_bad.csv \
+	  > $(P)/release_compare_bad.log 2>&1 && { echo "compare_releases passed a bad release"; exit 1; } ; \
+	for fault in "pin c: M5 shapes changed" "obstruction on M3 changed" "pin order on south edge changed"; do \
+	  grep -q "FAIL $$fault" $(P)/release_compare_bad.log || { echo "missed: $$fault"; exit 1; }; \
+	done; \
+	grep -q "^abstract: 5 differences" $(P)/release_compare_bad.log || { echo "missed: the summary line"; exit 1; }; \
+	grep -q "slow: y clk rising_edge non_unate differs by 12 ps" $(P)/release_compare_bad.log \
+	  && grep -q "^slow,y,clk rising_edge non_unate,.*,12,ps,differs," $(P)/release_compare_bad.csv \
+	  || { echo "missed: the slow clk to y arc"; exit 1; }; \
+	echo "compare_releases rejects the bad case"
+
+# ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
 CI_CHECKS := lock,design,bench,coverage,mutants
@@ -351,7 +374,7 @@ ci-function:
 ci-equiv: place
 	$(MAKE) equiv EQUIV_NETLIST=$(P)/6_detail_place.v EQUIV_NAME=placed FRONTEND=
 
-ci: ci-function unit unit-bad audit-selftest check-floorplan-bad place audit ci-equiv early
+ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare-bad place audit ci-equiv early
 
 # ----------------------------------------------------------------
 # Full sign-off from a clean build
