@@ -16,6 +16,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))tools.mk
 CHECK_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(HANDOFF)/$(TOP).v)
 CHAINS       ?= $(PNR_DIR)/scan_order.json
 CHECKS_DIR   ?= build/checks
+NETLIST_TESTS ?= tests/netlist
 CHECK_DIR    ?= $(CHECKS_DIR)
 
 PYTHON       ?= python3
@@ -68,7 +69,7 @@ scan-shift: $(CELL_MODELS)
 	  --plusargs $(CHECK_DIR)/scan_expect.f > $(CHECK_DIR)/scan_trace.log 2>&1; \
 	  status=$$?; cat $(CHECK_DIR)/scan_trace.log; \
 	  [ $$status -eq 0 ] || { echo "scan-shift: FAIL, chains do not trace as planned"; exit 1; }
-	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) tests/netlist/scan_shift_tb.sv \
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) $(NETLIST_TESTS)/scan_shift_tb.sv \
 	  > $(CHECK_DIR)/scan_shift.f
 	$(call sim_run,scan_shift_tb,$(CHECK_DIR)/scan_shift.f,-f $(CHECK_DIR)/scan_expect.f,$(CHECK_DIR)/scan_shift.log,SCAN SHIFT PASS)
 
@@ -80,7 +81,7 @@ four-state: $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)
 	@test -f $(CHECK_NETLIST) || { echo "four-state: FAIL, $(CHECK_NETLIST) is missing"; exit 1; }
 	@echo "four-state: $(CHECK_NETLIST), starts $(FOUR_STATE_STARTS)"
-	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) tests/netlist/four_state_tb.sv \
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) $(NETLIST_TESTS)/four_state_tb.sv \
 	  > $(CHECK_DIR)/four_state.f
 	$(foreach start,$(FOUR_STATE_STARTS),$(call sim_run,four_state_tb,$(CHECK_DIR)/four_state.f,-initreg $(start),$(CHECK_DIR)/four_state_$(subst :,,$(start)).log,FOUR STATE PASS)$(newline))
 
