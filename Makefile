@@ -374,13 +374,19 @@ ci-function:
 ci-equiv: place
 	$(MAKE) equiv EQUIV_NETLIST=$(P)/6_detail_place.v EQUIV_NAME=placed FRONTEND=
 
-ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare-bad place audit ci-equiv early
+ci: ci-function eco-ci unit unit-bad audit-selftest check-floorplan-bad release-compare-bad place audit ci-equiv early
 
 # ----------------------------------------------------------------
 # Full sign-off from a clean build
 # ----------------------------------------------------------------
+# Release 1.0 is rebuilt and signed off first, then the ECO of release
+# 1.1 on its routed database. The two runs go one after the other, so
+# that each has the cores to itself.
 signoff: handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/$(TOP)
+	$(MAKE) --no-print-directory scan-shift four-state view-check
+	$(MAKE) --no-print-directory eco-signoff eco-plan-bad eco-checks eco-compare
 
 include tools/checks.mk
 include tools/unit.mk
+include eco/eco.mk

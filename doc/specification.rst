@@ -439,3 +439,88 @@ of run r11 held 49,529 placed instances from 44,487 synthesized cells, of
 them 1,659 hold cells. The rest of the difference is taps, the clock tree,
 the scan enable tree and the port buffers. The sign-off ceiling on
 synthesized cells is 100,000.
+
+12. Release 1.1 ECO
+===================
+
+Release 1.1 makes a write to a read-only register end with an error and
+sets the revision in ``ID[7:4]`` (interface document, sections 4.1 and 7).
+Release 1.0 is the frozen base. Its RTL, testbench and layout scripts are
+unchanged, so that ``make`` still rebuilds its routed database, and the
+change is an ECO on that database.
+
+12.1 Patch
+----------
+
+``eco/release_1_1.patch`` changes the register file, the reference model,
+the case generators, the port-level and register unit testbenches and the
+four-state netlist test. ``make eco-source`` copies the frozen sources to
+``build/eco/src``, applies the patch there and writes the cases again with
+the patched generators. ``make eco-synth`` synthesizes the patched copy
+with the approved library and the release 1.0 settings.
+
+In the patched register file a write completes with an error when the
+address is not mapped or holds a read-only register. The decode uses the
+region and offset signals that the read path already has, so the error
+register gains one term, and ``ID`` changes only in bit 4.
+
+12.2 Edit
+---------
+
+``eco/eco_netlist.py`` compares the patched synthesis with the netlist of
+the release 1.0 database. Synthesis restructures logic far from an edit, so
+6,099 register inputs differ in structure between the two syntheses, and
+the comparison is made by function. Both netlists are simulated on 16,384
+random patterns with every register, macro output and input port as a
+named source, since the layout keeps those names. Only the two inputs in
+the next table differ, and each gets the smaller of two patches: the new
+cone, copied from the synthesis until a value is met that a routed net
+already carries, or one gate that joins the present value with such a net.
+
+==================================  ========================================  =====
+Changed input                       Patch                                     Cells
+==================================  ========================================  =====
+``response_error_q`` data           Cone of the patched synthesis (NAND4,     3
+                                    AO32, AO21), from ten routed nets
+``response_read_data_q[4]`` data    OR of the present value and the routed    1
+                                    net that decodes a read of ``ID``
+==================================  ========================================  =====
+
+The full cone of bit 4 would take 46 cells, because synthesis rebuilt the
+whole read multiplexer of that bit. The edited netlist is simulated again
+on 16,384 other patterns and must match the patched synthesis at every
+input, and the sign-off equivalence check proves it. The script must fail
+when the edit is chosen on two patterns (``make eco-plan-bad``).
+
+The layout stages start from the routed release 1.0 database. The edit
+stage takes the fill out, creates the cells at the middle of the cells on
+their nets, connects them, legalizes them with every old cell locked,
+routes the changed nets incrementally and extracts. The routed repair
+stages of the flow then run in both modes, and the finish stage fills the
+gaps again, under the names that release 1.0 had wherever no new cell
+lies. The finished database takes the final stage's name in
+``build/eco/pnr``, so that the hand-off rules build the views of release
+1.1 into ``build/eco/layout``.
+
+12.3 Frozen figures
+-------------------
+
+The goals of the ECO's sign-off configuration follow from the edit. The
+cells added are the four of the table above. No routed cell is removed,
+because the present value of the error register also feeds other logic and
+the OR gate reads the old value of bit 4. No old cell moves, because every
+old cell is locked while the new ones are legalized. The nets rerouted are
+the 17 whose pins change, as the next table counts them.
+
+=============================================================  =====
+Nets                                                           Count
+=============================================================  =====
+Outputs of the four new cells                                  4
+Routed nets that gain an input of a new cell                   12
+Data net of the error register, which loses that register      1
+=============================================================  =====
+
+The old data net of bit 4 loses the register's buffer and gains the OR
+gate's input, so it is counted once among the twelve. The goals leave no
+room for the routed repair stages, which add or resize no cell here. A
+cell that they added would fail the goals and need its own reason.

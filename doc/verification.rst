@@ -362,3 +362,88 @@ open.
   the counters.
 * Other seeds. The tables are fixed, and the seed only changes the NMS
   testbench's ``keep_ready`` and the gaps between levels.
+
+9. Release 1.1 testbench
+========================
+
+Release 1.1 changes the register file as interface sections 4.1 and 7
+state. Its testbench, model and unit testbench are a patch of the release
+1.0 files (specification, section 12), and the run list stays at twelve
+runs. The patched generators write the cases into the patched copy, and the
+testbench reads the cases beside its own source unless ``+cases=DIR`` names
+another folder.
+
+9.1 Added checks
+----------------
+
+A new script operation reads a register, writes the complement of that
+value with a given byte strobe, expects ``apb_pslverr`` and reads the
+register again, which must be unchanged. The runs use it as the next table
+shows.
+
+=============  ==========================================================================
+Run            Added stimulus and checks
+=============  ==========================================================================
+every run      ``ID[31:4]`` is 0x5a52011 in the scripts and at every first access
+config         The operation on all 14 read-only registers (``ID``, ``STATUS``,
+               ``FRAME_COUNT``, ``DISCARD_COUNT`` and each level's ``NMS_CYCLES`` and
+               ``RESULT``) with strobes 0xf, 0, 1, 2, 4, 8 and 0xe, then the model's values
+               of the registers that it knows. A write to ``NMS_MAX_EXCESS`` with no strobe
+               ends without an error and sets it back to 0x8000
+errors         The operation on ``STATUS`` and ``DISCARD_COUNT`` after every abort, and on
+               ``FRAME_COUNT`` and level 0 ``RESULT`` at the end
+clkreset       A read-only write to ``DISCARD_COUNT`` while ``rst_n`` is low ends with
+               ``apb_pslverr`` and leaves the count as the discard check expects. The first
+               access after the release is a read-only write to ``ID``. The loop of
+               ``rst_n`` falling in each cycle of a transfer gets a read-only write, which
+               never ends without ``apb_pslverr``, through ``ID``, ``STATUS``,
+               ``FRAME_COUNT``, ``DISCARD_COUNT`` and level 0 ``NMS_CYCLES`` and ``RESULT``
+apbreset       At every odd transfer edge the first access after ``presetn`` is a
+               read-only write to ``ID``, which ends with ``apb_pslverr``
+=============  ==========================================================================
+
+The unit testbench of the register file checks the error of every request
+one cycle later. Its table adds read-only writes with strobes 0xf, 1 and 0,
+read-only writes back to back with reads, and a write to ``FRAME_COUNT`` in
+the cycle of a frame done event, after which the count still rises.
+Writable registers and ``NMS_MAX_EXCESS`` are written without an error,
+unmapped addresses end with one and read 0, and ``ID`` reads 0x5a520116.
+
+9.2 Results
+-----------
+
+The patched testbench passed all twelve runs on the patched RTL, in the
+simulator and in Verilator, and the patched unit testbench passed with its
+nine planted faults caught. On the release 1.0 register file the patched
+testbench failed all twelve runs, the first error of the config run being
+``write of read-only 0x000, strobe f: pslverr 0``. With only the revision
+set on that file, config, errors, clkreset and apbreset still failed, so
+the read-only checks catch the change on their own. The release 1.0
+testbench still passes on release 1.0. The sign-off configuration of the
+ECO plants the release 1.0 register file as a fault that the bench check
+must catch.
+
+The mutants that the sign-off drew in the patched RTL were all caught (30
+of 30, and 20 of 20 with one proved equivalent), but none fell on the new
+lines. Twelve edits of those lines were therefore run by hand on both
+testbenches, and eleven failed. The one that passed drops the level-region
+term from the read-only decode, which cannot change behaviour, because the
+only other mapped addresses with offset 6 or 7 are ``FRAME_COUNT`` and
+``DISCARD_COUNT``, both read-only, and unmapped addresses end with an error
+anyway.
+
+9.3 Not covered
+---------------
+
+* No effect of a read-only write while ``rst_n`` is low is seen only through
+  ``DISCARD_COUNT``, because every register is held in reset.
+* The first access after ``presetn`` writes ``ID``, whose value cannot
+  change, so its lack of effect is not observable there.
+* ``STATUS`` and ``NMS_CYCLES`` are compared only before and after the
+  write, because the model does not predict them.
+* The ``rst_n`` loop reaches level 0's ``NMS_CYCLES`` and ``RESULT`` only.
+  The config run covers all five levels.
+* ``presetn`` falling during a read-only write is not run apart from other
+  accesses.
+* The testbench exits with 0 on ``BENCH FAIL``, as in release 1.0, so the
+  verdict rests on the printed line.

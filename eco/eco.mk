@@ -1,0 +1,158 @@
+# ----------------------------------------------------------------
+# eco.mk
+# Release 1.1 ECO on the routed database of release 1.0
+# ----------------------------------------------------------------
+
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCH   := eco/release_1_1.patch
+ECO_SYNTH   := $(ECO_DIR)/synth
+ECO_PNR     := $(ECO_DIR)/pnr
+ECO_HANDOFF := $(ECO_DIR)/layout
+ECO_CONFIG  := signoff/$(TOP)_eco.toml
+ECO_TREES   := rtl tb model tests sim
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
+BASE_PNR    := build/pnr
+
+.PHONY: eco-source eco-synth eco-plan eco-plan-bad eco eco-handoff eco-compare eco-checks eco-ci eco-signoff
+
+# ----------------------------------------------------------------
+# Patched copy of the release 1.0 sources
+# ----------------------------------------------------------------
+# The frozen trees are copied, the patch is applied to the copy, and the
+# stimulus is written again by the patched generators.
+ECO_SOURCES := $(ECO_PATCH) $(shell find $(ECO_TREES) -type f 2>/dev/null | sort)
+
+$(ECO_SRC)/applied: $(ECO_SOURCES)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	$(PYTHON) $(ECO_SRC)/model/generate_cases.py > $(ECO_SRC)/generate_cases.log
+	$(PYTHON) $(ECO_SRC)/model/generate_unit_cases.py --out $(ECO_SRC)/tests/unit > $(ECO_SRC)/generate_unit_cases.log
+	touch $@
+
+eco-source: $(ECO_SRC)/applied
+
+# ----------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth FRONTEND_RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH)
+
+# ----------------------------------------------------------------
+# Edit from the patched synthesis and the routed netlist
+# ----------------------------------------------------------------
+ECO_ABS := $(abspath $(ECO_PNR))
+
+$(ECO_PNR) $(ECO_PNR)/logs:
+	@mkdir -p $@
+
+$(ECO_PNR)/eco_plan.hash: eco-synth finish FORCE | $(ECO_PNR)
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(BASE_PNR)/10_finish.hash $(ECO_SYNTH)/$(TOP).v eco/eco_netlist.py $(LIB_LISTS)
+
+$(ECO_PNR)/eco_plan.tcl: $(ECO_PNR)/eco_plan.hash
+	$(PYTHON) eco/eco_netlist.py --patched $(ECO_SYNTH)/$(TOP).v --routed $(BASE_PNR)/$(TOP).v \
+	  --def $(BASE_PNR)/10_finish.def --liberty $(LIB_DIR)/liberty_ss.txt --liberty $(LIB_DIR)/macro_liberty.txt \
+	  --cells $(LIB_DIR)/cells.tsv --inserted 'scan_out*' --tcl $@ --report $(ECO_PNR)/eco_plan.json
+
+eco-plan: $(ECO_PNR)/eco_plan.tcl
+
+# The plan must fail where too few patterns tell nets apart.
+eco-plan-bad: $(ECO_PNR)/eco_plan.tcl
+	@if $(PYTHON) eco/eco_netlist.py --patched $(ECO_SYNTH)/$(TOP).v --routed $(BASE_PNR)/$(TOP).v \
+	  --def $(BASE_PNR)/10_finish.def --liberty $(LIB_DIR)/liberty_ss.txt --liberty $(LIB_DIR)/macro_liberty.txt \
+	  --cells $(LIB_DIR)/cells.tsv --inserted 'scan_out*' --patterns 2 --tcl $(ECO_PNR)/eco_plan_bad.tcl \
+	  --report $(ECO_PNR)/eco_plan_bad.json > $(ECO_PNR)/eco_plan_bad.log 2>&1; then \
+	  echo "eco_netlist passed an edit chosen on two patterns"; exit 1; fi; \
+	grep -q "differs from the patched synthesis" $(ECO_PNR)/eco_plan_bad.log \
+	  || { echo "eco_netlist failed without its check's message, see $(ECO_PNR)/eco_plan_bad.log"; exit 1; }; \
+	echo "eco_netlist rejects an edit chosen on two patterns"
+
+# ----------------------------------------------------------------
+# Layout stages of the ECO
+# ----------------------------------------------------------------
+# eco_stage(name, environment)
+define eco_stage
+	@mkdir -p $(ECO_PNR)/logs
+	@echo "== eco $(1)"
+	@/usr/bin/time -f "$(1): %e s wall, %M kB" -o $(ECO_PNR)/logs/$(1).time \
+	  env PNR_DIR=$(ECO_ABS) $(2) $(PNR_CMD) -exit -no_init -threads $(THREADS) \
+	  -log $(ECO_PNR)/logs/$(1).log $(FLOW)/$(1).tcl > /dev/null || { tail -20 $(ECO_PNR)/logs/$(1).log; exit 1; }
+	@$(PYTHON) $(FLOW)/check_log.py $(ECO_PNR)/logs/$(1).log
+	@cat $(ECO_PNR)/logs/$(1).time
+endef
+
+$(ECO_PNR)/plan.tcl $(ECO_PNR)/plan.json $(ECO_PNR)/scan_order.json: $(ECO_PNR)/%: $(BASE_PNR)/% | $(ECO_PNR)
+	cp $< $@
+
+$(ECO_PNR)/eco_edit.hash: $(ECO_PNR)/eco_plan.hash $(ECO_PNR)/eco_plan.tcl FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(ECO_PNR)/eco_plan.hash $(ECO_PNR)/eco_plan.tcl $(FLOW)/eco_edit.tcl $(COMMON)
+
+$(ECO_PNR)/eco_edit.odb: $(ECO_PNR)/eco_edit.hash
+	$(call eco_stage,eco_edit,ECO_BASE_DB=$(abspath $(BASE_PNR))/10_finish.odb ECO_EDIT=$(ECO_ABS)/eco_plan.tcl)
+
+$(ECO_PNR)/eco_func.hash: $(ECO_PNR)/eco_edit.hash FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $< $(FLOW)/eco_func.tcl $(FLOW)/eco.tcl $(COMMON)
+
+$(ECO_PNR)/eco_func.odb: $(ECO_PNR)/eco_func.hash $(ECO_PNR)/eco_edit.odb
+	$(call eco_stage,eco_func,)
+
+$(ECO_PNR)/eco_shift.hash: $(ECO_PNR)/eco_func.hash FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $< $(FLOW)/eco_shift.tcl $(FLOW)/eco.tcl $(COMMON) $(SHIFT_SDC)
+
+$(ECO_PNR)/eco_shift.odb: $(ECO_PNR)/eco_shift.hash $(ECO_PNR)/eco_func.odb
+	$(call eco_stage,eco_shift,)
+
+$(ECO_PNR)/10_finish.hash: $(ECO_PNR)/eco_shift.hash $(ECO_PNR)/plan.tcl FORCE
+	@$(PYTHON) $(FLOW)/stamp.py $@ $< $(FLOW)/eco_finish.tcl $(COMMON) $(ECO_PNR)/plan.tcl
+
+$(ECO_PNR)/10_finish.odb: $(ECO_PNR)/10_finish.hash $(ECO_PNR)/eco_shift.odb
+	$(call eco_stage,eco_finish,)
+
+eco: $(ECO_PNR)/10_finish.odb
+
+# ----------------------------------------------------------------
+# Hand-off of release 1.1
+# ----------------------------------------------------------------
+# The hand-off rules run again on the ECO folder, which must not rebuild
+# its finished database.
+ECO_VIEWS := $(addprefix $(ECO_HANDOFF)/,$(HANDOFF_FILES)) $(ECO_HANDOFF)/func.sdc $(ECO_HANDOFF)/shift.sdc
+
+eco-handoff: eco $(ECO_PNR)/plan.json $(ECO_PNR)/scan_order.json
+	$(MAKE) --no-print-directory -o $(ECO_ABS)/10_finish.odb PNR_DIR=$(ECO_ABS) HANDOFF=$(ECO_HANDOFF) $(ECO_VIEWS)
+	$(MAKE) --no-print-directory audit AUDIT_NETLIST=$(ECO_HANDOFF)/$(TOP).v FRONTEND=
+
+# ----------------------------------------------------------------
+# Comparison with the hand-off of release 1.0
+# ----------------------------------------------------------------
+# The abstracts must be equal, and every difference of the timing
+# models is listed by port.
+ECO_COMPARE := $(ECO_HANDOFF)/release_compare
+
+$(ECO_COMPARE).rst: $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib \
+    $(ECO_HANDOFF)/$(TOP).lef $(ECO_HANDOFF)/$(TOP)_slow.lib $(ECO_HANDOFF)/$(TOP)_fast.lib scripts/compare_releases.py
+	$(PYTHON) scripts/compare_releases.py --base-lef $(HANDOFF)/$(TOP).lef --new-lef $(ECO_HANDOFF)/$(TOP).lef \
+	  --base-liberty slow=$(HANDOFF)/$(TOP)_slow.lib --base-liberty fast=$(HANDOFF)/$(TOP)_fast.lib \
+	  --new-liberty slow=$(ECO_HANDOFF)/$(TOP)_slow.lib --new-liberty fast=$(ECO_HANDOFF)/$(TOP)_fast.lib \
+	  --rst $@ --csv $(ECO_COMPARE).csv
+
+eco-compare: $(ECO_COMPARE).rst
+
+# ----------------------------------------------------------------
+# Checks of the ECO netlist
+# ----------------------------------------------------------------
+ECO_NETLIST_CHECKS := NETLIST=$(ECO_HANDOFF)/$(TOP).v CHAINS=$(ECO_PNR)/scan_order.json CHECK_DIR=build/checks/eco \
+                      NETLIST_TESTS=$(ECO_SRC)/tests/netlist
+
+eco-checks: eco-handoff
+	$(MAKE) --no-print-directory scan-shift four-state $(ECO_NETLIST_CHECKS)
+	$(MAKE) --no-print-directory -o $(ECO_ABS)/10_finish.odb PNR_DIR=$(ECO_ABS) HANDOFF=$(ECO_HANDOFF) view-check
+
+# ----------------------------------------------------------------
+# Continuous integration and sign-off of the ECO
+# ----------------------------------------------------------------
+eco-ci: eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/$(TOP)_eco.ci
+
+eco-signoff: eco-handoff
+	$(SIGNOFF) run $(ECO_CONFIG) -j 8 --out $(SIGNOFF_OUT)/$(TOP)_eco
