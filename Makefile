@@ -79,6 +79,11 @@ endef
 $(P) $(P)/logs:
 	@mkdir -p $@
 
+# A run that only writes the views of a finished database elsewhere, such
+# as the ECO's, sets VIEWS_ONLY and sees no stage rules, so that it cannot
+# restamp or rebuild a stage in that folder.
+ifndef VIEWS_ONLY
+
 $(P)/lib.hash: FORCE | $(P)
 	@test -f $(LIB_DIR)/lef.txt || { echo "$(LIB_DIR)/lef.txt is missing: run make lib"; exit 1; }
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(LIB_LISTS) $(shell cat $(LIB_LISTS) 2>/dev/null)
@@ -145,6 +150,8 @@ $(eval $(call stage_rule,9_detail_route,8_global_route))
 $(eval $(call stage_rule,9_eco_func,9_detail_route,$(FLOW)/eco.tcl))
 $(eval $(call stage_rule,9_eco_shift,9_eco_func,$(FLOW)/eco.tcl $(SHIFT_SDC)))
 $(eval $(call stage_rule,10_finish,9_eco_shift))
+
+endif
 
 # ----------------------------------------------------------------
 # Stage targets

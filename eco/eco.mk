@@ -114,12 +114,12 @@ eco: $(ECO_PNR)/10_finish.odb
 # ----------------------------------------------------------------
 # Hand-off of release 1.1
 # ----------------------------------------------------------------
-# The hand-off rules run again on the ECO folder, which must not rebuild
-# its finished database.
+# The hand-off rules run again on the ECO folder, without the stage rules,
+# so that nothing rebuilds or restamps its finished database.
 ECO_VIEWS := $(addprefix $(ECO_HANDOFF)/,$(HANDOFF_FILES)) $(ECO_HANDOFF)/func.sdc $(ECO_HANDOFF)/shift.sdc
 
 eco-handoff: eco $(ECO_PNR)/plan.json $(ECO_PNR)/scan_order.json
-	$(MAKE) --no-print-directory -o $(ECO_ABS)/10_finish.odb PNR_DIR=$(ECO_ABS) HANDOFF=$(ECO_HANDOFF) $(ECO_VIEWS)
+	$(MAKE) --no-print-directory VIEWS_ONLY=1 PNR_DIR=$(ECO_ABS) HANDOFF=$(ECO_HANDOFF) $(ECO_VIEWS)
 	$(MAKE) --no-print-directory audit AUDIT_NETLIST=$(ECO_HANDOFF)/$(TOP).v FRONTEND=
 
 # ----------------------------------------------------------------
@@ -146,7 +146,7 @@ ECO_NETLIST_CHECKS := NETLIST=$(ECO_HANDOFF)/$(TOP).v CHAINS=$(ECO_PNR)/scan_ord
 
 eco-checks: eco-handoff
 	$(MAKE) --no-print-directory scan-shift four-state $(ECO_NETLIST_CHECKS)
-	$(MAKE) --no-print-directory -o $(ECO_ABS)/10_finish.odb PNR_DIR=$(ECO_ABS) HANDOFF=$(ECO_HANDOFF) view-check
+	$(MAKE) --no-print-directory VIEWS_ONLY=1 PNR_DIR=$(ECO_ABS) HANDOFF=$(ECO_HANDOFF) view-check
 
 # ----------------------------------------------------------------
 # Continuous integration and sign-off of the ECO
