@@ -14,7 +14,7 @@ ECO_TREES   := rtl tb model tests sim
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
 BASE_PNR    := build/pnr
 
-.PHONY: eco-source eco-synth eco-plan eco-plan-bad eco eco-handoff eco-compare eco-checks eco-ci eco-signoff
+.PHONY: eco-source eco-synth eco-plan eco-plan-bad eco eco-handoff eco-compare eco-checks eco-unit eco-ci eco-signoff
 
 # ----------------------------------------------------------------
 # Patched copy of the release 1.0 sources
@@ -151,7 +151,12 @@ eco-checks: eco-handoff
 # ----------------------------------------------------------------
 # Continuous integration and sign-off of the ECO
 # ----------------------------------------------------------------
-eco-ci: eco-source
+# The unit testbenches of the patched copy, with their planted faults
+eco-unit: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(abspath tools/unit.mk) unit unit-bad \
+	  UNIT_DIR=$(abspath $(ECO_DIR))/unit
+
+eco-ci: eco-source eco-unit
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/$(TOP)_eco.ci
 
 eco-signoff: eco-handoff
