@@ -22,6 +22,8 @@ r09    620492b   make signoff, clean       +61 (c)    0      +11 (c)    0       
 r10    4c7582e   make signoff, clean (d)   +79 (c)    0      +15 (c)    0         0            49344  6555    ``r10_closure.rst``
 r11    98954a9   full sign-off, recorded   +48 (c)    0      +16 (c)    0         0            49529  6552    ``r10_closure.rst``
 r12    de8fc44   make signoff, release     +48 (c)    0      +16 (c)    0         0            49529  6552    ``r12_release.rst``
+r13    6275ba7   ECO sign-off, recorded    +48 (c)    0      +16 (c)    0         0            49533  6552    ``r13_eco.rst``
+r14    5eb41cd   make signoff, both (e)    +48 (c)    0      +16 (c)    0         0            49533  6552    ``r13_eco.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own
@@ -29,6 +31,12 @@ layout estimate met the clock by 2 ps.
 (b) After 6,722 hold buffers, most of them on scan paths.
 (c) Sign-off, SS setup and FF hold with extracted parasitics.
 (d) Every check passed but the record, whose figures had moved as intended.
+(e) Release 1.0 and its ECO, release 1.1, each signed off. The row gives
+release 1.1, and release 1.0 repeats r12.
+
+The database of run r11, which r12 and r14 repeat byte for byte, has a
+second record, ``r11_hold_functional.rst``, which traces its functional hold
+cells within one clock to their cause.
 
 Cells are synthesized cells for synthesis runs and placed instances without
 taps and fill for layouts. Run r07 passed every check of the sign-off but
