@@ -8,6 +8,13 @@ what chip integration must know beyond the interface document. Every figure
 comes from the layout of release 1.0 (runs r11 and r12, which built it alike),
 unless another run is named.
 
+Release 1.1 is an ECO on that layout (specification, section 12). It keeps
+the pins, outline, obstructions, clock tree, grid and scan chains, and adds
+four cells, so these notes hold for it too. ``make eco-handoff`` builds its
+views into ``build/eco/layout``. In run r14 its abstract equalled release
+1.0's, and its timing models differed by at most 2.45 ps at SS and 1.27 ps
+at FF, on ``scan_out[7]``, and by 0.03 ps or less elsewhere.
+
 1. Views
 ========
 

@@ -468,9 +468,9 @@ register gains one term, and ``ID`` changes only in bit 4.
 ---------
 
 ``eco/eco_netlist.py`` compares the patched synthesis with the netlist of
-the release 1.0 database. Synthesis restructures logic far from an edit, so
-6,099 register inputs differ in structure between the two syntheses, and
-the comparison is made by function. Both netlists are simulated on 16,384
+the release 1.0 database. Synthesis restructures logic far from an edit,
+so the two syntheses of run r13 differ in structure at 6,099 register
+inputs, and the comparison is made by function. Both netlists are simulated on 16,384
 random patterns with every register, macro output and input port as a
 named source, since the layout keeps those names. Only the two inputs in
 the next table differ, and each gets the smaller of two patches: the new
@@ -486,8 +486,8 @@ Changed input                       Patch                                     Ce
                                     net that decodes a read of ``ID``
 ==================================  ========================================  =====
 
-The full cone of bit 4 would take 46 cells, because synthesis rebuilt the
-whole read multiplexer of that bit. The edited netlist is simulated again
+The full cone of bit 4 would take 46 cells (the first edit of run r13),
+because synthesis rebuilt the whole read multiplexer of that bit. The edited netlist is simulated again
 on 16,384 other patterns and must match the patched synthesis at every
 input, and the sign-off equivalence check proves it. The script must fail
 when the edit is chosen on two patterns (``make eco-plan-bad``).

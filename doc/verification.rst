@@ -413,8 +413,8 @@ unmapped addresses end with one and read 0, and ``ID`` reads 0x5a520116.
 -----------
 
 The patched testbench passed all twelve runs on the patched RTL, in the
-simulator and in Verilator, and the patched unit testbench passed with its
-nine planted faults caught. On the release 1.0 register file the patched
+simulator and in Verilator, and the patched unit testbenches passed with
+their nine planted faults caught (``make eco-unit``, which CI runs). On the release 1.0 register file the patched
 testbench failed all twelve runs, the first error of the config run being
 ``write of read-only 0x000, strobe f: pslverr 0``. With only the revision
 set on that file, config, errors, clkreset and apbreset still failed, so
