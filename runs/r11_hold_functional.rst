@@ -145,6 +145,7 @@ catch this at the tree stage.
   skid to head gate pair, was not traced.
 - Like the report, each cell is counted by its worst path alone. The shift
   mode classes were not examined.
-- ``make hold-report`` was not run again, because its outputs for r11 were
-  newer than the database and its scripts, and the sorting gives the same
-  table from them.
+- The trace read the path lists that ``make hold-report`` wrote for r11.
+  The report was run again on the release 1.0 database of run r14, which
+  equals r11's byte for byte, and gave the same class table (580 endpoints
+  and 684 cells in this class, 1,659 hold cells in all).

@@ -116,8 +116,9 @@ checked, or rest on estimates:
   the sign-off's shift-mode timing.
 - 48 endpoints between clk and pclk, timed only in shift mode, take 131 hold
   cells, because the two trees are not balanced for shift.
-- 684 hold cells sit on functional paths within clk, 278 of them because
-  the SRAM clock buffers load one root branch of the register tree
+- 684 hold cells sit on functional paths within clk, against 292 in run
+  r09. 299 of them, against 21, repair paths into one root branch of the
+  register tree that the SRAM clock buffers load and make late
   (`runs/r11_hold_functional.rst`). The fix is left to a later release,
   since release 1.1 keeps the tree.
 - The ECO's choice of routed nets rests on random simulation, and its
