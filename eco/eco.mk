@@ -159,5 +159,5 @@ eco-unit: eco-source
 eco-ci: eco-source eco-unit
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/$(TOP)_eco.ci
 
-eco-signoff: eco-handoff
+eco-signoff: eco-handoff $(HANDOFF)/$(TOP).def
 	$(SIGNOFF) run $(ECO_CONFIG) -j 8 --out $(SIGNOFF_OUT)/$(TOP)_eco
