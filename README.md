@@ -35,8 +35,10 @@ The own checks passed on both final netlists: the cell audit, the scan
 shift through all eight chains, the four-state simulation and the view
 check. The edit's own check failed, as it must, on an edit chosen on two
 patterns. Later commits add the unit testbenches of the ECO's patched copy
-to CI and change documents and records only, unless `runs/README.rst` lists
-a newer run.
+to CI, let `make eco-signoff` alone build release 1.0's DEF first, and
+otherwise change documents and records only, unless `runs/README.rst` lists
+a newer run. CI (`.ci/run`) passed on commit bb21e39 in a fresh clone with
+an empty HOME, in 389 s.
 
 The hand-off of release 1.1 goes to `build/eco/layout` with `make
 eco-handoff`, in the same files as release 1.0's (below). Its abstract
