@@ -59,7 +59,7 @@ export QT_QPA_PLATFORM = offscreen
 
 .PHONY: floorplan grid place cts route finish views gds image handoff early hold-report hold-shift view-check pin-table \
         signoff-layout check-floorplan check-floorplan-bad outline clean-pnr FORCE \
-        ci ci-function ci-equiv signoff clock-report release-compare-bad
+        ci ci-function ci-equiv signoff clock-report release-compare release-compare-bad
 
 # ----------------------------------------------------------------
 # Stage runner
@@ -371,6 +371,28 @@ release-compare-bad: | $(P)
 	echo "compare_releases rejects the bad case"
 
 # ----------------------------------------------------------------
+# Comparison with the last release
+# ----------------------------------------------------------------
+# The abstract must equal the last release's, and every difference of
+# the timing models is listed by port.
+LAST_RELEASE  := 1.1
+RELEASE_VIEWS := $(addprefix build/releases/$(LAST_RELEASE)/,$(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib)
+RELEASE_OUT   := $(HANDOFF)/release_compare
+
+build/releases/%: releases/%.gz
+	@mkdir -p $(dir $@)
+	gunzip -c $< > $@
+
+$(RELEASE_OUT).rst: $(RELEASE_VIEWS) $(addprefix $(HANDOFF)/,$(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib) \
+    scripts/compare_releases.py
+	$(PYTHON) scripts/compare_releases.py --base-lef $(word 1,$(RELEASE_VIEWS)) --new-lef $(HANDOFF)/$(TOP).lef \
+	  --base-liberty slow=$(word 2,$(RELEASE_VIEWS)) --base-liberty fast=$(word 3,$(RELEASE_VIEWS)) \
+	  --new-liberty slow=$(HANDOFF)/$(TOP)_slow.lib --new-liberty fast=$(HANDOFF)/$(TOP)_fast.lib \
+	  --rst $@ --csv $(RELEASE_OUT).csv
+
+release-compare: $(RELEASE_OUT).rst
+
+# ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
 CI_CHECKS := lock,design,bench,coverage,mutants
@@ -381,18 +403,14 @@ ci-function:
 ci-equiv: place
 	$(MAKE) equiv EQUIV_NETLIST=$(P)/6_detail_place.v EQUIV_NAME=placed FRONTEND=
 
-ci: ci-function eco-ci unit unit-bad audit-selftest check-floorplan-bad release-compare-bad place audit ci-equiv early
+ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare-bad place audit ci-equiv early
 
 # ----------------------------------------------------------------
 # Full sign-off from a clean build
 # ----------------------------------------------------------------
-# Release 1.0 is rebuilt and signed off first, then the ECO of release
-# 1.1 on its routed database. The two runs go one after the other, so
-# that each has the cores to itself.
 signoff: handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/$(TOP)
-	$(MAKE) --no-print-directory scan-shift four-state view-check
-	$(MAKE) --no-print-directory eco-signoff eco-plan-bad eco-checks eco-compare
+	$(MAKE) --no-print-directory scan-shift four-state view-check release-compare
 
 include tools/checks.mk
 include tools/unit.mk

@@ -1,43 +1,23 @@
 # ----------------------------------------------------------------
 # eco.mk
-# Release 1.1 ECO on the routed database of release 1.0
+# Functional ECO on the routed database of the current release
 # ----------------------------------------------------------------
 
+# A change is made as an ECO by synthesizing the changed RTL into a
+# folder of its own and naming it on the command line:
+#   make eco-handoff eco-checks eco-compare ECO_SYNTH=build/next/synth
+# With no change pending, ECO_SYNTH is empty and these targets stop.
 ECO_DIR     := build/eco
-ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCH   := eco/release_1_1.patch
-ECO_SYNTH   := $(ECO_DIR)/synth
+ECO_SYNTH   ?=
 ECO_PNR     := $(ECO_DIR)/pnr
 ECO_HANDOFF := $(ECO_DIR)/layout
-ECO_CONFIG  := signoff/$(TOP)_eco.toml
-ECO_TREES   := rtl tb model tests sim
-ECO_RTL     := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
 BASE_PNR    := build/pnr
 
-.PHONY: eco-source eco-synth eco-plan eco-plan-bad eco eco-handoff eco-compare eco-checks eco-unit eco-ci eco-signoff
+.PHONY: eco-plan eco-plan-bad eco eco-handoff eco-compare eco-checks eco-pending
 
-# ----------------------------------------------------------------
-# Patched copy of the release 1.0 sources
-# ----------------------------------------------------------------
-# The frozen trees are copied, the patch is applied to the copy, and the
-# stimulus is written again by the patched generators.
-ECO_SOURCES := $(ECO_PATCH) $(shell find $(ECO_TREES) -type f 2>/dev/null | sort)
-
-$(ECO_SRC)/applied: $(ECO_SOURCES)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_TREES) $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
-	$(PYTHON) $(ECO_SRC)/model/generate_cases.py > $(ECO_SRC)/generate_cases.log
-	$(PYTHON) $(ECO_SRC)/model/generate_unit_cases.py --out $(ECO_SRC)/tests/unit > $(ECO_SRC)/generate_unit_cases.log
-	touch $@
-
-eco-source: $(ECO_SRC)/applied
-
-# ----------------------------------------------------------------
-# Synthesis of the patched RTL
-# ----------------------------------------------------------------
-eco-synth: eco-source
-	$(MAKE) --no-print-directory synth FRONTEND_RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH)
+eco-pending:
+	@test -n "$(ECO_SYNTH)" || { echo "eco: no change is pending, name its synthesis folder in ECO_SYNTH"; exit 1; }
+	@test -f $(ECO_SYNTH)/$(TOP).v || { echo "eco: $(ECO_SYNTH)/$(TOP).v is missing"; exit 1; }
 
 # ----------------------------------------------------------------
 # Edit from the patched synthesis and the routed netlist
@@ -47,7 +27,7 @@ ECO_ABS := $(abspath $(ECO_PNR))
 $(ECO_PNR) $(ECO_PNR)/logs:
 	@mkdir -p $@
 
-$(ECO_PNR)/eco_plan.hash: eco-synth finish FORCE | $(ECO_PNR)
+$(ECO_PNR)/eco_plan.hash: eco-pending finish FORCE | $(ECO_PNR)
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(BASE_PNR)/10_finish.hash $(ECO_SYNTH)/$(TOP).v eco/eco_netlist.py $(LIB_LISTS)
 
 $(ECO_PNR)/eco_plan.tcl: $(ECO_PNR)/eco_plan.hash
@@ -112,7 +92,7 @@ $(ECO_PNR)/10_finish.odb: $(ECO_PNR)/10_finish.hash $(ECO_PNR)/eco_shift.odb
 eco: $(ECO_PNR)/10_finish.odb
 
 # ----------------------------------------------------------------
-# Hand-off of release 1.1
+# Hand-off of the ECO
 # ----------------------------------------------------------------
 # The hand-off rules run again on the ECO folder, without the stage rules,
 # so that nothing rebuilds or restamps its finished database.
@@ -123,7 +103,7 @@ eco-handoff: eco $(ECO_PNR)/plan.json $(ECO_PNR)/scan_order.json
 	$(MAKE) --no-print-directory audit AUDIT_NETLIST=$(ECO_HANDOFF)/$(TOP).v FRONTEND=
 
 # ----------------------------------------------------------------
-# Comparison with the hand-off of release 1.0
+# Comparison with the hand-off of the base release
 # ----------------------------------------------------------------
 # The abstracts must be equal, and every difference of the timing
 # models is listed by port.
@@ -142,22 +122,8 @@ eco-compare: $(ECO_COMPARE).rst
 # Checks of the ECO netlist
 # ----------------------------------------------------------------
 ECO_NETLIST_CHECKS := NETLIST=$(ECO_HANDOFF)/$(TOP).v CHAINS=$(ECO_PNR)/scan_order.json CHECK_DIR=build/checks/eco \
-                      NETLIST_TESTS=$(ECO_SRC)/tests/netlist
+                      NETLIST_TESTS=tests/netlist
 
 eco-checks: eco-handoff
 	$(MAKE) --no-print-directory scan-shift four-state $(ECO_NETLIST_CHECKS)
 	$(MAKE) --no-print-directory VIEWS_ONLY=1 PNR_DIR=$(ECO_ABS) HANDOFF=$(ECO_HANDOFF) view-check
-
-# ----------------------------------------------------------------
-# Continuous integration and sign-off of the ECO
-# ----------------------------------------------------------------
-# The unit testbenches of the patched copy, with their planted faults
-eco-unit: eco-source
-	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(abspath tools/unit.mk) unit unit-bad \
-	  UNIT_DIR=$(abspath $(ECO_DIR))/unit
-
-eco-ci: eco-source eco-unit
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out $(SIGNOFF_OUT)/$(TOP)_eco.ci
-
-eco-signoff: eco-handoff $(HANDOFF)/$(TOP).def
-	$(SIGNOFF) run $(ECO_CONFIG) -j 8 --out $(SIGNOFF_OUT)/$(TOP)_eco

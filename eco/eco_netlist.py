@@ -3,21 +3,6 @@
 # eco_netlist.py
 # Changed cones between two syntheses, as a layout edit
 # ----------------------------------------------------------------
-"""Compare the synthesis of the patched RTL with the netlist of the frozen
-routed database, find the register, macro and port inputs whose function
-changed, and write the edit that gives the routed netlist the patched
-function with the fewest cells.
-
-Both netlists are simulated on the same random patterns, with every
-register, macro output and input port as a named source, since the layout
-keeps those names. An input whose value differs has changed. It gets
-either its new cone, copied cell by cell from the synthesis until a value
-is met that a routed net already has, or one gate that joins its present
-value with such a net, whichever takes fewer cells. Routed cells that no
-longer reach a register, macro or port are removed. The edited netlist is
-simulated again on new patterns and must match the synthesis at every
-input, and the sign-off equivalence check proves it.
-"""
 
 import argparse
 import fnmatch
@@ -761,7 +746,7 @@ def tcl_text(edit):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser = argparse.ArgumentParser(description="Layout edit from the changed cones of two syntheses")
     parser.add_argument("--patched", required=True, help="synthesis of the patched RTL")
     parser.add_argument("--routed", required=True, help="netlist of the frozen routed database")
     parser.add_argument("--patterns", type=int, default=16384, help="random patterns per net")

@@ -66,6 +66,30 @@ def level_register(level, offset):
     return LEVEL_BASE + LEVEL_STEP * level + offset
 
 
+# Revision in ID[7:4], 1 from release 1.1
+REVISION = 1
+
+
+def id_value(lanes):
+    return 0x5A520100 | REVISION << 4 | lanes
+
+
+READ_ONLY = {REG_ID, REG_STATUS, REG_FRAME_COUNT, REG_DISCARD_COUNT}
+for _level in range(NUM_LEVELS):
+    READ_ONLY.add(level_register(_level, OFF_NMS_CYCLES))
+    READ_ONLY.add(level_register(_level, OFF_RESULT))
+
+
+def mapped(address):
+    address &= 0xFFC
+    return address <= REG_NMS_MAX_EXCESS or LEVEL_BASE <= address < LEVEL_BASE + LEVEL_STEP * NUM_LEVELS
+
+
+def access_error(address, write):
+    """apb_pslverr of an access outside reset: unmapped, or a write of a read-only register."""
+    return not mapped(address) or (write and (address & 0xFFC) in READ_ONLY)
+
+
 # ----------------------------------------------------------------
 # Arithmetic helpers
 # ----------------------------------------------------------------
@@ -339,8 +363,10 @@ class Model:
         self.seeking = True
         self.frame = None
 
-    # register access
+    # register access, returns the error of the write
     def write(self, address, data, strobe=0xF):
+        if access_error(address, True):
+            return True
         address &= 0xFFC
         byte_mask = 0
         for byte in range(4):
@@ -348,12 +374,14 @@ class Model:
                 byte_mask |= 0xFF << (8 * byte)
         if address == REG_IRQ_STATUS:
             self.irq_status &= ~(data & byte_mask)
-            return
-        if address in WRITABLE:
+        elif address in WRITABLE:
             old = self.registers.get(address, 0)
             self.registers[address] = (old & ~byte_mask) | (data & byte_mask & WRITABLE[address])
+        return False
 
     def read(self, address):
+        if not mapped(address):
+            return 0
         address &= 0xFFC
         if address == REG_IRQ_STATUS:
             return self.irq_status

@@ -13,7 +13,7 @@ module four_state_tb;
   localparam int  IDLE_CLK       = 300;
   localparam int  REPORTED       = 8;
 
-  localparam logic [31:0] ID_VALUE = 32'h5a52_0106;
+  localparam logic [31:0] ID_VALUE = 32'h5a52_0116;
 
   // ----------------------------------------------------------------
   // Design in functional mode
@@ -154,13 +154,14 @@ module four_state_tb;
     end
   endtask
 
-  task automatic write(input logic [11:0] address, input logic [31:0] data);
+  task automatic write(input logic [11:0] address, input logic [31:0] data,
+                       input logic expected_error = 1'b0);
     logic [31:0] unused;
     logic slverr;
     apb_access(1'b1, address, data, unused, slverr);
     $display("write 0x%03h: 0x%08h, pslverr %b", address, data, slverr);
-    if (slverr !== 1'b0) begin
-      $error("write of 0x%03h ended with pslverr %b", address, slverr);
+    if (slverr !== expected_error) begin
+      $error("write of 0x%03h ended with pslverr %b, expected %b", address, slverr, expected_error);
       errors++;
     end
   endtask
@@ -184,6 +185,8 @@ module four_state_tb;
     $display("%0.3f ns: after idle, anc_tready %b, prop_tvalid %b, irq %b, scan_out %b",
              $realtime, anc_tready, prop_tvalid, irq, scan_out);
 
+    expect_read(12'h000, ID_VALUE, 1'b0);
+    write(12'h000, 32'h0000_0000, 1'b1);
     expect_read(12'h000, ID_VALUE, 1'b0);
     write(12'h010, 32'h0000_001f);
     expect_read(12'h010, 32'h0000_001f, 1'b0);
