@@ -4,9 +4,9 @@
 # ----------------------------------------------------------------
 
 # Scan shift times clk and pclk as one synchronous pair from the tester,
-# so paths between them, and from the tester's inputs, have hold checks
-# that the functional constraints leave out. This session reads the
-# shift constraints alone and repairs hold at both corners.
+# so scan paths between them, and paths from the tester's inputs, have
+# hold checks that the functional constraints leave out. This session
+# reads the shift constraints alone and repairs hold at both corners.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 load_stage 7_repair $::env(SHIFT_SDC)

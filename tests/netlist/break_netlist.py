@@ -15,14 +15,17 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import scan_trace  # noqa: E402
 
 FAULTS = {
-    "swap":  "scan inputs of the first flops of chains 2 and 6 exchanged",
-    "short": "last flop of chain 1 takes its scan input from two flops back",
-    "gate":  "test enable of one clock gate tied low",
-    "float": "data input of the register behind irq left open",
+    "swap":   "scan inputs of the first flops of chains 2 and 6 exchanged",
+    "short":  "last flop of chain 1 takes its scan input from two flops back",
+    "gate":   "test enable of one clock gate tied low",
+    "enable": "scan enable of one clk flop in the middle of chain 4 tied low",
+    "float":  "data input of the register behind irq left open",
 }
 
 
 def verilog_name(name):
+    if re.fullmatch(r"\d+'b[01]+", name):
+        return name
     if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", name):
         return name
     return "\\" + name + " "
@@ -38,6 +41,17 @@ def set_pin(text, instance, pin, net):
     if count != 1:
         sys.exit(f"break_netlist: {instance} has no pin {pin}")
     return text[:head.end()] + changed + text[end:]
+
+
+def clock_port(name, cells, drivers):
+    net = cells[name][1].get("CLK")
+    for _ in range(64):
+        if net not in drivers:
+            break
+        source, _ = drivers[net][0]
+        pins = cells[source][1]
+        net = pins.get("CLK") or pins.get("A")
+    return net
 
 
 def back_to_register(net, cells, drivers):
@@ -84,6 +98,15 @@ def main():
         gate = next(name for name, (master, _) in sorted(cells.items()) if master.startswith("ICG"))
         text = set_pin(text, gate, "SE", tie)
         detail = f"{gate} SE on {tie}"
+
+    elif args.fault == "enable":
+        flops = scan_trace.trace(4, cells, drivers, "scan_in", "scan_out")["flops"]
+        middle = len(flops) // 2
+        # Nearest clk flop to the middle, searching outwards
+        order = sorted(range(len(flops)), key=lambda index: (abs(index - middle), index))
+        index = next(index for index in order if clock_port(flops[index], cells, drivers) == "clk")
+        text = set_pin(text, flops[index], "SE", "1'b0")
+        detail = f"{flops[index]}, flop {index} of {len(flops)}"
 
     else:
         register, _ = back_to_register("irq", cells, drivers)
