@@ -91,13 +91,14 @@ four-state: $(CELL_MODELS)
 
 # Each fault gets a broken copy of the netlist, and the check must fail
 # on it with the message given for the fault.
-SCAN_FAULTS       := swap short gate
+SCAN_FAULTS       := swap short gate enable
 FOUR_STATE_FAULTS := float
 
-FAULT_MESSAGE_swap  := traces back to
-FAULT_MESSAGE_short := flops, the chain file
-FAULT_MESSAGE_gate  := SCAN SHIFT FAIL
-FAULT_MESSAGE_float := irq is x
+FAULT_MESSAGE_swap   := traces back to
+FAULT_MESSAGE_short  := flops, the chain file
+FAULT_MESSAGE_gate   := SCAN SHIFT FAIL
+FAULT_MESSAGE_enable := chain 4: [0-9]* of [0-9]* samples wrong
+FAULT_MESSAGE_float  := irq is x
 
 # $(call fault_run,target,fault)
 define fault_run
