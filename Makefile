@@ -59,7 +59,7 @@ export QT_QPA_PLATFORM = offscreen
 
 .PHONY: floorplan grid place cts route finish views gds image handoff early hold-report hold-shift view-check pin-table \
         signoff-layout check-floorplan check-floorplan-bad outline clean-pnr FORCE \
-        ci ci-function ci-equiv signoff clock-report release-compare release-compare-bad
+        ci ci-function ci-equiv signoff clock-report clock-balance release-compare release-compare-bad
 
 # ----------------------------------------------------------------
 # Stage runner
@@ -131,7 +131,7 @@ $(P)/scan_chains.tcl: $(P)/scan_chains.hash $(P)/4_global_place.odb
 
 $(eval $(call stage_rule,5_scan_stitch,4_global_place,$(P)/scan_chains.hash,$(P)/scan_chains.tcl))
 $(eval $(call stage_rule,6_detail_place,5_scan_stitch))
-$(eval $(call stage_rule,7_cts,6_detail_place))
+$(eval $(call stage_rule,7_cts,6_detail_place,$(FLOW)/clock_balance.tcl))
 
 # The chains are stitched again once the tree stands, in the order of
 # its clock gates and leaf nets.
@@ -214,6 +214,17 @@ $(P)/clocks.rpt: $(P)/10_finish.odb $(FLOW)/report_clocks.tcl
 	@cat $@
 
 clock-report: $(P)/clocks.rpt
+
+# Mean clock arrival of each root branch against the clock's mean, and
+# the lead of every SRAM clock pin, on extracted wires at each corner.
+# The fast corner's branches must lie within the tree stage's limit.
+$(P)/clock_branches_%.rpt: $(P)/10_finish.odb $(FLOW)/clock_branches.tcl $(FLOW)/clock_balance.tcl
+	BRANCH_CORNER=$* $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(P)/logs/clock_branches_$*.log \
+	  $(FLOW)/clock_branches.tcl > /dev/null || { tail -5 $(P)/logs/clock_branches_$*.log; rm -f $@; exit 1; }
+	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/clock_branches_$*.log
+	@cat $@
+
+clock-balance: $(P)/clock_branches_slow.rpt $(P)/clock_branches_fast.rpt
 
 # Worst hold path through every hold cell of the final layout, in both
 # modes, and the classes of the endpoints that they repair

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 load_stage 6_detail_place
 derate_macros
 
@@ -216,8 +217,7 @@ connect_supplies
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------
 # The tree builder puts SRAMs on a macro tree of their own, clocked far
-# ahead of the registers. Their pins come off before the tree, and each
-# is noted with the register of the same clock net nearest to it.
+# ahead of the registers. Their pins come off before the tree.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -229,20 +229,6 @@ foreach inst [$block getInsts] {
       continue
     }
     lassign [$iterm getAvgXY] - x y
-    set nearest {}
-    set best 1e30
-    foreach sink [$net getITerms] {
-      set other [$sink getInst]
-      if {[[$other getMaster] isBlock] || [[$sink getMTerm] getName] ne "CLK"} {
-        continue
-      }
-      lassign [$other getLocation] ox oy
-      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-      if {$distance < $best} {
-        set best $distance
-        set nearest $other
-      }
-    }
     # The buffer stands sram_buffer_inset away from the macro's edge, off
     # the ends of the rows that stop at the halo, whose rails are fed from
     # one side only.
@@ -256,7 +242,7 @@ foreach inst [$block getInsts] {
       2 { set y [expr {[$box yMin] - $inset}] }
       3 { set y [expr {[$box yMax] + $inset}] }
     }
-    lappend sram_pins [list $iterm $net $nearest $x $y]
+    lappend sram_pins [list $iterm $net $x $y]
     $iterm disconnect
   }
 }
@@ -264,99 +250,117 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------
+# A clock gate whose registers spread over the die had a deep tree of
+# its own, which the builder could only hang straight under the root,
+# where it landed 5 to 9 ps off the other branches. The gates are
+# therefore copied, each copy beside its share of the registers.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_sink_cluster_size \
   -sink_clustering_max_diameter $cts_sink_cluster_diam \
-  -max_skew $cts_max_skew -balance_levels
+  -max_skew $cts_max_skew -balance_levels -clone_clock_gates
 
 # ----------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM clock branch
 # ----------------------------------------------------------------
-# A leaf wire out to the macro edge clocked the SRAMs about 40 ps after
-# the registers of that leaf. Each SRAM pin gets a buffer of its own
-# instead, beside the pin and driven from the leaf's parent net.
-set index 0
-set sram_buffers {}
-foreach entry $sram_pins {
-  lassign $entry iterm net register x y
-  set clock_net $net
-  if {$register ne {}} {
-    set clock_net [[$register findITerm CLK] getNet]
-  }
-  set driver [driver_of $clock_net]
-  set leaf [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-  if {$leaf ne "NULL" && [is_buffer $leaf]} {
-    set buffer [new_cell [[$leaf getMaster] getName] clkbuf_sram_$index $x $y]
-    set sram_net [odb::dbNet_create $block clknet_sram_$index]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    [$buffer findITerm Y] connect $sram_net
-    $iterm connect $sram_net
-    lappend sram_buffers $buffer $iterm
-  } else {
-    $iterm connect $clock_net
-  }
-  incr index
-}
-puts "sram clock pins: $index hung on the register tree"
-detailed_placement
-connect_supplies
-
 # The SRAMs hold their inputs for 50 ps, against a few for a register,
 # and their inputs have setup to spare. Each SRAM is clocked
 # sram_clock_lead ahead of the registers' mean latency, so that its
-# inputs need few hold buffers and its read data leaves earlier. Each
-# SRAM buffer takes the tree level and cell that come nearest.
+# inputs need few hold buffers and its read data leaves earlier.
+# Hung on the register tree, their buffers loaded one root branch and
+# made it 10 ps late, so they get a branch of their own off the root
+# net: one buffer beside the root buffer, and from it a chain of two to
+# five buffers to each SRAM pin. Every chain starts with a root buffer
+# cell beside the branch buffer and ends beside the pin, so that the
+# branch's own net stays short and carries the same load whatever the
+# chains become. Each chain takes the length and the cell of its later
+# stages that come nearest to the lead.
+set root_net [clock_root_net clk]
+set root_driver [driver_of $root_net]
+lassign [[$root_driver getInst] getLocation] root_x root_y
+set sram_root [new_cell $cts_root_buffer clkbuf_sram_root $root_x $root_y]
+set sram_trunk [odb::dbNet_create $block clknet_sram_root]
+$sram_trunk setSigType CLOCK
+[$sram_root findITerm A] connect $root_net
+[$sram_root findITerm Y] connect $sram_trunk
+
+proc build_sram_chain {index iterm x y length cell} {
+  global block db root_x root_y sram_trunk
+  set chain {}
+  set input $sram_trunk
+  for {set stage 1} {$stage <= $length} {incr stage} {
+    set share [expr {double($stage - 1) / ($length - 1)}]
+    set stage_x [expr {round($root_x + ($x - $root_x) * $share)}]
+    set stage_y [expr {round($root_y + ($y - $root_y) * $share)}]
+    set master [expr {$stage == 1 ? $::cts_root_buffer : $cell}]
+    set buffer [new_cell $master clkbuf_sram_${index}_$stage $stage_x $stage_y]
+    set output [odb::dbNet_create $block clknet_sram_${index}_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    lappend chain $buffer
+    set input $output
+  }
+  $iterm connect $input
+  return $chain
+}
+
+proc remove_sram_chain {iterm chain} {
+  $iterm disconnect
+  foreach buffer $chain {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# The lead is judged on late arrivals at the slow corner. Of the chains
+# that come within sram_lead_tolerance of it, the one with the largest
+# lead on early arrivals is taken, because long wires hold their delay
+# at the fast corner while cells speed up, and the SRAM inputs need
+# their hold there.
 set_propagated_clock [all_clocks]
 set register_pins [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]
 set best {}
-foreach {buffer iterm} $sram_buffers {
-  set net [[$buffer findITerm A] getNet]
-  set levels {}
-  for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
-    lappend levels $net
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  dict set sram_levels [$buffer getName] $levels
-}
-for {set level 0} {$level < 3} {incr level} {
-  foreach {buffer iterm} $sram_buffers {
-    set levels [dict get $sram_levels [$buffer getName]]
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex $levels [expr {min($level, [llength $levels] - 1)}]]
-  }
-  foreach cell $cts_buffers {
-    foreach {buffer iterm} $sram_buffers {
-      $buffer swapMaster [$db findMaster $cell]
+foreach length {2 3 4 5} {
+  foreach cell $sram_clock_buffers {
+    set chains {}
+    set index 0
+    foreach entry $sram_pins {
+      lassign $entry iterm net x y
+      lappend chains [build_sram_chain $index $iterm $x $y $length $cell]
+      incr index
     }
     estimate_parasitics -placement
-    set target 0.0
-    foreach pin $register_pins {
-      set target [expr {$target + [get_property $pin arrival_max_rise]}]
-    }
-    set target [expr {$target / [llength $register_pins] - $sram_clock_lead}]
-    foreach {buffer iterm} $sram_buffers {
-      set error [expr {abs([get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] - $target)}]
-      set name [$buffer getName]
-      if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 2]} {
-        dict set best $name [list $level $cell $error]
+    set target [expr {[clock_mean_arrival $register_pins arrival_max_rise] - $sram_clock_lead}]
+    set early_mean [clock_mean_arrival $register_pins arrival_min_rise]
+    set index 0
+    foreach entry $sram_pins chain $chains {
+      set pin [sta::db_to_sta_pin [lindex $entry 0]]
+      set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+      set early_lead [expr {$early_mean - [get_property $pin arrival_min_rise]}]
+      set fits [expr {$error <= $sram_lead_tolerance}]
+      if {![dict exists $best $index]} {
+        set better 1
+      } else {
+        lassign [dict get $best $index] - - best_error best_lead best_fits
+        set better [expr {$fits && !$best_fits || $fits && $early_lead > $best_lead || !$fits && !$best_fits && $error < $best_error}]
       }
+      if {$better} {
+        dict set best $index [list $length $cell $error $early_lead $fits]
+      }
+      remove_sram_chain [lindex $entry 0] $chain
+      incr index
     }
   }
 }
-foreach {buffer iterm} $sram_buffers {
-  lassign [dict get $best [$buffer getName]] level cell error
-  set levels [dict get $sram_levels [$buffer getName]]
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [lindex $levels [expr {min($level, [llength $levels] - 1)}]]
-  $buffer swapMaster [$db findMaster $cell]
-  puts [format "sram clock %s: level %d, %s, %.1f ps from target" [$buffer getName] $level $cell $error]
+set index 0
+foreach entry $sram_pins {
+  lassign $entry iterm net x y
+  lassign [dict get $best $index] length cell error early_lead
+  build_sram_chain $index $iterm $x $y $length $cell
+  puts [format "sram clock %s: %d buffers of %s, %.1f ps from target, early lead %.1f ps" \
+    [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $length $cell $error $early_lead]
+  incr index
 }
 detailed_placement
 
@@ -377,14 +381,6 @@ report_corners 7_cts
 # ----------------------------------------------------------------
 # Mean latency behind each clock gate and at each SRAM clock pin,
 # against the mean of all registers of that clock.
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}]
-}
-
 proc sinks_behind {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -401,7 +397,7 @@ proc sinks_behind {net} {
   return $sinks
 }
 
-set clock_mean [mean_arrival [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]]
+set clock_mean [clock_mean_arrival [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] arrival_max_rise]
 set balance [open $pnr_dir/7_cts.balance.rpt w]
 puts $balance [format "%-48s %9s %12s %10s" instance registers "latency ps" "vs clk ps"]
 foreach inst [$block getInsts] {
@@ -409,7 +405,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set sinks [sinks_behind [[output_iterm $inst] getNet]]
-  set mean [mean_arrival $sinks]
+  set mean [clock_mean_arrival $sinks arrival_max_rise]
   puts $balance [format "%-48s %9d %12.1f %10.1f" [$inst getName] [llength $sinks] $mean [expr {$mean - $clock_mean}]]
 }
 foreach entry $sram_pins {
@@ -421,16 +417,30 @@ close $balance
 puts "clock mean latency [format %.1f $clock_mean] ps, balance in $pnr_dir/7_cts.balance.rpt"
 
 # ----------------------------------------------------------------
+# Root branch balance
+# ----------------------------------------------------------------
+# A root branch whose registers are clocked early or late on average
+# puts hold cells on every path into or out of it, so the stage stops
+# where one lies more than clock_branch_limit from the clock's mean.
+set branch_worst [root_branch_balance clk $pnr_dir/7_cts.branches.rpt]
+puts "root branches of clk: worst [format %+.1f $branch_worst] ps from the mean, table in $pnr_dir/7_cts.branches.rpt"
+if {abs($branch_worst) > $clock_branch_limit} {
+  error "a root branch of clk lies [format %+.1f $branch_worst] ps from the mean, over $clock_branch_limit ps"
+}
+
+# ----------------------------------------------------------------
 # Clock list for the scan order
 # ----------------------------------------------------------------
-# Clock domain, first clock gate and leaf net of every scan flop, from
-# which the chains are stitched again in tree order.
+# Clock domain, first clock gate, the net that feeds that gate and the
+# leaf net of every scan flop, from which the chains are stitched again
+# in tree order.
 proc clock_path {iterm} {
   set gate -
+  set feed -
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [list [$bterm getName] $gate]
+      return [list [$bterm getName] $gate $feed]
     }
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
@@ -440,6 +450,8 @@ proc clock_path {iterm} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       if {$gate eq "-"} {
         set gate [$inst getName]
+        set feed [[$inst findITerm CLK] getNet]
+        set feed [$feed getName]
       }
       set net [[$inst findITerm CLK] getNet]
     } else {
@@ -450,16 +462,16 @@ proc clock_path {iterm} {
 }
 
 set clock_list [open $pnr_dir/scan_clocks.tsv w]
-puts $clock_list "name\tx\ty\tdomain\tgate\tleaf"
+puts $clock_list "name\tx\ty\tdomain\tgate\tfeed\tleaf"
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  lassign [clock_path $clock_pin] domain gate
+  lassign [clock_path $clock_pin] domain gate feed
   lassign [$inst getLocation] x y
   puts $clock_list [join [list [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-    $domain $gate [[$clock_pin getNet] getName]] "\t"]
+    $domain $gate $feed [[$clock_pin getNet] getName]] "\t"]
 }
 close $clock_list
 

@@ -51,26 +51,37 @@ def centroid(flops):
 
 
 def clock_order(flops, launch_first):
-    # Flops behind one clock gate stay together, and within a gate the
-    # flops of one leaf net, so that a hop sees the least skew.
+    # Flops behind one clock gate stay together, gates fed by one clock
+    # net follow each other, and within a gate the flops of one leaf net
+    # come together, so that a hop sees the least skew.
     groups = {}
     for flop in flops:
-        groups.setdefault((flop["domain"], flop["gate"]), {}).setdefault(flop["leaf"], []).append(flop)
+        key = (flop["domain"], flop["feed"])
+        groups.setdefault(key, {}).setdefault(flop["gate"], {}).setdefault(flop["leaf"], []).append(flop)
     ordered = []
     position = (0.0, 0.0)
     domains = sorted({key[0] for key in groups}, key=lambda d: d != launch_first)
     for domain in domains:
         keys = [key for key in groups if key[0] == domain]
-        centres = {key: centroid([f for leaf in groups[key].values() for f in leaf]) for key in keys}
+        centres = {key: centroid(members_of(groups[key])) for key in keys}
         for key in nearest_tour(sorted(keys, key=str), position, lambda k: centres[k]):
-            leaves = groups[key]
-            leaf_centres = {leaf: centroid(members) for leaf, members in leaves.items()}
-            for leaf in nearest_tour(sorted(leaves), position, lambda l: leaf_centres[l]):
-                members = sorted(leaves[leaf], key=lambda f: f["name"])
-                for flop in nearest_tour(members, position, lambda f: (f["x"], f["y"])):
-                    ordered.append(flop)
-                    position = (flop["x"], flop["y"])
+            gates = groups[key]
+            gate_centres = {gate: centroid(members_of(leaves)) for gate, leaves in gates.items()}
+            for gate in nearest_tour(sorted(gates), position, lambda g: gate_centres[g]):
+                leaves = gates[gate]
+                leaf_centres = {leaf: centroid(members) for leaf, members in leaves.items()}
+                for leaf in nearest_tour(sorted(leaves), position, lambda l: leaf_centres[l]):
+                    members = sorted(leaves[leaf], key=lambda f: f["name"])
+                    for flop in nearest_tour(members, position, lambda f: (f["x"], f["y"])):
+                        ordered.append(flop)
+                        position = (flop["x"], flop["y"])
     return ordered
+
+
+def members_of(tree):
+    if isinstance(tree, list):
+        return tree
+    return [flop for branch in tree.values() for flop in members_of(branch)]
 
 
 def chain_lengths(total, count):
@@ -134,7 +145,7 @@ def main():
             row = clocks[flop["name"]]
             if row["domain"] != flop["domain"]:
                 sys.exit(f"scan: {flop['name']} moved from {flop['domain']} to {row['domain']}")
-            flop.update(x=float(row["x"]), y=float(row["y"]), gate=row["gate"], leaf=row["leaf"])
+            flop.update(x=float(row["x"]), y=float(row["y"]), gate=row["gate"], feed=row["feed"], leaf=row["leaf"])
         ordered = clock_order(flops, values["scan_launch_first"])
     else:
         ordered = snake_order(flops, bands=2 * count)

@@ -15,7 +15,10 @@ set cts_sink_cluster_size    20
 set cts_sink_cluster_diam    50
 set macro_clock_pins         {clk rclk wclk}
 set sram_clock_lead          50.0
+set sram_lead_tolerance       5.0
+set sram_clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_buffer_inset        6.0
+set clock_branch_limit       5.0
 
 # ----------------------------------------------------------------
 # Port buffers
