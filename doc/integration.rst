@@ -8,12 +8,20 @@ what chip integration must know beyond the interface document. Every figure
 comes from the layout of release 1.0 (runs r11 and r12, which built it alike),
 unless another run is named.
 
-Release 1.1 is an ECO on that layout (specification, section 12). It keeps
-the pins, outline, obstructions, clock tree, grid and scan chains, and adds
-four cells, so these notes hold for it too. ``make eco-handoff`` builds its
-views into ``build/eco/layout``. In run r14 its abstract equalled release
-1.0's, and its timing models differed by at most 2.45 ps at SS and 1.27 ps
-at FF, on ``scan_out[7]``, and by 0.03 ps or less elsewhere.
+Release 1.1 was an ECO on that layout, which kept the pins, outline,
+obstructions, clock tree, grid and scan chains and added four cells
+(specification, section 12.4). Its abstract equalled release 1.0's, and its
+timing models differed by at most 2.45 ps at SS and 1.27 ps at FF, on
+``scan_out[7]``, and by 0.03 ps or less elsewhere (run r14).
+
+Release 1.2 is a new layout of the release 1.1 function. Its pins, pin
+order, outline and obstructions are those of release 1.1, so the parent
+keeps its floorplan and routing and takes the new timing models. ``make
+release-compare`` fails on any difference from the abstract of release 1.1
+kept with the design, and lists every difference of the timing models by
+port. Release 1.2 has its own placement, clock tree, routing and scan
+chains (specification, section 7). Its figures are given by its run
+records, and the figures below remain those of release 1.0.
 
 1. Views
 ========
@@ -221,9 +229,16 @@ Chain    Flip-flops   Lock-up latches  Data
 =======  ===========  ===============  ==========
 
 Chain 0 holds every pclk flip-flop first and passes one lock-up latch where it
-goes on to clk flip-flops. Capture mode is not constrained: only the
-functional and shift modes are timed, and no capture pattern has been
-generated or simulated.
+goes on to clk flip-flops. In shift, hold is not checked from one clock to
+the D pins of the other clock's scan flip-flops, because those capture
+nothing while ``scan_en`` is 1. The scan inputs and the lock-up latch keep
+their hold checks.
+
+Capture mode is not constrained. Only the functional and shift modes are
+timed, and no capture pattern has been generated or simulated. The test
+program must pulse ``clk`` and ``pclk`` in separate capture cycles, as for
+any clocks that are asynchronous in function. No path between them then
+launches and captures on one edge, so none needs a hold check in capture.
 
 8. Estimates
 ============

@@ -379,5 +379,9 @@ Release  ``ID``      Change
 =======  ==========  ===========================================================
 1.0      0x5a52010N  First release.
 1.1      0x5a52011N  A write to a read-only register completes with
-                     ``apb_pslverr``. ``ID[7:4]`` holds the revision.
+                     ``apb_pslverr``. ``ID[7:4]`` holds the revision. Made as
+                     an ECO on the layout of release 1.0.
+1.2      0x5a52011N  New layout of the release 1.1 function, with the same
+                     pins, pin order, outline and obstructions. ``ID`` is
+                     unchanged (0x5a520116 with six lanes).
 =======  ==========  ===========================================================

@@ -271,15 +271,59 @@ Every register has a synchronous reset or none. Each raw reset passes a
 three-stage ``reset_sync``. The port handshake registers take the second
 stage and the rest of the domain the third. In ``test_mode`` each
 ``reset_sync`` passes its pin straight through. Registers with an enable are
-gated by ``clock_gate`` cells whose test enable is ``scan_en``. Scan replaces
-every flip-flop with a scan flip-flop and stitches eight chains whose lengths
-differ by at most 5%, with a lock-up latch where a chain passes from pclk to
-clk registers. The chains are first ordered by placement and stitched again
-once the clock tree stands, clock gate by clock gate and leaf net by leaf
-net, so that most hops join two flip-flops on one leaf and need no hold
-buffer. The lock-up latch hangs on the leaf net of the pclk flip-flop before
-it. In scan shift both clocks run at
-100 MHz from the tester as one synchronous pair.
+gated by ``clock_gate`` cells whose test enable is ``scan_en``.
+
+The tree builder copies clock gates and places each copy beside its share
+of the gate's registers. A gate whose registers spread over the die
+would otherwise get a deep tree of its own, which the builder can only hang
+straight under the root, 5 to 9 ps off the other branches. The NMS
+candidate gate is one such gate, with 90 registers from x = 51 to 180 um.
+With the copies the root drives three register branches. A copy has the
+function of its original, and equivalence was proved on a layout with
+copied gates. The SRAM clock pins have a branch of their own off the root
+net (section 10.1).
+
+The mean early clock arrival of every root branch, which stands for the
+fast corner, must lie within 5 ps of the mean over all clk registers. A
+branch that is early or late on average needs hold cells on every path
+into or out of it. The tree stage stops when a branch misses the rule on
+placement estimates, and ``make clock-balance`` checks it again on the
+routed database at the fast corner on extracted wires, where it also lists
+the lead of every SRAM clock pin. On the routed database of release 1.0
+the check fails, with ``clkbuf_1_0__f_clk`` at +9.8 ps. The run records
+give the figures of later layouts.
+
+Scan replaces every flip-flop with a scan flip-flop and stitches eight
+chains whose lengths differ by at most 5%, with a lock-up latch where a
+chain passes from pclk to clk registers. The chains are first ordered by
+placement and stitched again once the clock tree stands, clock gate by
+clock gate and leaf net by leaf net, with the gates fed by one clock net
+next to each other, so that most hops join two flip-flops on one leaf and
+need no hold buffer. The lock-up latch hangs on the leaf
+net of the pclk flip-flop before it.
+
+In scan shift both clocks run at 100 MHz from the tester as one synchronous
+pair, and the paths between them are timed. Hold is not checked, however,
+from pclk to the D pins of clk scan flip-flops or from clk to the D pins of
+pclk scan flip-flops. While ``scan_en`` is 1 every scan flip-flop takes its
+scan input, so its D pin captures nothing, and in functional mode these
+paths are asynchronous crossings. Setup stays timed on them, and every scan
+input and the lock-up latch keep their hold checks. On the layout of
+release 1.0 the exception takes the hold check off 51 D pins and leaves all
+8,965 scan inputs checked. The 51 pins are the first stage of the
+``presetn`` synchronizer, the first stages of two pclk synchronizers and
+the 48 endpoints of the hold class "functional, clk and pclk (shift only)",
+whose 131 hold cells then lie on no checked path.
+
+The exception holds only while every scan flip-flop takes its scan input
+in shift. The scan shift simulation of the final netlist shows this,
+because it must fail when the scan enable of one scan flip-flop is tied low
+(every sample of chain 4 is then wrong).
+
+Capture mode is not constrained. Capture pulses ``clk`` and ``pclk`` in
+separate cycles, as is usual for clocks that are asynchronous in function.
+No path between them therefore launches and captures on one edge, and none
+needs a hold check in capture. The test program must keep to this rule.
 
 8. Floorplan
 ============
@@ -405,7 +449,20 @@ stage repairs what the earlier margins leave.
 The SRAMs need 50 ps of hold at their inputs, against a few ps for a
 register, while their input paths have over 100 ps of setup to spare. Each
 SRAM is therefore clocked 50 ps ahead of the registers' mean latency, which
-also moves its read data 50 ps earlier.
+also moves its read data 50 ps earlier. Hung on the register tree, the SRAM
+clock buffers load it unevenly. In release 1.0 nine of the thirteen landed
+on one root branch and made it 9.8 ps late (run record "r11: functional
+hold cells within one clock", section 2). The SRAM clock pins therefore get
+a branch of their own off the root net. One buffer is placed beside the
+root buffer, and from it a chain of two to five buffers runs to each SRAM
+clock pin. The first buffer of a chain is of the root buffer's cell and
+stands beside the branch buffer, and the last stands beside the pin. Each
+chain takes the length and cell (LVT BUFx4, BUFx8, BUFx12 or BUFx16f) whose
+late arrival at the slow corner comes within 5 ps of the 50 ps lead.
+Among those it takes the one with the largest lead on early arrivals,
+because long wires keep their delay at the fast corner while the cells
+speed up, and SRAM input hold is decided there. A chain that no choice
+brings within 5 ps takes the one nearest the lead.
 
 10.2 Fanout
 -----------
@@ -440,87 +497,113 @@ them 1,659 hold cells. The rest of the difference is taps, the clock tree,
 the scan enable tree and the port buffers. The sign-off ceiling on
 synthesized cells is 100,000.
 
-12. Release 1.1 ECO
-===================
+12. Functional ECO
+==================
 
-Release 1.1 makes a write to a read-only register end with an error and
-sets the revision in ``ID[7:4]`` (interface document, sections 4.1 and 7).
-Release 1.0 is the frozen base. Its RTL, testbench and layout scripts are
-unchanged, so that ``make`` still rebuilds its routed database, and the
-change is an ECO on that database.
+A change of function that keeps the pins can be made as an ECO on the
+routed database of the current release instead of a new layout. That
+database is the one that ``make`` builds from the repository, so the
+sources stay at the current release until the ECO is signed off. The
+changed RTL is synthesized into a folder of its own with the approved
+library and the release's settings (``make synth`` takes the folder in
+``SYNTH_DIR`` and the RTL files in ``FRONTEND_RTL``). The ECO targets take
+that folder from ``ECO_SYNTH``.
 
-12.1 Patch
-----------
+.. code-block:: sh
 
-``eco/release_1_1.patch`` changes the register file, the reference model,
-the case generators, the port-level and register unit testbenches and the
-four-state netlist test. ``make eco-source`` copies the frozen sources to
-``build/eco/src``, applies the patch there and writes the cases again with
-the patched generators. ``make eco-synth`` synthesizes the patched copy
-with the approved library and the release 1.0 settings.
+   make eco-handoff eco-checks eco-compare ECO_SYNTH=build/next/synth
 
-In the patched register file a write completes with an error when the
-address is not mapped or holds a read-only register. The decode uses the
-region and offset signals that the read path already has, so the error
-register gains one term, and ``ID`` changes only in bit 4.
+With no change pending, ``ECO_SYNTH`` is empty and the ECO targets stop
+with a message.
 
-12.2 Edit
+12.1 Edit
 ---------
 
-``eco/eco_netlist.py`` compares the patched synthesis with the netlist of
-the release 1.0 database. Synthesis restructures logic far from an edit,
-so the two syntheses of run r13 differ in structure at 6,099 register
-inputs, and the comparison is made by function. Both netlists are simulated on 16,384
-random patterns with every register, macro output and input port as a
-named source, since the layout keeps those names. Only the two inputs in
-the next table differ, and each gets the smaller of two patches: the new
-cone, copied from the synthesis until a value is met that a routed net
-already carries, or one gate that joins the present value with such a net.
+``eco/eco_netlist.py`` compares the changed synthesis with the netlist of
+the routed database. Synthesis restructures logic far from an edit, so a
+structural comparison marks thousands of register inputs as changed, and
+the comparison is made by function instead. Both netlists are simulated on
+16,384 random patterns with every register, macro output and input port as
+a named source, since the layout keeps those names. An input of a
+register or macro, or an output port, whose value differs has changed, and
+it gets the smaller of two patches. One is the new cone, copied from the synthesis until a value is
+met that a routed net already carries. The other is one gate that joins the
+present value with such a net. Routed cells that no longer reach a
+register, macro or port are removed.
+
+The edited netlist is simulated again on 16,384 other patterns and must
+match the changed synthesis at every input, and the sign-off equivalence
+check proves it. The script must fail when the edit is chosen on two
+patterns (``make eco-plan-bad``). That check needs a pending change, so it
+runs with each ECO and not in CI.
+
+12.2 Layout stages
+------------------
+
+The ECO starts from the routed database of the current release and runs
+the stages of the next table into ``build/eco/pnr``. Each stage is a
+script of the same name in ``flow``, and ``eco/eco.mk`` drives them.
+
+==========================  ================================================================
+Stage                       Work
+==========================  ================================================================
+``eco_edit``                Takes the fill out, creates the new cells at the middle of the
+                            cells on their nets, connects them and removes the cells that no
+                            longer reach a register, macro or port. Legalizes the new cells
+                            with every old cell locked, routes the changed nets
+                            incrementally and extracts
+``eco_func``                Routed repair of setup and hold under the functional constraints
+``eco_shift``               Routed hold repair under the scan shift constraints
+``eco_finish``              Fills the gaps again, under the names of the base wherever no
+                            new cell lies, checks the layout and writes the database,
+                            netlist and abstract
+==========================  ================================================================
+
+The finished database takes the final stage's name, so that the hand-off
+rules build its views into ``build/eco/layout`` (``make eco-handoff``).
+``make eco-checks`` runs the scan shift and four-state simulations and the
+view check on them. ``make eco-compare`` compares them with the hand-off of
+the base, and the abstract must be equal in pins, pin order, outline and
+obstructions, while the differences of the timing models are listed by
+port.
+
+12.3 Frozen figures
+-------------------
+
+Each ECO is signed off with a configuration of its own, whose frozen check
+compares the edited database with the base. Its goals are derived for each
+change from the edit. The cells added are those of the patches, and the
+cells removed are those that no longer reach a register, macro or port. No
+old cell moves, because every old cell is locked while the new ones are
+legalized. The nets rerouted are the outputs of the new cells, the routed
+nets that gain an input of a new cell and the nets that lose a pin, each
+counted once. The goals leave no room for the routed repair stages, so a
+cell that they add or resize fails the goals and needs its own reason.
+
+12.4 Release 1.1
+----------------
+
+Release 1.1 was made this way on the routed database of release 1.0, and
+run r14 signed off both from a clean checkout. It makes a write to a
+read-only register end with an error and sets the revision in ``ID[7:4]``
+(interface document, sections 4.1 and 7). The comparison found two changed
+inputs, patched as the next table shows.
 
 ==================================  ========================================  =====
 Changed input                       Patch                                     Cells
 ==================================  ========================================  =====
-``response_error_q`` data           Cone of the patched synthesis (NAND4,     3
+``response_error_q`` data           Cone of the changed synthesis (NAND4,     3
                                     AO32, AO21), from ten routed nets
 ``response_read_data_q[4]`` data    OR of the present value and the routed    1
                                     net that decodes a read of ``ID``
 ==================================  ========================================  =====
 
-The full cone of bit 4 would take 46 cells (the first edit of run r13),
-because synthesis rebuilt the whole read multiplexer of that bit. The edited netlist is simulated again
-on 16,384 other patterns and must match the patched synthesis at every
-input, and the sign-off equivalence check proves it. The script must fail
-when the edit is chosen on two patterns (``make eco-plan-bad``).
-
-The layout stages start from the routed release 1.0 database. The edit
-stage takes the fill out, creates the cells at the middle of the cells on
-their nets, connects them, legalizes them with every old cell locked,
-routes the changed nets incrementally and extracts. The routed repair
-stages of the flow then run in both modes, and the finish stage fills the
-gaps again, under the names that release 1.0 had wherever no new cell
-lies. The finished database takes the final stage's name in
-``build/eco/pnr``, so that the hand-off rules build the views of release
-1.1 into ``build/eco/layout``.
-
-12.3 Frozen figures
--------------------
-
-The goals of the ECO's sign-off configuration follow from the edit. The
-cells added are the four of the table above. No routed cell is removed,
-because the present value of the error register also feeds other logic and
-the OR gate reads the old value of bit 4. No old cell moves, because every
-old cell is locked while the new ones are legalized. The nets rerouted are
-the 17 whose pins change, as the next table counts them.
-
-=============================================================  =====
-Nets                                                           Count
-=============================================================  =====
-Outputs of the four new cells                                  4
-Routed nets that gain an input of a new cell                   12
-Data net of the error register, which loses that register      1
-=============================================================  =====
-
-The old data net of bit 4 loses the register's buffer and gains the OR
-gate's input, so it is counted once among the twelve. The goals leave no
-room for the routed repair stages, which add or resize no cell here. A
-cell that they added would fail the goals and need its own reason.
+The full cone of bit 4 would have taken 46 cells, because synthesis rebuilt
+the whole read multiplexer of that bit. The edit added these four cells and
+removed, resized or moved none. No routed cell fell out, because the
+present value of the error register also feeds other logic and the OR gate
+reads the old value of bit 4. The edit rerouted 17 nets, which were the
+outputs of the four new cells, 12 routed nets that gained an input of a new
+cell and the old data net of the error register. The patch and the ECO's sign-off configuration are kept at
+tag ``v1.1``. The function of release 1.1 is now part of the sources, and
+release 1.2 is a new layout of it.

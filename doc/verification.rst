@@ -363,23 +363,22 @@ open.
 * Other seeds. The tables are fixed, and the seed only changes the NMS
   testbench's ``keep_ready`` and the gaps between levels.
 
-9. Release 1.1 testbench
-========================
+9. Release 1.1 checks
+=====================
 
 Release 1.1 changes the register file as interface sections 4.1 and 7
-state. Its testbench, model and unit testbench are a patch of the release
-1.0 files (specification, section 12), and the run list stays at twelve
-runs. The patched generators write the cases into the patched copy, and the
-testbench reads the cases beside its own source unless ``+cases=DIR`` names
-another folder.
+state. The testbench, the reference model, the case generators, the unit
+testbench of the register file and the four-state netlist test check the
+change, and they run with the rest in CI and at sign-off. The run list
+stays at twelve runs. The testbench reads the cases beside its own source
+unless ``+cases=DIR`` names another folder.
 
 9.1 Added checks
 ----------------
 
-A new script operation reads a register, writes the complement of that
-value with a given byte strobe, expects ``apb_pslverr`` and reads the
-register again, which must be unchanged. The runs use it as the next table
-shows.
+A script operation reads a register, writes the complement of that value
+with a given byte strobe, expects ``apb_pslverr`` and reads the register
+again, which must be unchanged. The runs use it as the next table shows.
 
 =============  ==========================================================================
 Run            Added stimulus and checks
@@ -408,29 +407,32 @@ read-only writes back to back with reads, and a write to ``FRAME_COUNT`` in
 the cycle of a frame done event, after which the count still rises.
 Writable registers and ``NMS_MAX_EXCESS`` are written without an error,
 unmapped addresses end with one and read 0, and ``ID`` reads 0x5a520116.
+The four-state netlist test expects that ``ID`` and an error on a write to
+it.
 
 9.2 Results
 -----------
 
-The patched testbench passed all twelve runs on the patched RTL, in the
-simulator and in Verilator, and the patched unit testbenches passed with
-their nine planted faults caught (``make eco-unit``, which CI runs). On the release 1.0 register file the patched
+Before release 1.1 was signed off, the testbench passed all twelve runs on
+its RTL, in the simulator and in Verilator, and the unit testbenches passed
+with their nine planted faults caught. On the release 1.0 register file the
 testbench failed all twelve runs, the first error of the config run being
 ``write of read-only 0x000, strobe f: pslverr 0``. With only the revision
 set on that file, config, errors, clkreset and apbreset still failed, so
-the read-only checks catch the change on their own. The release 1.0
-testbench still passes on release 1.0. The sign-off configuration of the
-ECO plants the release 1.0 register file as a fault that the bench check
-must catch.
+the read-only checks catch the change on their own. The sign-off of
+release 1.1 (runs r13 and r14) passed its bench check and planted the
+release 1.0 register file as a fault, which the bench caught. That fault
+belonged to the ECO's sign-off configuration, which is kept at tag
+``v1.1``.
 
-The mutants that the sign-off drew in the patched RTL were all caught (30
-of 30, and 20 of 20 with one proved equivalent), but none fell on the new
-lines. Twelve edits of those lines were therefore run by hand on both
-testbenches, and eleven failed. The one that passed drops the level-region
-term from the read-only decode, which cannot change behaviour, because the
-only other mapped addresses with offset 6 or 7 are ``FRAME_COUNT`` and
-``DISCARD_COUNT``, both read-only, and unmapped addresses end with an error
-anyway.
+The mutants that the sign-off drew in the release 1.1 RTL were all caught
+(30 of 30, and 20 of 20 with one proved equivalent), but none fell on the
+new lines. Twelve edits of those lines were therefore run by hand on the
+testbenches of both releases, and eleven failed. The one that passed drops
+the level-region term from the read-only decode, which cannot change
+behaviour, because the only other mapped addresses with offset 6 or 7 are
+``FRAME_COUNT`` and ``DISCARD_COUNT``, both read-only, and unmapped
+addresses end with an error anyway.
 
 9.3 Not covered
 ---------------
