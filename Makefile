@@ -421,7 +421,7 @@ ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare
 # ----------------------------------------------------------------
 signoff: handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/$(TOP)
-	$(MAKE) --no-print-directory scan-shift four-state view-check release-compare
+	$(MAKE) --no-print-directory scan-shift four-state view-check clock-balance hold-report release-compare
 
 include tools/checks.mk
 include tools/unit.mk

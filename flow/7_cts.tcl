@@ -317,50 +317,62 @@ proc remove_sram_chain {iterm chain} {
 # that come within sram_lead_tolerance of it, the one with the largest
 # lead on early arrivals is taken, because long wires hold their delay
 # at the fast corner while cells speed up, and the SRAM inputs need
-# their hold there.
+# their hold there. Each chain is chosen with all others in place, in
+# two passes, since a choice made with every chain alike missed the lead
+# by up to 17 ps once the chains were mixed.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+derate_macros
 set register_pins [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]
-set best {}
-foreach length {2 3 4 5} {
-  foreach cell $sram_clock_buffers {
-    set chains {}
-    set index 0
-    foreach entry $sram_pins {
-      lassign $entry iterm net x y
-      lappend chains [build_sram_chain $index $iterm $x $y $length $cell]
-      incr index
-    }
-    estimate_parasitics -placement
-    set target [expr {[clock_mean_arrival $register_pins arrival_max_rise] - $sram_clock_lead}]
-    set early_mean [clock_mean_arrival $register_pins arrival_min_rise]
-    set index 0
-    foreach entry $sram_pins chain $chains {
-      set pin [sta::db_to_sta_pin [lindex $entry 0]]
-      set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
-      set early_lead [expr {$early_mean - [get_property $pin arrival_min_rise]}]
-      set fits [expr {$error <= $sram_lead_tolerance}]
-      if {![dict exists $best $index]} {
-        set better 1
-      } else {
-        lassign [dict get $best $index] - - best_error best_lead best_fits
-        set better [expr {$fits && !$best_fits || $fits && $early_lead > $best_lead || !$fits && !$best_fits && $error < $best_error}]
-      }
-      if {$better} {
-        dict set best $index [list $length $cell $error $early_lead $fits]
-      }
-      remove_sram_chain [lindex $entry 0] $chain
-      incr index
-    }
-  }
+
+proc sram_trial {index length cell} {
+  global sram_pins sram_chains register_pins sram_clock_lead
+  lassign [lindex $sram_pins $index] iterm net x y
+  remove_sram_chain $iterm [dict get $sram_chains $index]
+  dict set sram_chains $index [build_sram_chain $index $iterm $x $y $length $cell]
+  estimate_parasitics -placement
+  set pin [sta::db_to_sta_pin $iterm]
+  set target [expr {[clock_mean_arrival $register_pins arrival_max_rise] - $sram_clock_lead}]
+  set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+  set early_lead [expr {[clock_mean_arrival $register_pins arrival_min_rise] - [get_property $pin arrival_min_rise]}]
+  return [list $error $early_lead]
 }
+
+set sram_chains {}
 set index 0
 foreach entry $sram_pins {
   lassign $entry iterm net x y
-  lassign [dict get $best $index] length cell error early_lead
-  build_sram_chain $index $iterm $x $y $length $cell
-  puts [format "sram clock %s: %d buffers of %s, %.1f ps from target, early lead %.1f ps" \
-    [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $length $cell $error $early_lead]
+  dict set sram_chains $index [build_sram_chain $index $iterm $x $y 3 [lindex $sram_clock_buffers 1]]
   incr index
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+  for {set index 0} {$index < [llength $sram_pins]} {incr index} {
+    set best {}
+    foreach length {2 3 4 5} {
+      foreach cell $sram_clock_buffers {
+        lassign [sram_trial $index $length $cell] error early_lead
+        set fits [expr {$error <= $sram_lead_tolerance}]
+        if {$best eq {}} {
+          set better 1
+        } else {
+          lassign $best - - best_error best_lead best_fits
+          set better [expr {$fits && !$best_fits || $fits && $best_fits && $early_lead > $best_lead \
+            || !$fits && !$best_fits && $error < $best_error}]
+        }
+        if {$better} {
+          set best [list $length $cell $error $early_lead $fits]
+        }
+      }
+    }
+    lassign $best length cell error early_lead
+    sram_trial $index $length $cell
+    if {$pass == 1} {
+      set iterm [lindex $sram_pins $index 0]
+      puts [format "sram clock %s: %d buffers of %s, %.1f ps from target, early lead %.1f ps" \
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $length $cell $error $early_lead]
+    }
+  }
 }
 detailed_placement
 
