@@ -23,6 +23,13 @@ OPENROAD_EXE := $(shell command -v $(PNR_CMD))
 TOOL_THREADS := 4
 
 # ----------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------
+
+# The tree builder copies clock gates beside their registers.
+export CTS_TOOL_ARGS := -clone_clock_gates
+
+# ----------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------
 
