@@ -131,7 +131,7 @@ $(P)/scan_chains.tcl: $(P)/scan_chains.hash $(P)/4_global_place.odb
 
 $(eval $(call stage_rule,5_scan_stitch,4_global_place,$(P)/scan_chains.hash,$(P)/scan_chains.tcl))
 $(eval $(call stage_rule,6_detail_place,5_scan_stitch))
-$(eval $(call stage_rule,7_cts,6_detail_place,$(FLOW)/clock_balance.tcl))
+$(eval $(call stage_rule,7_cts,6_detail_place,$(FLOW)/clock_balance.tcl $(TOOLS_MK)))
 
 # The chains are stitched again once the tree stands, in the order of
 # its clock gates and leaf nets.

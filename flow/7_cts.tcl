@@ -253,11 +253,13 @@ foreach inst [$block getInsts] {
 # A clock gate whose registers spread over the die had a deep tree of
 # its own, which the builder could only hang straight under the root,
 # where it landed 5 to 9 ps off the other branches. The gates are
-# therefore copied, each copy beside its share of the registers.
+# therefore copied, each copy beside its share of the registers. The
+# option that does this is the layout tool's own, so it comes from the
+# tool include (CTS_TOOL_ARGS).
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_sink_cluster_size \
   -sink_clustering_max_diameter $cts_sink_cluster_diam \
-  -max_skew $cts_max_skew -balance_levels -clone_clock_gates
+  -max_skew $cts_max_skew -balance_levels {*}$::env(CTS_TOOL_ARGS)
 
 # ----------------------------------------------------------------
 # SRAM clock branch
