@@ -24,6 +24,8 @@ r11    98954a9   full sign-off, recorded   +48 (c)    0      +16 (c)    0       
 r12    de8fc44   make signoff, release     +48 (c)    0      +16 (c)    0         0            49529  6552    ``r12_release.rst``
 r13    6275ba7   ECO sign-off, recorded    +48 (c)    0      +16 (c)    0         0            49533  6552    ``r13_eco.rst``
 r14    5eb41cd   make signoff, both (e)    +48 (c)    0      +16 (c)    0         0            49533  6552    ``r13_eco.rst``
+r15    ab046cf   GDS, trials t0-t11 (f)    +38        0      +17        0         0            49603  \-      ``r15_clock_and_hold.rst``
+r16    ada7323   full sign-off, recorded   +50 (c)    0      +16 (c)    0         0            49603  6652    ``r15_clock_and_hold.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own
@@ -33,6 +35,9 @@ layout estimate met the clock by 2 ps.
 (d) Every check passed but the record, whose figures had moved as intended.
 (e) Release 1.0 and its ECO, release 1.1, each signed off. The row gives
 release 1.1, and release 1.0 repeats r12.
+(f) Trial layouts of release 1.2 from the folded RTL, on commits
+77b6462 to ada7323 and working trees between them. The row gives t11, the
+flow of the release, whose DEF r16 repeats byte for byte.
 
 The database of run r11, which r12 and r14 repeat byte for byte, has a
 second record, ``r11_hold_functional.rst``, which traces its functional hold

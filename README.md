@@ -9,77 +9,80 @@ proposals out on a 64-bit AXI4-Stream, highest score first. It is one flat
 block in ASAP7 at 850 MHz on an approved cell list, with eleven SRAM macros
 and an L-shaped outline whose notch holds the cluster's NoC router.
 
-![Layout of release 1.1 (run r14): macros by function, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
+![Layout of release 1.2 (run r16): macros by function, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 5eb41cd (tag v1.1). It changes one behaviour of release 1.0: a
-write to a read-only register (`ID`, `STATUS`, `FRAME_COUNT`,
-`DISCARD_COUNT`, and each level's `NMS_CYCLES` and `RESULT`) ends with
-`apb_pslverr` and has no effect, and `ID[7:4]` holds the revision, so `ID`
-reads 0x5a520116 with six NMS lanes (interface document, sections 4.1 and
-7). The change is an ECO on the routed database of release 1.0
-(specification, section 12). The RTL, testbench and model changes are the
-patch `eco/release_1_1.patch`, applied to a copy, and the layout edit adds
-four cells, removes, resizes and moves none, and reroutes 17 nets. Pins,
-pin order, outline, clock tree, placement and scan chains are those of
-release 1.0.
+Release 1.2 is a new layout of the release 1.1 function. The 1.1 change,
+made as an ECO, is now part of the source, and the layout mends two causes
+of needless hold cells that releases 1.0 and 1.1 carried:
 
-`make signoff` from a clean checkout of 5eb41cd (run r14, 53 minutes)
-rebuilt release 1.0 and signed it off, made the ECO and signed it off:
+- The SRAM clock buffers hung on the register tree, and nine of the
+  thirteen landed on one root branch, which they made 9.8 ps late. The SRAM
+  clock pins now have a branch of their own off the root net, with each
+  chain chosen for the 50 ps lead (specification, section 10.1).
+- Clock gates whose registers spread over the die had deep trees that the
+  tree builder hung straight under the root, 5 to 9 ps off the other
+  branches. The gates are now copied beside their registers, and the tree
+  stage stops when a root branch lies over 5 ps from the clock's mean
+  (specification, section 7).
+- Scan shift checked hold at D pins across clk and pclk, which capture
+  nothing while `scan_en` is 1. The shift constraints no longer do, with
+  the scan shift simulation's planted fault as the proof (specification,
+  section 7).
 
-    SIGNOFF PASS zouk_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS zouk_rpn_eco: 31 passed; not applicable: antenna, rebuilt, levels
+The function, pins, pin order, outline, obstructions, macro placement,
+power grid and scan chain count are unchanged, and `ID` still reads
+0x5a520116 (interface document, section 7). The run records r15 to r17
+(`runs/r15_clock_and_hold.rst`) give the trials, causes and figures.
 
-The own checks passed on both final netlists: the cell audit, the scan
-shift through all eight chains, the four-state simulation and the view
-check. The edit's own check failed, as it must, on an edit chosen on two
-patterns. Later commits add the unit testbenches of the ECO's patched copy
-to CI, let `make eco-signoff` alone build release 1.0's DEF first, and
-otherwise change documents and records only, unless `runs/README.rst` lists
-a newer run. CI (`.ci/run`) passed on commit bb21e39 in a fresh clone with
-an empty HOME, in 389 s.
+Run r16, the full sign-off of this layout with its figures recorded, gave
 
-The hand-off of release 1.1 goes to `build/eco/layout` with `make
-eco-handoff`, in the same files as release 1.0's (below). Its abstract
-equals release 1.0's in pins, pin order, outline and obstructions, and its
-timing models differ by at most 2.45 ps, on `scan_out[7]`
-(`runs/r14_release_compare.rst`).
+    SIGNOFF PASS zouk_rpn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The targets and the measured results of release 1.1 in run r14 are given
-in the next table. zouk_rpn is one flat level, so its flat timing is the
-sign-off's own.
+The cell audit, the scan shift through all eight chains, the four-state
+simulation from five starts and `make clock-balance` passed on its final
+netlist and database. `make release-compare` found the abstract equal to
+release 1.1's in pins, pin order, outline and obstructions. The timing
+models moved, as a new layout's do: the clk tree is 24 ps shorter at SS,
+pclk's 35 ps, and every port path is placed anew (run record, section 5).
 
-| Target | Required | Measured |
-|---|---|---|
-| clk, setup at SS | 850 MHz, 35 ps uncertainty, 5% OCV | +48 ps slack |
-| Hold at FF, both modes | 8 ps uncertainty | +16 ps slack |
-| pclk | 100 MHz, asynchronous | met, crossings bounded at 1.176 ns |
-| Anchor stream, proposal stream | 530 ps and 470 ps in and out | met |
-| APB, interrupt | 5.0 ns on pclk, 590 ps | met |
-| Scan shift | 100 MHz, 8 chains within 5% | met, chains of 1,120 and 1,121, flushed by `make eco-checks` |
-| Fanout | 24 in both modes | met, no net above 24 |
-| Starting utilization | 52% | outline sized at 52%, 54.1% over the L after scan and taps |
-| SLVT share | at most 32% | 2.1% (audit of the final netlist) |
-| Withdrawn cells, SLVT sequential cells | none | none |
-| Static IR drop | at most 2% per rail | 0.87% VDD, 0.82% VSS |
-| Pass stall cycles | 0 | 0 |
-| NMS excess cycles | at most 0 | 0 |
-| Synthesized cells | at most 100,000 | 44,653 (patched RTL) |
-| Placed instances | about 50,000 | 49,533 without taps and fill, 1,659 of them hold cells |
-| Outline | at most 33,733 um2 | 33,732 um2 bounding box, 29,050 um2 of L |
-| ECO: cells moved, added, removed | 0, at most 4, 0 | 0, 4, 0 |
-| ECO: nets rerouted | at most 17 | 17 |
-| DRC, LVS | clean | pass |
-| Power at the workload | (recorded) | 79.1 mW, 75.2 mW of it in the macros |
+The targets and the measured results of run r16 are given in the next
+table. zouk_rpn is one flat level, so its flat timing is the sign-off's
+own.
 
-## Release 1.0, the frozen base
+| Target | Required | Release 1.2 (r16) | Release 1.1 (r14) |
+|---|---|---|---|
+| clk, setup at SS | 850 MHz, 35 ps uncertainty, 5% OCV, at least +40 ps | +49.8 ps | +48.4 ps |
+| Hold at FF, both modes | 8 ps uncertainty | +16.1 ps | +16.3 ps |
+| pclk | 100 MHz, asynchronous | met, crossings bounded at 1.176 ns | met |
+| Anchor stream, proposal stream | 530 ps and 470 ps in and out | met | met |
+| APB, interrupt | 5.0 ns on pclk, 590 ps | met | met |
+| Scan shift | 100 MHz, 8 chains within 5% | met, chains of 1,120 and 1,121, flushed | met |
+| Root branches of clk, FF, extracted | each within 5 ps of the clk mean | -1.1 to +1.1 ps (3 branches) | -8.7 to +9.8 ps (6 branches) |
+| SRAM clock lead, SS, extracted | 50 ps | 46.3 to 53.9 ps | 26.1 to 56.2 ps |
+| Hold cells, functional within one clock | at most 400 | 239 | 684 |
+| Hold cells, clk and pclk in shift only | fixed at the cause | 0 | 131 |
+| Hold cells in all | at most 1,350 | 1,193 | 1,659 |
+| Clock gates, clock buffers | (recorded) | 704, 267 | 212, 642 |
+| Fanout | 24 in both modes | met | met |
+| SLVT share | at most 32% | 2.8% (audit of the final netlist) | 2.1% |
+| Withdrawn cells, SLVT sequential cells | none | none | none |
+| Static IR drop | at most 2% per rail | 0.88% VDD, 0.92% VSS | 0.87%, 0.82% |
+| Pass stall cycles, NMS excess cycles | 0, at most 0 | 0, 0 | 0, 0 |
+| Synthesized cells | at most 100,000 | 44,653 | 44,653 |
+| Placed instances | about 50,000 | 49,603 without taps and fill | 49,533 |
+| Cell area without macros | (recorded) | 6,652 um2 | 6,552 um2 |
+| Outline | at most 33,733 um2 | 33,732 um2 bounding box, 29,050 um2 of L | same |
+| DRC, LVS | clean | pass | pass |
+| Power at the workload | (recorded) | 79.9 mW, 2.6 mW of it in the clock network | 79.1 mW |
 
-Release 1.0 is commit de8fc44, signed off by run r12, and it is the base
-that the ECO starts from. `make` still rebuilds its database from the
-unchanged RTL, testbench and layout scripts, and run r14 rebuilt it byte
-for byte and signed it off again. Its `ID` reads 0x5a520106. Its hand-off
-goes to `build/layout` with `make handoff`:
+The hold classes of both releases, with endpoints and cells, are in the
+run record (section 4). Release 1.1's clock power was not recorded, and
+the hold classes of release 1.1 are those of release 1.0, since its ECO
+added no hold cell.
+
+`make handoff` builds the hand-off into `build/layout`:
 
 | File | Contents |
 |---|---|
@@ -94,16 +97,31 @@ goes to `build/layout` with `make handoff`:
 
 `doc/integration.rst` tells chip integration what the views do not: pins,
 clock insertion, port budgets, power and drop per rail, routing in the
-notch and test. It holds for both releases, since they share pins, tree
-and grid.
+notch and test. Its figures are release 1.0's unless a run is named, and
+its test section gives the capture rule that the shift constraints rest
+on.
 
-The RTL is frozen at commit f9fe39c (see `runs/README.rst`), and release
-1.1 changes it only through the ECO's patch.
+## Releases 1.1 and 1.0
+
+| Release | Tag | Commit | Signed off by | Change |
+|---|---|---|---|---|
+| 1.1 | `v1.1` | 5eb41cd | run r14 | Write to a read-only register ends with an error, `ID[7:4]` holds the revision; an ECO on release 1.0's layout |
+| 1.0 | `v1.0` | de8fc44 | runs r12 and r14 | First release |
+
+Each is rebuilt from its tag by `make signoff` in a checkout of the tag
+placed beside the locked limits, as for this release. At `v1.1` that
+rebuilds release 1.0, signs it off, makes the ECO and signs off release
+1.1 (53 minutes in run r14). The abstract and timing models of release
+1.1 are kept in `releases/1.1` for the comparison.
+
+The RTL is frozen at commit f9fe39c (see `runs/README.rst`). Release 1.1
+changed the register file through its ECO, and that change is now part of
+the source.
 
 ## Open and unchecked
 
-Nothing stands open in the sign-off of either release. These are not
-checked, or rest on estimates:
+Nothing stands open in the sign-off. These are not checked, or rest on
+estimates:
 
 - The SRAM macros have typical-only Liberty with a 10% derate, and their
   power is a flat 4 mW each, so timing through them, the power figure and
@@ -111,22 +129,26 @@ checked, or rest on estimates:
 - The DRC deck ran on the windows that the sign-off samples on a die of this
   size. ASAP7 has no antenna rules and no LVS deck of its own.
 - Capture mode under scan is not constrained, and no test pattern was made.
+  The shift exception rests on the rule that capture pulses clk and pclk in
+  separate cycles, which no test checks.
 - The equivalence proof runs with registers free and its control rule off,
   so a pass says less than a paired proof, and the sign-off's own RTL check
   rests part of its points on random cycles.
 - Scan shift was simulated without delays, so lock-up latch timing rests on
   the sign-off's shift-mode timing.
-- 48 endpoints between clk and pclk, timed only in shift mode, take 131 hold
-  cells, because the two trees are not balanced for shift.
-- 684 hold cells sit on functional paths within clk, against 292 in run
-  r09. 299 of them, against 21, repair paths into one root branch of the
-  register tree that the SRAM clock buffers load and make late
-  (`runs/r11_hold_functional.rst`). The fix is left to a later release,
-  since release 1.1 keeps the tree.
-- The ECO's choice of routed nets rests on random simulation, and its
-  correctness on the equivalence proof. The sign-off's mutants missed the
-  new RTL lines, which were edited by hand instead (verification plan,
-  section 9), and one such edit cannot change behaviour.
+- On their own branch the SRAMs share only the root with the registers
+  that drive them. A trial with the SRAMs back on the register tree took
+  about 60 fewer SRAM input hold cells, and broke the root branch rule.
+- Copying the clock gates cut the scan chains into more groups, and scan
+  hops across gates take 172 hold cells against 88.
+- The first choice of SRAM chains missed the lead once the chains were
+  mixed, for a cause that was not found. The present choice, made with the
+  other chains in place, meets it.
+- Every port's timing moved by up to 87 ps at the first point of its
+  tables, as expected of a new layout, and no parent was timed with the
+  new models.
+- The ECO scripts' own failing-input check (`make eco-plan-bad`) needs a
+  pending change, so it runs with the next ECO and not in CI.
 
 ## Contents
 
@@ -140,10 +162,11 @@ checked, or rest on estimates:
 | `tests/netlist/` | Scan shift and four-state simulations of the final netlist |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `scripts/` | Approved library, cell audit, floorplan check, scan trace, view and pin tables |
-| `flow/` | Layout stages, the routed repair stages, the release 1.1 ECO stages, their settings and reports |
-| `eco/` | Release 1.1: the patch of RTL, model and testbenches, the edit script, its make rules and design file |
+| `flow/` | Layout stages, the routed repair stages, the ECO stages, their settings and reports |
+| `eco/` | The ECO's edit script and make rules, for a later change |
+| `releases/` | Abstract and timing models of earlier releases, for the comparison |
 | `tools/` | Tool commands, synthesis script and their versions |
-| `signoff/` | Sign-off configurations of release 1.0 and of the ECO, and the locked limits |
+| `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Run table, run records, recorded figures and report excerpts |
 
 ## Use
@@ -155,13 +178,14 @@ KLayout for pictures, the view check and the GDS merge, and the installed
 counts as signed off.
 
     make ci          # function checks, unit tests, placement, equivalence, early sign-off (the CI entry)
-    make handoff     # every hand-off view of release 1.0 under build/layout
-    make eco-handoff # the ECO on release 1.0's database, and release 1.1's views under build/eco/layout
-    make signoff     # both hand-offs, both sign-offs and the own checks of both netlists
-    make eco-checks eco-compare   # the own netlist checks of release 1.1, and the comparison of the two hand-offs
+    make handoff     # every hand-off view under build/layout
+    make signoff     # hand-off, sign-off and the own checks of the final netlist and database
     make scan-shift four-state   # the own netlist simulations
-    make view-check pin-table    # views read back in fresh sessions, and the pin table
-    make hold-report hold-shift clock-report   # hold cells by cause, estimate losses, clock insertion
-    make unit unit-bad checks-bad audit-selftest check-floorplan-bad release-compare-bad eco-plan-bad   # own checks and their planted faults
+    make clock-balance hold-report   # root branch balance and SRAM leads, hold cells by cause
+    make release-compare             # abstract and timing models against release 1.1
+    make view-check pin-table        # views read back in fresh sessions, and the pin table
+    make hold-shift clock-report     # estimate losses, clock insertion
+    make unit unit-bad checks-bad audit-selftest check-floorplan-bad release-compare-bad   # own checks and their planted faults
+    make eco-handoff eco-checks eco-compare ECO_SYNTH=DIR   # a later change as an ECO (specification, section 12)
 
 `.ci/run` runs `make ci`.
