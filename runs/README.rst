@@ -26,6 +26,7 @@ r13    6275ba7   ECO sign-off, recorded    +48 (c)    0      +16 (c)    0       
 r14    5eb41cd   make signoff, both (e)    +48 (c)    0      +16 (c)    0         0            49533  6552    ``r13_eco.rst``
 r15    ab046cf   GDS, trials t0-t11 (f)    +38        0      +17        0         0            49603  \-      ``r15_clock_and_hold.rst``
 r16    ada7323   full sign-off, recorded   +50 (c)    0      +16 (c)    0         0            49603  6652    ``r15_clock_and_hold.rst``
+r17    8bf318c   make signoff, release     +50 (c)    0      +16 (c)    0         0            49603  6652    ``r15_clock_and_hold.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own

@@ -88,12 +88,14 @@ Release 1.0 branch     Registers   vs mean    Release 1.2 branch     Registers  
 
 The spread over the branches fell from 18.5 ps to 2.2 ps. At the tree
 stage, on placement estimates, the release 1.2 branches lie within 1.4 ps
-of the mean. The same check failed on release 1.0 at both places: the
-tree stage's procedure gave +11.9 ps on its tree-stage database, and
-``make clock-balance`` stopped on its routed database with this line.
+of the mean. The same check failed on release 1.0 at both places. The
+tree stage's check, run on release 1.0's tree-stage database with the
+procedure and limit of the stage, stopped at ``clkbuf_1_0__f_clk``, and
+``make clock-balance`` stopped on its routed database.
 
 .. code-block:: text
 
+   a root branch of clk lies +11.9 ps from the mean, over 5.0 ps
    a root branch of clk lies +9.8 ps from the mean at fast, over 5.0 ps
 
 3. SRAM branch
@@ -213,11 +215,44 @@ Static drop, VDD and VSS         0.87%, 0.82%     0.88%, 0.92%
 ===============================  ===============  ===============
 
 Release 1.1's figures are those of its ECO sign-off in run r14, whose
-clock network is release 1.0's. Its clock power was not in the record, and
-a sign-off of the power check on release 1.0's layout was not completed
-for this record.
+clock network is release 1.0's. Its clock power was not in the record. The
+sign-off's power check, run alone on release 1.0's layout, failed to run,
+because the present workload test reads the release 1.1 ``ID``, so no
+figure stands in for it.
 
-6. Failed and not checked
+6. Release run
+==============
+
+Run r17 was ``make signoff`` in a fresh clone of commit 8bf318c (tag
+``v1.2``), beside the folder that holds the locked limits. It derived the
+approved library, synthesized, laid the block out to GDS and the hand-off,
+signed it off and ran the own checks, in 28 minutes on 8 threads. Its DEF
+and netlist were byte for byte those of r16.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS zouk_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks passed on its final netlist and database: the cell audit,
+the scan shift through all eight chains, the four-state simulation from
+five starts, ``make clock-balance`` (worst branch +1.1 ps at the fast
+corner) and ``make release-compare`` (abstract equal to release 1.1's,
+``r17_release_compare.rst``). ``make hold-report`` gave the table of
+section 4 again.
+
+The view check compared 1,140 figures of the timing models with flat
+timing of the netlist and SPEF, and two differ by more than 5 ps
+(``r17_port_timing.rst``). At ``anc_tvalid`` the models ask for 23.2 ps
+more hold than flat timing at SS and 12.4 ps more at FF. The models are
+the pessimistic side there, so a parent pads that input more than it
+needs. The cause was not traced. In release 1.0 no figure differed by more
+than 5 ps.
+
+7. Failed and not checked
 =========================
 
 - The first SRAM chain choice missed the lead once the chains were mixed,
@@ -234,3 +269,5 @@ for this record.
 - The port timing was compared at the first point of each table and as the
   largest difference over the table. No parent was timed with the new
   models.
+- The hold models at ``anc_tvalid`` lie 23.2 ps (SS) and 12.4 ps (FF) above
+  flat timing, for a cause that was not traced (section 6).

@@ -9,12 +9,12 @@ proposals out on a 64-bit AXI4-Stream, highest score first. It is one flat
 block in ASAP7 at 850 MHz on an approved cell list, with eleven SRAM macros
 and an L-shaped outline whose notch holds the cluster's NoC router.
 
-![Layout of release 1.2 (run r16): macros by function, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
+![Layout of release 1.2 (runs r16 and r17): macros by function, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
 
 ## Release 1.2
 
 Release 1.2 is a new layout of the release 1.1 function. The 1.1 change,
-made as an ECO, is now part of the source, and the layout mends two causes
+made as an ECO, is now part of the source, and the layout mends three causes
 of needless hold cells that releases 1.0 and 1.1 carried:
 
 - The SRAM clock buffers hung on the register tree, and nine of the
@@ -36,22 +36,31 @@ power grid and scan chain count are unchanged, and `ID` still reads
 0x5a520116 (interface document, section 7). The run records r15 to r17
 (`runs/r15_clock_and_hold.rst`) give the trials, causes and figures.
 
-Run r16, the full sign-off of this layout with its figures recorded, gave
+Release 1.2 is commit 8bf318c (tag v1.2). `make signoff` from a clean
+checkout of 8bf318c, beside the locked limits (run r17, 28 minutes),
+rebuilt the block byte for byte as run r16 had laid it out and signed it
+off:
 
-    SIGNOFF PASS zouk_rpn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS zouk_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The cell audit, the scan shift through all eight chains, the four-state
-simulation from five starts and `make clock-balance` passed on its final
-netlist and database. `make release-compare` found the abstract equal to
-release 1.1's in pins, pin order, outline and obstructions. The timing
-models moved, as a new layout's do: the clk tree is 24 ps shorter at SS,
-pclk's 35 ps, and every port path is placed anew (run record, section 5).
+Run r16, the full sign-off of the same layout with its figures recorded,
+passed the same way. The cell audit, the scan shift through all eight
+chains, the four-state simulation from five starts, `make clock-balance`
+and the view check passed on r17's final netlist and database. The view
+check lists two figures over 5 ps, both at `anc_tvalid`, where the models
+ask for more hold than flat timing (below). `make release-compare` found
+the abstract equal to release 1.1's in pins, pin order, outline and
+obstructions. The timing models moved, as a new layout's do: the clk tree
+is 24 ps shorter at SS, pclk's 35 ps, and every port path is placed anew
+(run record, section 5). Later commits change documents and records only,
+unless `runs/README.rst` lists a newer run. CI (`.ci/run`) passed on commit 5ce4e59 in a fresh clone with an empty
+HOME, in 334 s.
 
-The targets and the measured results of run r16 are given in the next
-table. zouk_rpn is one flat level, so its flat timing is the sign-off's
-own.
+The targets and the measured results of runs r16 and r17, which share
+one layout, are given in the next table. zouk_rpn is one flat level, so
+its flat timing is the sign-off's own.
 
-| Target | Required | Release 1.2 (r16) | Release 1.1 (r14) |
+| Target | Required | Release 1.2 (r17) | Release 1.1 (r14) |
 |---|---|---|---|
 | clk, setup at SS | 850 MHz, 35 ps uncertainty, 5% OCV, at least +40 ps | +49.8 ps | +48.4 ps |
 | Hold at FF, both modes | 8 ps uncertainty | +16.1 ps | +16.3 ps |
@@ -147,6 +156,9 @@ estimates:
 - Every port's timing moved by up to 87 ps at the first point of its
   tables, as expected of a new layout, and no parent was timed with the
   new models.
+- At `anc_tvalid` the timing models ask for 23.2 ps (SS) and 12.4 ps (FF)
+  more hold than flat timing of the netlist, so a parent pads that input
+  more than it needs. The cause was not traced.
 - The ECO scripts' own failing-input check (`make eco-plan-bad`) needs a
   pending change, so it runs with the next ECO and not in CI.
 
