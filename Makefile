@@ -5,6 +5,25 @@
 
 TOP          := zouk_rpn
 TOOLS_MK     ?= tools/tools.mk
+
+# ----------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------
+# One layout is closed at the faster grade and signed off at both. The
+# constraints read the clk period and the crossing bound from the
+# environment, in ps.
+GRADE        ?= 950
+GRADES       := 950 850
+PERIOD_950   := 1052
+PERIOD_850   := 1176
+
+ifeq ($(PERIOD_$(GRADE)),)
+$(error GRADE must be one of $(GRADES))
+endif
+export CLK_PERIOD_PS := $(PERIOD_$(GRADE))
+export CROSSING_PS   := $(PERIOD_$(GRADE))
+GRADE_LINE   := CLK_PERIOD_PS=$(CLK_PERIOD_PS) CROSSING_PS=$(CROSSING_PS)
+
 FRONTEND_MK  ?= scripts/frontend.mk
 
 ifeq ($(wildcard $(TOOLS_MK)),)
@@ -79,6 +98,11 @@ endef
 $(P) $(P)/logs:
 	@mkdir -p $@
 
+# The grade is stamped like a file, so a change of grade reruns the stages.
+ifneq ($(GRADE_LINE),$(strip $(file < $(P)/grade.txt)))
+$(shell mkdir -p $(P) && echo '$(GRADE_LINE)' > $(P)/grade.txt)
+endif
+
 # A run that only writes the views of a finished database elsewhere, such
 # as the ECO's, sets VIEWS_ONLY and sees no stage rules, so that it cannot
 # restamp or rebuild a stage in that folder.
@@ -90,7 +114,7 @@ $(P)/lib.hash: FORCE | $(P)
 
 $(P)/design.hash: FORCE | $(P)
 	@test -f $(NETLIST) || { echo "$(NETLIST) is missing: run make synth"; exit 1; }
-	@$(PYTHON) $(FLOW)/stamp.py $@ $(NETLIST) $(SDC_FILE)
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(NETLIST) $(SDC_FILE) $(P)/grade.txt
 
 # ----------------------------------------------------------------
 # Floorplan plan, die, macros and pins

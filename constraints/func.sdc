@@ -9,8 +9,13 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ----------------------------------------------------------------
 
-create_clock -name clk  -period  1176 [get_ports clk]
-create_clock -name pclk -period 10000 [get_ports pclk]
+# The speed grade sets the clk period and the crossing bound, in ps, through
+# the environment, so both grades read this one file.
+set clk_period $::env(CLK_PERIOD_PS)
+set crossing   $::env(CROSSING_PS)
+
+create_clock -name clk  -period $clk_period [get_ports clk]
+create_clock -name pclk -period 10000       [get_ports pclk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
@@ -84,10 +89,12 @@ set_output_delay {*}$clk_outside -min   0 [get_ports irq]
 set test_in  [get_ports {scan_en test_mode scan_in[*]}]
 set test_out [get_ports {scan_out[*]}]
 
-set_input_delay  {*}$clk_outside -max 588 $test_in
-set_input_delay  {*}$clk_outside -min   0 $test_in
-set_output_delay {*}$clk_outside -max 588 $test_out
-set_output_delay {*}$clk_outside -min   0 $test_out
+set test_delay [expr {$clk_period / 2.0}]
+
+set_input_delay  {*}$clk_outside -max $test_delay $test_in
+set_input_delay  {*}$clk_outside -min 0           $test_in
+set_output_delay {*}$clk_outside -max $test_delay $test_out
+set_output_delay {*}$clk_outside -min 0           $test_out
 
 # ----------------------------------------------------------------
 # APB, west edge, on pclk
@@ -104,8 +111,6 @@ set_output_delay {*}$pclk_outside -min    0 $apb_out
 # ----------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------
-
-set crossing 1176
 
 # Zero input delays give the resets a launch clock, so the layout tools see the
 # bound below as a constraint.

@@ -91,8 +91,18 @@ foreach line $lines {
   lappend body $line
 }
 
+# The grade's figures stand as numbers in the copy.
+set resolved {}
+foreach line $body {
+  while {[regexp {\$::env\((\w+)\)} $line match name]} {
+    set line [string map [list $match $::env($name)] $line]
+  }
+  lappend resolved $line
+}
+set body $resolved
+
 set text [join $body "\n"]
-if {[regexp {(at_mean_arrival|mean_clock_arrival|clock_arrival::)} $text match]} {
+if {[regexp {(at_mean_arrival|mean_clock_arrival|clock_arrival::|::env)} $text match]} {
   error "$sdc_in: '$match' is left unresolved in the hand-off copy"
 }
 

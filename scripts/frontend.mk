@@ -48,7 +48,16 @@ ifneq ($(RTL_LIST),$(strip $(file < $(SYNTH_DIR)/rtl.f)))
 $(shell mkdir -p $(SYNTH_DIR) && printf '%s\n' $(RTL_LIST) > $(SYNTH_DIR)/rtl.f)
 endif
 
-$(SYNTH_NETLIST): $(LIB_DIR)/approved.mk $(SYNTH_DIR)/rtl.f $(FRONTEND_RTL) $(FRONTEND_SDC) $(SYNTH_SCRIPT)
+# The grade's clk period reaches the constraints through the environment.
+ifeq ($(CLK_PERIOD_PS),)
+$(error CLK_PERIOD_PS is not set: the Makefile sets it from GRADE)
+endif
+ifneq ($(GRADE_LINE),$(strip $(file < $(SYNTH_DIR)/grade.txt)))
+$(shell mkdir -p $(SYNTH_DIR) && echo '$(GRADE_LINE)' > $(SYNTH_DIR)/grade.txt)
+endif
+
+$(SYNTH_NETLIST): $(LIB_DIR)/approved.mk $(SYNTH_DIR)/rtl.f $(SYNTH_DIR)/grade.txt $(FRONTEND_RTL) $(FRONTEND_SDC) \
+    $(SYNTH_SCRIPT)
 	$(call synth_run,$(FRONTEND_TOP),$(SYNTH_DIR)/rtl.f,$(FRONTEND_SDC),$(LIB_DIR),$(SYNTH_DIR),$@)
 	@grep -E "cells|registers|area|slack" $(SYNTH_DIR)/results.rpt || true
 

@@ -18,6 +18,7 @@ gds   = "build/layout/zouk_rpn.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1176", CROSSING_PS = "1176" }
 
 [[mode]]
 name = "shift"
