@@ -29,6 +29,9 @@ TOOL_THREADS := 4
 # The tree builder copies clock gates beside their registers.
 export CTS_TOOL_ARGS := -clone_clock_gates
 
+# Timer settings that every layout session sources once the layout is read
+export PNR_TIMER_TCL := $(abspath $(TOOLS_DIR)/timer.tcl)
+
 # ----------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------
