@@ -63,7 +63,7 @@ FRONTEND     ?= lib synth
 LIB_LISTS     = $(addprefix $(LIB_DIR)/,lef.txt liberty_ss.txt liberty_ff.txt macro_liberty.txt)
 FLOW         := flow
 SETTINGS     := $(sort $(wildcard $(FLOW)/settings/*.tcl))
-COMMON       := $(FLOW)/common.tcl $(FLOW)/layer_rc.tcl $(FLOW)/checks.tcl $(SETTINGS)
+COMMON       := $(FLOW)/common.tcl $(FLOW)/layer_rc.tcl $(FLOW)/checks.tcl $(SETTINGS) $(PNR_TIMER_TCL)
 P            := $(PNR_DIR)
 
 export FLOW_DIR     = $(abspath $(FLOW))
@@ -78,7 +78,7 @@ export QT_QPA_PLATFORM = offscreen
 
 .PHONY: floorplan grid place cts route finish views gds image handoff early hold-report hold-shift view-check pin-table \
         signoff-layout check-floorplan check-floorplan-bad outline clean-pnr FORCE \
-        ci ci-function ci-equiv signoff clock-report clock-balance release-compare release-compare-bad
+        ci ci-function ci-equiv signoff clock-report clock-balance release-compare release-compare-bad setup-paths vt-share
 
 # ----------------------------------------------------------------
 # Stage runner
@@ -224,8 +224,16 @@ $(P)/%.sdc: $(P)/10_finish.odb $(FLOW)/handoff_sdc.tcl constraints/%.sdc
 	  $(FLOW)/handoff_sdc.tcl > /dev/null || { tail -20 $(P)/logs/handoff_$*.log; exit 1; }
 	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/handoff_$*.log
 
+# Each grade's functional copy from the one functional SDC
+$(P)/func_%.sdc: $(P)/10_finish.odb $(FLOW)/handoff_sdc.tcl constraints/func.sdc
+	CLK_PERIOD_PS=$(PERIOD_$*) CROSSING_PS=$(PERIOD_$*) \
+	SDC_IN=$(abspath constraints/func.sdc) SDC_OUT=$(abspath $@) \
+	  $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(P)/logs/handoff_func_$*.log \
+	  $(FLOW)/handoff_sdc.tcl > /dev/null || { tail -20 $(P)/logs/handoff_func_$*.log; exit 1; }
+	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/handoff_func_$*.log
+
 # One corner a session, from the SDC without its input drivers
-$(P)/$(TOP)_%.lib: $(P)/10_finish.odb $(FLOW)/views.tcl $(VIEW_SDC)
+$(P)/$(TOP)_%.lib: $(P)/10_finish.odb $(FLOW)/views.tcl $(VIEW_SDC) $(PNR_TIMER_TCL)
 	VIEW_CORNER=$* $(PNR_CMD) -exit -no_init -threads $(THREADS) \
 	  -log $(P)/logs/views_$*.log $(FLOW)/views.tcl > /dev/null
 	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/views_$*.log
@@ -244,7 +252,7 @@ clock-report: $(P)/clocks.rpt
 # The fast corner's branches must lie within the tree stage's limit.
 $(P)/clock_branches_%.rpt: $(P)/10_finish.odb $(FLOW)/clock_branches.tcl $(FLOW)/clock_balance.tcl
 	BRANCH_CORNER=$* $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(P)/logs/clock_branches_$*.log \
-	  $(FLOW)/clock_branches.tcl > /dev/null || { tail -5 $(P)/logs/clock_branches_$*.log; rm -f $@; exit 1; }
+	  $(FLOW)/clock_branches.tcl > /dev/null || { tail -5 $(P)/logs/clock_branches_$*.log; mv -f $@ $@.failed; exit 1; }
 	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/clock_branches_$*.log
 	@cat $@
 
@@ -279,6 +287,33 @@ $(P)/hold_shift_%.rpt: $(P)/slack_%_spef.tsv $(P)/slack_%_placement.tsv $(P)/sla
 
 hold-shift: $(P)/hold_shift_func.rpt $(P)/hold_shift_shift.rpt
 
+# Worst setup path of every endpoint below the bound, by unit and path
+# class, on extracted wires once routed and on placement estimates before
+PATHS_BOUND ?= 0
+PATHS_STAGE ?= 10_finish
+
+$(P)/setup_paths_%.tsv: $(P)/%.odb $(FLOW)/setup_paths.tcl
+	wires=$$(test $* = 10_finish && echo spef || echo placement); \
+	PATHS_STAGE=$* PATHS_SDC=$(SDC_FILE) PATHS_PARASITICS=$$wires PATHS_SPEF=$(abspath $(P)/$(TOP).spef) \
+	PATHS_SLACK_MAX=$(PATHS_BOUND) PATHS_OUT=$(abspath $@) $(PNR_CMD) -exit -no_init -threads $(THREADS) \
+	  -log $(P)/logs/setup_paths_$*.log $(FLOW)/setup_paths.tcl > /dev/null
+	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/setup_paths_$*.log
+
+$(P)/setup_paths_%.rst: $(P)/setup_paths_%.tsv scripts/endpoint_table.py
+	$(PYTHON) scripts/endpoint_table.py --paths $< --bound $(PATHS_BOUND) \
+	  --title "Setup endpoints at $*, $(GRADE) MHz grade" --rst $@
+
+setup-paths: $(P)/setup_paths_$(PATHS_STAGE).rst
+
+# SLVT share of the logic cells after each stage that sizes or adds cells
+VT_STAGES := 3_scan_swap 6_detail_place 7_cts 7_repair 7_shift_hold 8_global_route 9_detail_route \
+             9_eco_func 9_eco_shift 10_finish
+
+$(P)/vt_share.tsv: $(P)/10_finish.odb scripts/vt_share.py
+	$(PYTHON) scripts/vt_share.py --cells $(LIB_DIR)/cells.tsv --out $@ $(VT_STAGES:%=$(P)/%.def)
+
+vt-share: $(P)/vt_share.tsv
+
 .SECONDARY:
 
 views: $(P)/$(TOP)_slow.lib $(P)/$(TOP)_fast.lib
@@ -308,7 +343,7 @@ $(HANDOFF)/%: $(P)/%
 	cp $< $@
 
 # The final netlist goes out with its cell audit beside it.
-handoff: finish $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+handoff: finish $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/shift.sdc $(GRADES:%=$(HANDOFF)/func_%.sdc)
 	$(MAKE) audit AUDIT_NETLIST=$(HANDOFF)/$(TOP).v FRONTEND=
 
 # ----------------------------------------------------------------
@@ -319,33 +354,34 @@ handoff: finish $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF)/func.sdc $(
 # corner and mode, and the models' port timing against the flat timing.
 STA        ?= sta
 VIEW_CHECK := $(P)/view_check
-VIEW_ENV    = SDC_DIR=$(PNR_DIR) CHECK_DIR=$(abspath $(VIEW_CHECK))
-VIEW_INPUTS = $(addprefix $(P)/,$(TOP).v $(TOP).spef $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib func.sdc shift.sdc)
+view_env    = SDC_DIR=$(PNR_DIR) CHECK_DIR=$(abspath $(VIEW_CHECK))_$(1)
+VIEW_INPUTS = $(addprefix $(P)/,$(TOP).v $(TOP).spef $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib shift.sdc \
+              $(GRADES:%=func_%.sdc))
 
-$(VIEW_CHECK)/port_timing.rst: $(VIEW_INPUTS) scripts/compare_views.py $(wildcard $(FLOW)/view_check_*.tcl)
-	@mkdir -p $(VIEW_CHECK)
+$(VIEW_CHECK)_%/port_timing.rst: $(VIEW_INPUTS) scripts/compare_views.py $(wildcard $(FLOW)/view_check_*.tcl)
+	@mkdir -p $(VIEW_CHECK)_$*
 	$(PYTHON) scripts/compare_views.py parent --netlist $(P)/$(TOP).v --top $(TOP) \
 	  --lef $(P)/$(TOP).lef --liberty $(P)/$(TOP)_slow.lib --liberty $(P)/$(TOP)_fast.lib \
-	  --out $(VIEW_CHECK)/parent.v
-	$(VIEW_ENV) $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(VIEW_CHECK)/abstract.log \
-	  $(FLOW)/view_check_abstract.tcl > /dev/null || { tail -20 $(VIEW_CHECK)/abstract.log; exit 1; }
+	  --out $(VIEW_CHECK)_$*/parent.v
+	$(call view_env,$*) $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(VIEW_CHECK)_$*/abstract.log \
+	  $(FLOW)/view_check_abstract.tcl > /dev/null || { tail -20 $(VIEW_CHECK)_$*/abstract.log; exit 1; }
 	@for corner in slow fast; do \
-	  for mode in func shift; do \
-	    log=$(VIEW_CHECK)/flat_$${mode}_$$corner.log; echo "== flat timing, $$mode, $$corner"; \
-	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(VIEW_ENV) $(STA) -no_init -no_splash \
+	  for mode in func_$* shift; do \
+	    log=$(VIEW_CHECK)_$*/flat_$${mode}_$$corner.log; echo "== flat timing, $$mode, $$corner"; \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(call view_env,$*) $(STA) -no_init -no_splash \
 	      -threads $(THREADS) -exit $(FLOW)/view_check_flat.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  done; \
-	  log=$(VIEW_CHECK)/model_$$corner.log; echo "== timing model, $$corner"; \
-	  VIEW_CORNER=$$corner $(VIEW_ENV) $(STA) -no_init -no_splash \
+	  log=$(VIEW_CHECK)_$*/model_$$corner.log; echo "== timing model, $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_MODE=func_$* $(call view_env,$*) $(STA) -no_init -no_splash \
 	    -threads $(THREADS) -exit $(FLOW)/view_check_model.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
 	$(PYTHON) scripts/compare_views.py compare --tolerance 5 \
-	  --flat slow=$(VIEW_CHECK)/flat_slow.csv --flat fast=$(VIEW_CHECK)/flat_fast.csv \
-	  --model slow=$(VIEW_CHECK)/model_slow.csv --model fast=$(VIEW_CHECK)/model_fast.csv \
-	  --logs $(VIEW_CHECK)/abstract.log $(VIEW_CHECK)/flat_*.log $(VIEW_CHECK)/model_*.log \
-	  --csv $(VIEW_CHECK)/port_timing.csv --rst $@
+	  --flat slow=$(VIEW_CHECK)_$*/flat_slow.csv --flat fast=$(VIEW_CHECK)_$*/flat_fast.csv \
+	  --model slow=$(VIEW_CHECK)_$*/model_slow.csv --model fast=$(VIEW_CHECK)_$*/model_fast.csv \
+	  --logs $(VIEW_CHECK)_$*/abstract.log $(VIEW_CHECK)_$*/flat_*.log $(VIEW_CHECK)_$*/model_*.log \
+	  --csv $(VIEW_CHECK)_$*/port_timing.csv --rst $@
 
-view-check: $(VIEW_CHECK)/port_timing.rst
+view-check: $(GRADES:%=$(VIEW_CHECK)_%/port_timing.rst)
 
 $(P)/pins.rst: $(P)/$(TOP).lef $(P)/plan.json scripts/pin_table.py $(FLOW)/settings/floorplan.tcl
 	$(PYTHON) scripts/pin_table.py --lef $(P)/$(TOP).lef --plan $(P)/plan.json > $@

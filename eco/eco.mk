@@ -96,7 +96,7 @@ eco: $(ECO_PNR)/10_finish.odb
 # ----------------------------------------------------------------
 # The hand-off rules run again on the ECO folder, without the stage rules,
 # so that nothing rebuilds or restamps its finished database.
-ECO_VIEWS := $(addprefix $(ECO_HANDOFF)/,$(HANDOFF_FILES)) $(ECO_HANDOFF)/func.sdc $(ECO_HANDOFF)/shift.sdc
+ECO_VIEWS := $(addprefix $(ECO_HANDOFF)/,$(HANDOFF_FILES)) $(ECO_HANDOFF)/shift.sdc $(GRADES:%=$(ECO_HANDOFF)/func_%.sdc)
 
 eco-handoff: eco $(ECO_PNR)/plan.json $(ECO_PNR)/scan_order.json
 	$(MAKE) --no-print-directory VIEWS_ONLY=1 PNR_DIR=$(ECO_ABS) HANDOFF=$(ECO_HANDOFF) $(ECO_VIEWS)

@@ -20,6 +20,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 derate_macros
 read_spef $pnr_dir/$design_top.spef
+timer_settings
 
 # ----------------------------------------------------------------
 # Root branches
@@ -33,6 +34,7 @@ set worst [root_branch_balance clk $report]
 # Late arrival at each SRAM clock pin against the registers' late mean
 set registers [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]
 set late_mean [clock_mean_arrival $registers arrival_max_rise]
+set lead_misses 0
 set handle [open $report a]
 puts $handle ""
 puts $handle [format "%-72s %10s %10s" "SRAM clock pin" "late ps" "lead ps"]
@@ -45,13 +47,20 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-    puts $handle [format "%-72s %10.1f %10.1f" [$inst getName]/[[$iterm getMTerm] getName] \
-      $arrival [expr {$late_mean - $arrival}]]
+    set lead [expr {$late_mean - $arrival}]
+    puts $handle [format "%-72s %10.1f %10.1f" [$inst getName]/[[$iterm getMTerm] getName] $arrival $lead]
+    if {abs($lead - $sram_clock_lead) > $sram_lead_tolerance} {
+      incr lead_misses
+    }
   }
 }
 close $handle
 
 puts "root branches of clk at $corner: worst [format %+.1f $worst] ps from the mean, table in $report"
+# The chains are chosen on slow late arrivals, so the lead is held there.
+if {$corner eq "slow" && $lead_misses > 0} {
+  error "$lead_misses SRAM clock pins lie over $sram_lead_tolerance ps from the $sram_clock_lead ps lead at slow"
+}
 if {$corner eq "fast" && abs($worst) > $clock_branch_limit} {
   error "a root branch of clk lies [format %+.1f $worst] ps from the mean at fast, over $clock_branch_limit ps"
 }

@@ -52,11 +52,19 @@ proc set_parasitics {} {
   source $::flow_dir/layer_rc.tcl
 }
 
+# The tool include may name timer settings of the router's own.
+proc timer_settings {} {
+  if {[info exists ::env(PNR_TIMER_TCL)] && $::env(PNR_TIMER_TCL) ne ""} {
+    source $::env(PNR_TIMER_TCL)
+  }
+}
+
 proc load_stage {name {sdc {}}} {
   read_libraries
   read_db $::pnr_dir/$name.odb
   read_sdc [expr {$sdc eq {} ? $::env(SDC_FILE) : $sdc}]
   set_parasitics
+  timer_settings
 }
 
 proc save_stage {name} {

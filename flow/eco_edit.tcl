@@ -9,6 +9,7 @@ read_libraries
 read_db $::env(ECO_BASE_DB)
 read_sdc $::env(SDC_FILE)
 set_parasitics
+timer_settings
 set_propagated_clock [all_clocks]
 derate_macros
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -18,6 +18,7 @@ read_sdc $sdc_in
 foreach corner {slow fast} {
   read_spef -corner $corner $pnr_dir/$design_top.spef
 }
+timer_settings
 
 proc relative {path} {
   set here [pwd]/

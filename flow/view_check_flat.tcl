@@ -33,7 +33,7 @@ report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
 
-if {$mode eq "func"} {
+if {[string match func* $mode]} {
   write_port_timing $check_dir/flat_$corner.csv
 }
 puts "view_check: done"

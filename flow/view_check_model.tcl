@@ -12,6 +12,7 @@ set pnr_dir  $::env(PNR_DIR)
 set sdc_dir  $::env(SDC_DIR)
 set check_dir $::env(CHECK_DIR)
 set corner   $::env(VIEW_CORNER)
+set mode     $::env(VIEW_MODE)
 source $flow_dir/settings/common.tcl
 source $flow_dir/view_check_ports.tcl
 
@@ -29,10 +30,13 @@ puts "view_check: $design_top model linked in the parent"
 # ----------------------------------------------------------------
 # The global derates apply to the model too, because its arcs are written
 # without them and only its checks hold them.
-set handle [open $sdc_dir/func.sdc]
+set handle [open $sdc_dir/$mode.sdc]
 set lines [split [read $handle] "\n"]
 close $handle
 foreach line $lines {
+  if {[regexp {^\s*set\s+\w+\s+[-0-9.]+\s*$} $line]} {
+    eval $line
+  }
   if {[regexp {^\s*(create_clock|set_propagated_clock|set_driving_cell|set_load|set_case_analysis|set_timing_derate)\s} $line]
       && ![string match "*get_lib_cells*" $line]} {
     eval $line

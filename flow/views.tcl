@@ -28,6 +28,7 @@ rename set_driving_cell_skipped set_driving_cell
 set_propagated_clock [all_clocks]
 derate_macros
 read_spef $pnr_dir/$design_top.spef
+timer_settings
 report_checks -path_delay min_max -format end
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
   $pnr_dir/${design_top}_$corner.lib
