@@ -53,7 +53,9 @@ LIB_DIR      ?= build/lib
 HANDOFF      ?= build/layout
 VIEW_SDC     ?= constraints/func.sdc
 SHIFT_SDC    ?= constraints/shift.sdc
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_CONFIG ?= signoff/$(TOP)_950.toml
+SIGNOFF_CONFIGS := $(GRADES:%=signoff/$(TOP)_%.toml)
+SIGNOFF_CONFIGS := $(subst _850.toml,.toml,$(SIGNOFF_CONFIGS))
 SIGNOFF_OUT  ?= build/signoff
 NETLIST      ?= build/synth/$(TOP).v
 SDC_FILE     ?= constraints/func.sdc
@@ -392,7 +394,10 @@ pin-table: $(P)/pins.rst
 # Sign-off on the layout
 # ----------------------------------------------------------------
 early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(P)/6_detail_place.def --out $(SIGNOFF_OUT)/$(TOP).early
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  $(SIGNOFF) run $$config --early $(P)/6_detail_place.def --out $(SIGNOFF_OUT)/$$name.early || exit 1; \
+	done
 
 # The layout checks alone, to shake out the flow between full runs
 LAYOUT_CHECKS := slack,electrical,placement,macros,grid,routing,antenna
@@ -480,7 +485,10 @@ ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare
 # Full sign-off from a clean build
 # ----------------------------------------------------------------
 signoff: handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/$(TOP)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  $(SIGNOFF) run $$config -j 8 --out $(SIGNOFF_OUT)/$$name || exit 1; \
+	done
 	$(MAKE) --no-print-directory scan-shift four-state view-check clock-balance hold-report release-compare
 
 include tools/checks.mk

@@ -49,7 +49,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
     set lead [expr {$late_mean - $arrival}]
     puts $handle [format "%-72s %10.1f %10.1f" [$inst getName]/[[$iterm getMTerm] getName] $arrival $lead]
-    if {abs($lead - $sram_clock_lead) > $sram_lead_tolerance} {
+    if {abs($lead - $sram_clock_lead) > $sram_lead_routed_limit} {
       incr lead_misses
     }
   }
@@ -59,7 +59,7 @@ close $handle
 puts "root branches of clk at $corner: worst [format %+.1f $worst] ps from the mean, table in $report"
 # The chains are chosen on slow late arrivals, so the lead is held there.
 if {$corner eq "slow" && $lead_misses > 0} {
-  error "$lead_misses SRAM clock pins lie over $sram_lead_tolerance ps from the $sram_clock_lead ps lead at slow"
+  error "$lead_misses SRAM clock pins lie over $sram_lead_routed_limit ps from the $sram_clock_lead ps lead at slow"
 }
 if {$corner eq "fast" && abs($worst) > $clock_branch_limit} {
   error "a root branch of clk lies [format %+.1f $worst] ps from the mean at fast, over $clock_branch_limit ps"

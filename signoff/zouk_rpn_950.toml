@@ -107,3 +107,11 @@ reason = "each record's reserved byte is ignored, and lane 1's anchor index is n
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lock-up latches where a scan chain passes from pclk to clk registers"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The workload runs clk at this grade's period.
+[power]
+workload = "test=workload,seed=1 +period_ns=1.052"

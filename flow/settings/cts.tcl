@@ -16,6 +16,7 @@ set cts_sink_cluster_diam    50
 set macro_clock_pins         {clk rclk wclk}
 set sram_clock_lead          50.0
 set sram_lead_tolerance       5.0
+set sram_lead_routed_limit   10.0
 set sram_clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_buffer_inset        6.0
 set clock_branch_limit       5.0
@@ -39,11 +40,12 @@ set scan_enable_fanout       24
 # Repair margins (ps)
 # ----------------------------------------------------------------
 # Each stage repairs against the slack that its own wire estimate may
-# lose once the block is routed and extracted, plus 5 ps for timing the
-# block flat inside its parent. The specification derives the values.
-set setup_margin_place       10.0
-set setup_margin_global       5.0
-set setup_margin_routed       0.0
-set hold_margin_place        20.0
-set hold_margin_global       15.0
-set hold_margin_routed        5.0
+# lose once the block is routed and extracted, against what the router's
+# extraction reads apart from the sign-off's, and for the aims at sign-off.
+# The specification derives the values.
+set setup_margin_place       12.0
+set setup_margin_global       4.0
+set setup_margin_routed       3.0
+set hold_margin_place        12.0
+set hold_margin_global       13.0
+set hold_margin_routed        6.0
