@@ -7,9 +7,10 @@ NPU cluster. It receives the detector head's anchor records for five pyramid
 levels, keeps the top k of each level by score, decodes the survivors into
 boxes, removes overlapping boxes per level by non-maximum suppression and
 streams the surviving proposals out, highest score first. It is one flat block
-in ASAP7, closed at 850 MHz at the slow corner on the approved cell list. The
-ports, records and registers are in the interface document. This document
-gives the function, the arithmetic, the units and the physical plan.
+in ASAP7, closed at 950 MHz at the slow corner on the approved cell list and
+signed off at 950 and 850 MHz. The ports, records and registers are in the
+interface document. This document gives the function, the arithmetic, the
+units and the physical plan.
 
 1. Overview
 ===========
@@ -22,7 +23,7 @@ The main figures are given in the next table.
 ===================================  ====================================================
 Item                                 Value
 ===================================  ====================================================
-Clocks                               ``clk`` 850 MHz (1.176 ns), ``pclk`` 100 MHz
+Clocks                               ``clk`` 950 MHz (1.052 ns) or 850 MHz (1.176 ns), ``pclk`` 100 MHz
 Levels per frame                     5, three anchors per position
 Records per level                    1 to 65,535 per pass
 Throughput, both passes              Two records per cycle, no stall inside a pass
@@ -400,21 +401,29 @@ share of a chip-level drop budget is stated in the integration notes.
 10. Timing budget
 =================
 
-The period is 1.176 ns, with 35 ps of setup and 8 ps of hold uncertainty.
-Sign-off derates cells and nets by 5% and the typical-only macros by 10%.
-The budget of each path class at the slow corner is derived in the next
-table.
+The block has two speed grades of one layout. The layout is closed with
+``clk`` at 1.052 ns (950 MHz) and signed off at that period and at 1.176 ns
+(850 MHz). Both grades keep 35 ps of setup and 8 ps of hold uncertainty,
+``pclk`` at 10 ns and every port's outside delay in absolute terms, because
+the neighbours' own paths do not speed up with the grade. Only the period
+and the crossing bound, which is one ``clk`` period, differ. Sign-off
+derates cells and nets by 5% and the typical-only macros by 10%. The budget
+of each path class at the slow corner of the 950 MHz grade is derived in
+the next table.
 
 ==============================  ============  ==========================================================
 Path                            Logic (ps)    Derivation
 ==============================  ============  ==========================================================
-Register to register            about 1,000   1,176 - 35 uncertainty - about 60 clock-to-output
+Register to register            about 880     1,052 - 35 uncertainty - about 60 clock-to-output
                                               - about 30 setup - 5% derate
-Macro to register               about 870     1,176 - 35 - 240 derated read - about 30 setup
-Anchor input to register        about 580     1,176 - 530 input delay - 35 - about 30 setup
-Proposal input to register      about 640     1,176 - 470 input delay - 35 - about 30 setup
-Register to anchor output       about 550     1,176 - 530 output delay - 35 - about 60
-Register to interrupt           about 490     1,176 - 590 output delay - 35 - about 60
+Macro to register               about 800     1,052 - 35 - 240 derated read - about 30 setup
+                                              + 50 SRAM clock lead
+Register to macro               about 850     1,052 - 35 - about 60 - 55 derated macro setup
+                                              - 50 SRAM clock lead
+Anchor input to register        about 460     1,052 - 530 input delay - 35 - about 30 setup
+Proposal input to register      about 520     1,052 - 470 input delay - 35 - about 30 setup
+Register to anchor output       about 430     1,052 - 530 output delay - 35 - about 60
+Register to interrupt           about 370     1,052 - 590 output delay - 35 - about 60
 ==============================  ============  ==========================================================
 
 Every multiplier is one pipeline stage, and the NMS compare from kept macro
@@ -426,43 +435,80 @@ next candidate within six cycles.
 
 The layout repairs timing three times: on placement estimates after the
 clock tree, on global routes, and on extracted wires after detailed routing
-(the ECO stage, in both modes). Each repair aims at a margin that covers what
-its wire estimate loses once the same layout is extracted, plus 5 ps that the
-block keeps for being timed flat inside its parent. The loss was measured on
-the final layout of run r11 over the 16,150 endpoints whose estimated hold
-slack is under 60 ps, and the margins follow from it as the next table shows.
+(the ECO stage, in both modes). Each repair aims at a margin that covers
+what its wire estimate loses once the same layout is extracted, what the
+router's extraction reads apart from the sign-off's, and the aim at sign-off.
+Setup aims at 10 ps at sign-off, because the SRAM paths rest on typical-only
+views. Hold aims at 5 ps, which the block keeps for being timed flat inside
+its parent.
 
-=================  =====================  ==================  =====================================
-Repair on          Hold loss, p99.9 (ps)  Hold margin (ps)    Derivation
-=================  =====================  ==================  =====================================
-Placement          13.5                   20                  5 + 13.5, rounded up
-Global routes      8.4                    15                  5 + 8.4, rounded up
-Extracted wires    0                      5                   5, since sign-off extracts alike
-=================  =====================  ==================  =====================================
+The router times the final layout with its own extraction, which puts about
+10% more capacitance on the wires than the sign-off's. On the release 1.2
+layout the router therefore read setup 7.3 to 26.0 ps (mean 12.4 ps) below
+the sign-off over the 80 endpoints with less than 100 ps of slack, and hold
+0.6 ps above it at the fast corner. Derates, clock reconvergence, the macro
+derate and the number of corners loaded made no difference. The router's
+timer also timed the inputs of one gate that share a net as switching
+together, which the sign-off's does not. That made some setup paths up to
+24 ps later than at sign-off, and the timing models ask 23 ps more hold at
+``anc_tvalid`` than flat timing. Every layout session now times such inputs
+one by one (tool notes, section 3).
 
-Setup loses less. Its loss at the 99th percentile is 7.3 ps from placement
-and 5.2 ps from global routes over the endpoints with under 150 ps of
-slack, and the median endpoint gains 4 to 10 ps. The setup margins are 10 ps on
-placement, 5 ps on global routes and 0 on extracted wires, where the ECO
-stage repairs what the earlier margins leave.
+The estimate losses were measured at 950 MHz on trial layout A of run r18,
+over the 16,168 endpoints whose estimated hold slack is under 60 ps and the
+719 whose estimated setup slack is under 150 ps. The margins follow from
+them as the next table shows.
+
+===============  ===============  ===========  ===============  ==========
+Repair on        Setup loss, p99  Setup        Hold loss, p99   Hold
+                 (ps)             margin (ps)  (ps)             margin (ps)
+===============  ===============  ===========  ===============  ==========
+Placement        8.4              12           6.3              12
+Global routes    0.3              4            7.2              13
+Extracted wires  0                3            0                6
+===============  ===============  ===========  ===============  ==========
+
+The setup margin on extracted wires is the 10 ps aim less the 7.3 ps by
+which the router reads low, rounded up to 3 ps, and the earlier margins add
+their loss. The hold margin on extracted wires is 5 ps plus the 0.6 ps by
+which the router reads high, and the earlier ones add their loss. Release
+1.2 took the 99.9th percentile of the hold losses. The repair on extracted
+wires mends the few endpoints beyond the 99th, and with the larger margins
+trial B of run r18 placed 1,468 hold cells against 978 in trial C, most of
+them on scan hops that needed none.
 
 The SRAMs need 50 ps of hold at their inputs, against a few ps for a
-register, while their input paths have over 100 ps of setup to spare. Each
-SRAM is therefore clocked 50 ps ahead of the registers' mean latency, which
-also moves its read data 50 ps earlier. Hung on the register tree, the SRAM
-clock buffers load it unevenly. In release 1.0 nine of the thirteen landed
-on one root branch and made it 9.8 ps late (run record "r11: functional
-hold cells within one clock", section 2). The SRAM clock pins therefore get
-a branch of their own off the root net. One buffer is placed beside the
-root buffer, and from it a chain of two to five buffers runs to each SRAM
-clock pin. The first buffer of a chain is of the root buffer's cell and
-stands beside the branch buffer, and the last stands beside the pin. Each
-chain takes the length and cell (LVT BUFx4, BUFx8, BUFx12 or BUFx16f) whose
-late arrival at the slow corner comes within 5 ps of the 50 ps lead.
-Among those it takes the one with the largest lead on early arrivals,
-because long wires keep their delay at the fast corner while the cells
-speed up, and SRAM input hold is decided there. A chain that no choice
-brings within 5 ps takes the one nearest the lead.
+register. Each SRAM is therefore clocked 50 ps ahead of the registers' mean
+latency, which moves its read data 50 ps earlier and takes 50 ps from the
+paths into it (section 10). At 950 MHz the paths into the SRAMs keep about
+850 ps of logic, enough for their longest, the histogram's read-modify-write
+data, which missed by 63.6 ps on the release 1.2 layout timed at 1.052 ns
+and met after repair at the grade. On trial layout A of run r18 the worst
+path into an SRAM had 49.4 ps of slack and the worst path out of one over
+250 ps. A larger lead would save SRAM input hold cells but take from the
+paths into the SRAMs, and a smaller one would add hold cells for read paths
+that need no time. The lead therefore stays at 50 ps at 950 MHz.
+
+Hung on the register tree, the SRAM clock buffers load it unevenly. In
+release 1.0 nine of the thirteen landed on one root branch and made it
+9.8 ps late (run record "r11: functional hold cells within one clock",
+section 2). The SRAM clock pins therefore get a branch of their own off the
+root net. One buffer is placed beside the root buffer, and from it a chain
+of two to five buffers runs to each SRAM clock pin. The first buffer of a
+chain is of the root buffer's cell and stands beside the branch buffer, and
+the last stands beside the pin. Each chain takes the length and cell (LVT
+BUFx4, BUFx8, BUFx12 or BUFx16f) whose late arrival at the slow corner
+comes within 5 ps of the 50 ps lead. Among those it takes the one with the
+largest lead on early arrivals, because long wires keep their delay at the
+fast corner while the cells speed up, and SRAM input hold is decided there.
+A chain that no choice brings within 5 ps takes the one nearest the lead.
+
+The chains are chosen on placement estimates, and routing moves their
+arrivals by up to 7 ps (histogram 0's read clock came to 43.1 ps on trial
+layout A). ``make clock-balance`` therefore holds every SRAM clock pin
+within 10 ps of the lead at the slow corner on extracted wires. At 60 ps
+the paths into the SRAMs would keep 39 ps of their 49.4 ps, and at 40 ps
+the SRAM inputs need 10 ps more hold, which the repair adds.
 
 10.2 Fanout
 -----------
