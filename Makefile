@@ -253,6 +253,7 @@ clock-report: $(P)/clocks.rpt
 # the lead of every SRAM clock pin, on extracted wires at each corner.
 # The fast corner's branches must lie within the tree stage's limit.
 $(P)/clock_branches_%.rpt: $(P)/10_finish.odb $(FLOW)/clock_branches.tcl $(FLOW)/clock_balance.tcl
+	@mkdir -p $(P)/logs
 	BRANCH_CORNER=$* $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(P)/logs/clock_branches_$*.log \
 	  $(FLOW)/clock_branches.tcl > /dev/null || { tail -5 $(P)/logs/clock_branches_$*.log; mv -f $@ $@.failed; exit 1; }
 	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/clock_branches_$*.log

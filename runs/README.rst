@@ -27,6 +27,8 @@ r14    5eb41cd   make signoff, both (e)    +48 (c)    0      +16 (c)    0       
 r15    ab046cf   GDS, trials t0-t11 (f)    +38        0      +17        0         0            49603  \-      ``r15_clock_and_hold.rst``
 r16    ada7323   full sign-off, recorded   +50 (c)    0      +16 (c)    0         0            49603  6652    ``r15_clock_and_hold.rst``
 r17    8bf318c   make signoff, release     +50 (c)    0      +16 (c)    0         0            49603  6652    ``r15_clock_and_hold.rst``
+r18    abb8107   GDS, trials A-C, t1-t9    +19 (g)    0      +12        0         0            49207  \-      ``r18_950_grade.rst``
+r19    43d384c   full sign-off, both (h)   +27 (c)    0      +11 (c)    0         0            49207  6636    ``r18_950_grade.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own
@@ -39,6 +41,11 @@ release 1.1, and release 1.0 repeats r12.
 (f) Trial layouts of release 1.2 from the folded RTL, on commits
 77b6462 to ada7323 and working trees between them. The row gives t11, the
 flow of the release, whose DEF r16 repeats byte for byte.
+
+(g) Trial layouts at 1.052 ns on commits f960e86 to abb8107 and working
+trees between them. The row gives trial C, the flow of release 1.3.
+(h) Sign-off under the 950 MHz and the 850 MHz configuration, each with its
+figures recorded. Slack is at 1.052 ns, and +151 ps at 1.176 ns.
 
 The database of run r11, which r12 and r14 repeat byte for byte, has a
 second record, ``r11_hold_functional.rst``, which traces its functional hold
@@ -53,8 +60,10 @@ wrote ``signoff.csv``. Its static drop was 1.13% (7.9 mV) and its power
 RTL freeze
 ==========
 
-The RTL is frozen at commit f9fe39c. Its synthesis has 44,674 cells, the
+The RTL was frozen at commit f9fe39c. Its synthesis had 44,674 cells, the
 layout 54,608 placed instances without taps and fill, and the outline
 derived from it at 52% utilization is a bounding box of 208.2 x 162.0 um
-with 29,050 um2 of L. Later RTL changes need a reason from a report, a
-review or a failing test.
+with 29,050 um2 of L. Release 1.1 changed the register file by ECO, and
+release 1.3 opened the RTL to changes for timing, each with its reason from
+a timing report. The RTL changes laid out for release 1.3 were not taken
+(``r18_950_grade.rst``, section 3).
