@@ -5,23 +5,39 @@ zouk-rpn integration notes
 zouk-rpn is one flat hard block with an L-shaped outline. The cluster's NoC
 router sits in the notch, next to the proposal stream pins. These notes give
 what chip integration must know beyond the interface document. Every figure
-comes from the layout of release 1.0 (runs r11 and r12, which built it alike),
-unless another run is named.
+comes from the layout of release 1.3 (run r19, which run r20 rebuilt
+alike), unless another run is named.
 
-Release 1.1 was an ECO on that layout, which kept the pins, outline,
-obstructions, clock tree, grid and scan chains and added four cells
-(specification, section 12.4). Its abstract equalled release 1.0's, and its
-timing models differed by at most 2.45 ps at SS and 1.27 ps at FF, on
-``scan_out[7]``, and by 0.03 ps or less elsewhere (run r14).
+Release 1.3 is the 950 MHz speed grade of the release 1.2 function, in a
+new layout that is signed off at both 950 and 850 MHz. The parent bins the
+block at either clock with one abstract, one netlist, one SPEF and one pair
+of timing models, and takes the functional SDC of its grade. The pins, pin
+order, outline and obstructions are those of releases 1.0 to 1.2, so the
+parent keeps its floorplan and routing. ``make release-compare`` fails on
+any difference from the abstract of release 1.2 kept with the design, and
+lists every difference of the timing models by port. Releases 1.1 and 1.2
+kept the same abstract, and release 1.1 was an ECO on the layout of release
+1.0 (specification, section 12.4).
 
-Release 1.2 is a new layout of the release 1.1 function. Its pins, pin
-order, outline and obstructions are those of release 1.1, so the parent
-keeps its floorplan and routing and takes the new timing models. ``make
-release-compare`` fails on any difference from the abstract of release 1.1
-kept with the design, and lists every difference of the timing models by
-port. Release 1.2 has its own placement, clock tree, routing and scan
-chains (specification, section 7). Its figures are given by its run
-records, and the figures below remain those of release 1.0.
+The two grades differ only in the ``clk`` period and the crossing bound,
+as the next table shows. The port budgets stay in absolute terms, because
+the neighbours' own paths do not speed up with the grade. Power is given at
+the workload of each grade.
+
+===============================  ========================  ========================
+Item                             950 MHz grade             850 MHz grade
+===============================  ========================  ========================
+``clk`` period                   1.052 ns                  1.176 ns
+Crossings and reset inputs       1.052 ns                  1.176 ns
+Functional SDC                   ``func_950.sdc``          ``func_850.sdc``
+Anchor, proposal, interrupt      530, 470 and 590 ps       530, 470 and 590 ps
+APB                              5.0 ns on ``pclk``        5.0 ns on ``pclk``
+Test pins in functional mode     526 ps                    588 ps
+Setup at SS, hold at FF          +26.9 ps, +11.4 ps        +150.9 ps, +11.4 ps
+``clk`` insertion, SS and FF     233.5 and 132.3 ps        233.5 and 132.3 ps
+Power at the workload            83.8 mW                   79.8 mW
+Static drop, VDD and VSS         0.94%, 0.90%              0.84%, 0.81%
+===============================  ========================  ========================
 
 1. Views
 ========
@@ -37,7 +53,8 @@ LEF abstract                L-shaped outline, pins, obstructions on M1 to M9
 Liberty, SS and FF          Timing models of the block at both sign-off corners
 Netlist                     Final netlist with scan, and its cell audit
 SPEF                        Extracted parasitics of the final layout
-SDC, func and shift         Constraints of both modes, for this layout only
+SDC                         Functional constraints of each grade and the shift
+                            constraints, for this layout only
 Scan chains                 Order of every chain (``scan_chains.json``)
 ==========================  =========================================================
 
@@ -120,19 +137,19 @@ slew of 0.
 =====  ======  ===========================
 Clock  Model   Clock tree path (ps)
 =====  ======  ===========================
-clk    SS      155.5 to 239.3
-clk    FF      92.4 to 140.2
-pclk   SS      106.9 to 116.1
-pclk   FF      63.8 to 69.2
+clk    SS      151.9 to 220.6
+clk    FF      91.2 to 132.6
+pclk   SS      103.4 to 113.3
+pclk   FF      63.2 to 70.6
 =====  ======  ===========================
 
 =====  ======  ===============  ==================
 Clock  Corner  Mean (ps)        Range (ps)
 =====  ======  ===============  ==================
-clk    SS      234.3            173.5 to 290.2
-clk    FF      132.1            97.7 to 163.9
-pclk   SS      134.7            123.2 to 158.6
-pclk   FF      75.8             69.2 to 85.1
+clk    SS      233.5            171.8 to 262.6
+clk    FF      132.3            97.0 to 150.8
+pclk   SS      139.7            127.4 to 151.8
+pclk   FF      78.3             70.7 to 86.0
 =====  ======  ===============  ==================
 
 Both resets may be asserted asynchronously, and each must be held low for its
@@ -145,8 +162,8 @@ frame start.
 4. Port timing
 ==============
 
-The block was signed off against the port budgets in the next table, which
-the parent must meet on its side. Each budget is the share of the period
+The block was signed off against the port budgets in the next table at both
+grades, and the parent must meet them on its side. Each budget is the time
 outside the block, counted from the mean register clock arrival.
 
 ===========================  =====  ===========================  ======
@@ -156,39 +173,44 @@ Ports                        Clock  Budget outside the block     Hold
 ``prop_*`` in and out        clk    470 ps                       0 ps
 ``irq`` out                  clk    590 ps                       0 ps
 ``apb_*`` in and out         pclk   5.0 ns                       0 ps
-``scan_*``, ``test_mode``    clk    588 ps in func, 2.0 ns in    0 ps
-                                    shift at 100 MHz
+``scan_*``, ``test_mode``    clk    half the period in func,     0 ps
+                                    2.0 ns in shift at 100 MHz
 ===========================  =====  ===========================  ======
 
-The timing models agree with flat timing of the hand-off netlist, SPEF and SDC
-within 2.2 ps at both corners, for setup, hold and clock to output at the
-anchor, proposal and APB ports. The figures are measured from the clock edge
-at the block's clock pin with the SDC's drivers and loads, and
-``runs/r11_port_timing.rst`` holds the table. No port differs by more than
-5 ps in this layout. Earlier layouts of the same flow showed two that did,
-the hold at ``anc_tvalid`` (up to 24 ps) and at ``prop_tready`` (5.3 ps),
-both larger in the model. In each case the router's timer, which writes the
-models, gave the AOI221 ahead of the input register a faster output slew
-than OpenSTA did, so the model's early path was faster and its hold
-requirement larger. A model that differs there is pessimistic.
+The timing models agree with flat timing of the hand-off netlist, SPEF and
+SDC within 2.6 ps at both corners and both grades, for setup, hold and
+clock to output at the anchor, proposal and APB ports. The figures are
+measured from the clock edge at the block's clock pin with the SDC's drivers
+and loads, and ``runs/r19_port_timing.rst`` holds the table.
+
+Release 1.2's models asked 23.2 ps (SS) and 12.4 ps (FF) more hold at
+``anc_tvalid`` than flat timing. The path into ``u_anchor_slice.head_valid_q``
+passes an AOI221 whose A1 and B1 pins share one net. The router's timer,
+which writes the models, timed those two inputs as switching together and
+so gave the gate 16.2 ps where OpenSTA and the sign-off give 33.2 ps at the
+slow corner, and the faster early path raised the hold requirement. The same
+cause lowered the hold tables of ``prop_tready`` by up to 11 ps, behind its
+rising arc. From release 1.3 on, the models are written with such inputs
+timed one by one, as the sign-off times them.
 
 5. Power
 ========
 
-In the release run r12 the block draws 79.1 mW at the workload, 75.2 mW of
-it in the eleven macros, which is 113 mA into VDD and out of VSS at 0.7 V.
-Each net has 19 supply pins on M9, 1.6 um wide at a 10.8 um pitch, VSS
-offset 3.2 um west of VDD. The static drop inside the block, with ideal
-supplies at those pins and every macro at 4 mW, is given in the next table
-against the limit of 2% per rail.
+In run r19 the block draws 83.8 mW at the workload of the 950 MHz grade,
+78.7 mW of it in the eleven macros, which is 120 mA into VDD and out of VSS
+at 0.7 V. At 850 MHz it draws 79.8 mW. Each net has 19 supply pins on M9,
+1.6 um wide at a 10.8 um pitch, VSS offset 3.2 um west of VDD. The static
+drop inside the block at 950 MHz, with ideal supplies at those pins and
+every macro at 4 mW, is given in the next table against the limit of 2% per
+rail.
 
 ====  ===============  ========================  ================================
 Rail  Drop in block    Worst place               Left to the parent of 2% a rail
 ====  ===============  ========================  ================================
-VDD   0.87% (6.1 mV)   Between the histogram     1.13% (7.9 mV)
-                       register files
-VSS   0.82% (5.8 mV)   Beside the west           1.18% (8.2 mV)
-                       histogram register file
+VDD   0.94% (6.6 mV)   SRAM clock buffer at      1.06% (7.4 mV)
+                       x 104, y 66 um
+VSS   0.90% (6.3 mV)   SRAM clock buffer at      1.10% (7.7 mV)
+                       x 92, y 52 um
 ====  ===============  ========================  ================================
 
 Drops add across the hierarchy, so if the chip holds each rail to 2%, the

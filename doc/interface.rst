@@ -18,7 +18,7 @@ and every input goes straight into a register.
 ================  =====  =====  =======  ===================================================
 Port              Dir    Width  Clock    Function
 ================  =====  =====  =======  ===================================================
-``clk``           in     1      \-       Main clock, 850 MHz
+``clk``           in     1      \-       Main clock, 950 or 850 MHz by speed grade
 ``rst_n``         in     1      clk      Reset of the clk domain, active low
 ``pclk``          in     1      \-       APB clock, 100 MHz, asynchronous to clk
 ``presetn``       in     1      pclk     Reset of the pclk domain, active low
@@ -384,4 +384,8 @@ Release  ``ID``      Change
 1.2      0x5a52011N  New layout of the release 1.1 function, with the same
                      pins, pin order, outline and obstructions. ``ID`` is
                      unchanged (0x5a520116 with six lanes).
+1.3      0x5a52011N  950 MHz grade of the same function, in a new layout
+                     that is also signed off at 850 MHz. Pins, pin order,
+                     outline, obstructions and ``ID`` are those of release
+                     1.2.
 =======  ==========  ===========================================================

@@ -449,3 +449,14 @@ addresses end with an error anyway.
   accesses.
 * The testbench exits with 0 on ``BENCH FAIL``, as in release 1.0, so the
   verdict rests on the printed line.
+
+10. Speed grades
+================
+
+Release 1.3 is signed off at 950 and 850 MHz. The testbench and the
+simulations of the netlists run without delays and count in cycles, so the
+function is checked once, at the period that the design description gives
+(1.176 ns), under both configurations. The workload that gives the power
+of the 950 MHz grade runs ``clk`` at 1.052 ns, because the sign-off takes
+power at the period that it times. The RTL, the testbench and the test
+cases are those of release 1.2.

@@ -6,90 +6,82 @@ pyramid levels on a 128-bit AXI4-Stream, keeps the top k of each level by
 score, decodes them into boxes, removes overlapping boxes per level by
 non-maximum suppression with six IoU lanes, and streams the frame's
 proposals out on a 64-bit AXI4-Stream, highest score first. It is one flat
-block in ASAP7 at 850 MHz on an approved cell list, with eleven SRAM macros
-and an L-shaped outline whose notch holds the cluster's NoC router.
+block in ASAP7 on an approved cell list, with eleven SRAM macros and an
+L-shaped outline whose notch holds the cluster's NoC router. One layout is
+signed off at two speed grades, 950 MHz and 850 MHz.
 
-![Layout of release 1.2 (runs r16 and r17): macros by function, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
+![Layout of release 1.3 (runs r19 and r20): macros by function, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is a new layout of the release 1.1 function. The 1.1 change,
-made as an ECO, is now part of the source, and the layout mends three causes
-of needless hold cells that releases 1.0 and 1.1 carried:
+Release 1.3 is the 950 MHz speed grade of the release 1.2 function. `clk`
+runs at 1.052 ns, and `pclk`, the uncertainties, every port's outside
+delay and the scan shift mode stay as at 850 MHz, because the neighbours'
+own paths do not speed up with the grade. The layout is closed at 950 MHz
+and signed off under both grades' limits, so that the parent can bin the
+block at either clock with one abstract, one netlist and one pair of timing
+models. The parent takes the functional SDC of its grade (`func_950.sdc`
+or `func_850.sdc`).
 
-- The SRAM clock buffers hung on the register tree, and nine of the
-  thirteen landed on one root branch, which they made 9.8 ps late. The SRAM
-  clock pins now have a branch of their own off the root net, with each
-  chain chosen for the 50 ps lead (specification, section 10.1).
-- Clock gates whose registers spread over the die had deep trees that the
-  tree builder hung straight under the root, 5 to 9 ps off the other
-  branches. The gates are now copied beside their registers, and the tree
-  stage stops when a root branch lies over 5 ps from the clock's mean
-  (specification, section 7).
-- Scan shift checked hold at D pins across clk and pclk, which capture
-  nothing while `scan_en` is 1. The shift constraints no longer do, with
-  the scan shift simulation's planted fault as the proof (specification,
-  section 7).
+Timed at 1.052 ns, the release 1.2 layout missed setup by 74.2 ps on 132
+endpoints, mostly in the IoU lanes and the box decoders. Its netlist and
+repairs had aimed at 1.176 ns. Release 1.3 synthesizes and repairs at
+1.052 ns, which met the period with 3.6% SLVT. RTL changes for the lanes
+and the decoders were laid out as trials and not taken, because they cost 2
+to 3% more cell area for margin that was not needed. The RTL is release
+1.2's. The flow's repair margins were derived again at 950 MHz, now that the
+router's timer times the inputs of one gate that share a net one by one, as
+the sign-off does (specification, section 10.1). That also made the timing
+models agree with flat timing at `anc_tvalid`, where release 1.2's asked
+23.2 ps more hold. Run record r18 to r20 (`runs/r18_950_grade.rst`) gives
+the measurement, the trials and the causes.
 
-The function, pins, pin order, outline, obstructions, macro placement,
-power grid and scan chain count are unchanged, and `ID` still reads
-0x5a520116 (interface document, section 7). The run records r15 to r17
-(`runs/r15_clock_and_hold.rst`) give the trials, causes and figures.
+Release 1.3 is the commit tagged v1.3. Run r19, the full sign-off of its
+flow under both configurations, with the figures of both grades recorded in
+`runs/signoff.csv`, gave:
 
-Release 1.2 is commit 8bf318c (tag v1.2). `make signoff` from a clean
-checkout of 8bf318c, beside the locked limits (run r17, 28 minutes),
-rebuilt the block byte for byte as run r16 had laid it out and signed it
-off:
+    SIGNOFF PASS zouk_rpn_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS zouk_rpn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-    SIGNOFF PASS zouk_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+The cell audit, the scan shift through all eight chains, the four-state
+simulation, `make clock-balance`, `make hold-report`, the view check at
+both grades and `make release-compare` passed on the same final netlist and
+database. The abstract equals release 1.2's in pins, pin order, outline and
+obstructions, and the timing models moved, as a new layout's do. Run r20,
+`make signoff` from a clean checkout of the tag, is listed in
+`runs/README.rst` once made.
 
-Run r16, the full sign-off of the same layout with its figures recorded,
-passed the same way. The cell audit, the scan shift through all eight
-chains, the four-state simulation from five starts, `make clock-balance`
-and the view check passed on r17's final netlist and database. The view
-check lists two figures over 5 ps, both at `anc_tvalid`, where the models
-ask for more hold than flat timing (below). `make release-compare` found
-the abstract equal to release 1.1's in pins, pin order, outline and
-obstructions. The timing models moved, as a new layout's do: the clk tree
-is 24 ps shorter at SS, pclk's 35 ps, and every port path is placed anew
-(run record, section 5). Later commits change documents and records only,
-unless `runs/README.rst` lists a newer run. CI (`.ci/run`) passed on commit 5ce4e59 in a fresh clone with an empty
-HOME, in 334 s.
+The targets and the measured results of run r19 at both grades are given in
+the next table, beside release 1.2's. zouk_rpn is one flat level, so its
+flat timing is the sign-off's own.
 
-The targets and the measured results of runs r16 and r17, which share
-one layout, are given in the next table. zouk_rpn is one flat level, so
-its flat timing is the sign-off's own.
+| Target | Required | Release 1.3, 950 MHz (r19) | Release 1.3, 850 MHz (r19) | Release 1.2, 850 MHz (r17) |
+|---|---|---|---|---|
+| clk, setup at SS | 35 ps uncertainty, 5% OCV, aim +10 ps | +26.9 ps at 1.052 ns | +150.9 ps at 1.176 ns | +49.8 ps at 1.176 ns |
+| Hold at FF, both modes | 8 ps uncertainty | +11.4 ps | +11.4 ps | +16.1 ps |
+| pclk | 100 MHz, asynchronous | met, crossings bounded at 1.052 ns | met, bounded at 1.176 ns | met |
+| Anchor stream, proposal stream | 530 ps and 470 ps in and out | met | met | met |
+| APB, interrupt | 5.0 ns on pclk, 590 ps | met | met | met |
+| Scan shift | 100 MHz, 8 chains within 5% | met, chains of 1,120 and 1,121, flushed | met | met |
+| Root branches of clk, FF, extracted | each within 5 ps of the clk mean | -1.5 to +1.5 ps (3 branches) | same layout | -1.1 to +1.1 ps |
+| SRAM clock lead, SS, extracted | 50 ps, within 10 ps routed | 44.7 to 56.6 ps | same layout | 46.3 to 53.9 ps |
+| Hold cells, functional within one clock | at most 400 | 133 | same layout | 239 |
+| Hold cells in all | at most 1,350 | 978 | same layout | 1,193 |
+| SLVT share | at most 32%, no SLVT sequential cell | 3.58% (audit of the final netlist), none | same layout | 2.8%, none |
+| Static IR drop | at most 2% per rail | 0.94% VDD, 0.90% VSS | 0.84% VDD, 0.81% VSS | 0.88%, 0.92% |
+| Power at the workload | (recorded) | 83.8 mW, clock 2.8 mW, leakage 1.44 mW | 79.8 mW, clock 2.5 mW, leakage 1.44 mW | 79.9 mW, clock 2.6 mW |
+| Pass stall cycles, NMS excess cycles | 0, at most 0 | 0, 0 | 0, 0 | 0, 0 |
+| Synthesized cells | at most 100,000 | 44,682 | same netlist | 44,653 |
+| Placed instances | about 50,000 | 49,207 without taps and fill | same layout | 49,603 |
+| Cell area without macros | (recorded) | 6,636 um2 | same layout | 6,652 um2 |
+| Outline | at most 33,733 um2 | 33,732 um2 bounding box, 29,050 um2 of L | same | same |
+| DRC, LVS | clean | pass | pass | pass |
 
-| Target | Required | Release 1.2 (r17) | Release 1.1 (r14) |
-|---|---|---|---|
-| clk, setup at SS | 850 MHz, 35 ps uncertainty, 5% OCV, at least +40 ps | +49.8 ps | +48.4 ps |
-| Hold at FF, both modes | 8 ps uncertainty | +16.1 ps | +16.3 ps |
-| pclk | 100 MHz, asynchronous | met, crossings bounded at 1.176 ns | met |
-| Anchor stream, proposal stream | 530 ps and 470 ps in and out | met | met |
-| APB, interrupt | 5.0 ns on pclk, 590 ps | met | met |
-| Scan shift | 100 MHz, 8 chains within 5% | met, chains of 1,120 and 1,121, flushed | met |
-| Root branches of clk, FF, extracted | each within 5 ps of the clk mean | -1.1 to +1.1 ps (3 branches) | -8.7 to +9.8 ps (6 branches) |
-| SRAM clock lead, SS, extracted | 50 ps | 46.3 to 53.9 ps | 26.1 to 56.2 ps |
-| Hold cells, functional within one clock | at most 400 | 239 | 684 |
-| Hold cells, clk and pclk in shift only | fixed at the cause | 0 | 131 |
-| Hold cells in all | at most 1,350 | 1,193 | 1,659 |
-| Clock gates, clock buffers | (recorded) | 704, 267 | 212, 642 |
-| Fanout | 24 in both modes | met | met |
-| SLVT share | at most 32% | 2.8% (audit of the final netlist) | 2.1% |
-| Withdrawn cells, SLVT sequential cells | none | none | none |
-| Static IR drop | at most 2% per rail | 0.88% VDD, 0.92% VSS | 0.87%, 0.82% |
-| Pass stall cycles, NMS excess cycles | 0, at most 0 | 0, 0 | 0, 0 |
-| Synthesized cells | at most 100,000 | 44,653 | 44,653 |
-| Placed instances | about 50,000 | 49,603 without taps and fill | 49,533 |
-| Cell area without macros | (recorded) | 6,652 um2 | 6,552 um2 |
-| Outline | at most 33,733 um2 | 33,732 um2 bounding box, 29,050 um2 of L | same |
-| DRC, LVS | clean | pass | pass |
-| Power at the workload | (recorded) | 79.9 mW, 2.6 mW of it in the clock network | 79.1 mW |
-
-The hold classes of both releases, with endpoints and cells, are in the
-run record (section 4). Release 1.1's clock power was not recorded, and
-the hold classes of release 1.1 are those of release 1.0, since its ECO
-added no hold cell.
+Timed at 1.052 ns, the release 1.2 layout drew 83.9 mW at the workload, of
+which 2.9 mW in the clock network and 1.44 mW of leakage, and dropped
+0.98% on VDD and 1.03% on VSS, with 6,652 um2 of cells and 2.8% SLVT (run
+r18, section 1). The SLVT share after each stage is in the run record
+(section 7).
 
 `make handoff` builds the hand-off into `build/layout`:
 
@@ -97,35 +89,35 @@ added no hold cell.
 |---|---|
 | `zouk_rpn.gds` | Merged layout with the kit's cell layouts |
 | `zouk_rpn.lef` | L-shaped abstract, pins, obstructions on M1 to M9 |
-| `zouk_rpn_slow.lib`, `zouk_rpn_fast.lib` | Timing models at SS and FF |
+| `zouk_rpn_slow.lib`, `zouk_rpn_fast.lib` | Timing models at SS and FF, for both grades |
 | `zouk_rpn.v`, `zouk_rpn.audit.txt` | Final netlist with scan, and its cell audit |
 | `zouk_rpn.spef` | Extracted parasitics |
-| `func.sdc`, `shift.sdc` | Constraints of both modes, readable without the sign-off installation |
+| `func_950.sdc`, `func_850.sdc`, `shift.sdc` | Functional constraints of each grade and the shift constraints, readable without the sign-off installation |
 | `scan_chains.json` | Order of the eight scan chains |
 | `zouk_rpn.def`, `zouk_rpn.png` | Placed and routed design, and its picture |
 
-`doc/integration.rst` tells chip integration what the views do not: pins,
-clock insertion, port budgets, power and drop per rail, routing in the
-notch and test. Its figures are release 1.0's unless a run is named, and
-its test section gives the capture rule that the shift constraints rest
-on.
+`doc/integration.rst` tells chip integration what the views do not: the two
+grades side by side, pins, clock insertion, port budgets, power and drop per
+rail, routing in the notch and test.
 
-## Releases 1.1 and 1.0
+## Releases 1.2, 1.1 and 1.0
 
 | Release | Tag | Commit | Signed off by | Change |
 |---|---|---|---|---|
+| 1.2 | `v1.2` | 8bf318c | runs r16 and r17 | New layout of the release 1.1 function: SRAM clock branch, copied clock gates, shift hold fixed at the cause |
 | 1.1 | `v1.1` | 5eb41cd | run r14 | Write to a read-only register ends with an error, `ID[7:4]` holds the revision; an ECO on release 1.0's layout |
 | 1.0 | `v1.0` | de8fc44 | runs r12 and r14 | First release |
 
-Each is rebuilt from its tag by `make signoff` in a checkout of the tag
-placed beside the locked limits, as for this release. At `v1.1` that
-rebuilds release 1.0, signs it off, makes the ECO and signs off release
-1.1 (53 minutes in run r14). The abstract and timing models of release
-1.1 are kept in `releases/1.1` for the comparison.
+A tag's layout and hand-off are rebuilt by `make handoff` in a checkout of
+the tag placed beside the locked limits (at `v1.1`, `make eco-handoff` as
+well, for the ECO). Its `make signoff` compares it with the locked limits
+of its own time, so beside a later lock its lock item fails, while the
+other checks run. The abstracts and timing models of releases 1.1 and 1.2
+are kept in `releases/` for `make release-compare`.
 
-The RTL is frozen at commit f9fe39c (see `runs/README.rst`). Release 1.1
-changed the register file through its ECO, and that change is now part of
-the source.
+Release 1.3 took the RTL out of the locked files, so that it may change for
+timing, each change with its reason from a timing report. No RTL change was
+needed for release 1.3.
 
 ## Open and unchecked
 
@@ -137,6 +129,9 @@ estimates:
   the drop are estimates.
 - The DRC deck ran on the windows that the sign-off samples on a die of this
   size. ASAP7 has no antenna rules and no LVS deck of its own.
+- The testbench and the netlist simulations run without delays at the
+  design's period of 1.176 ns, under both grades. Only the power workload
+  runs at 1.052 ns.
 - Capture mode under scan is not constrained, and no test pattern was made.
   The shift exception rests on the rule that capture pulses clk and pclk in
   separate cycles, which no test checks.
@@ -145,20 +140,25 @@ estimates:
   rests part of its points on random cycles.
 - Scan shift was simulated without delays, so lock-up latch timing rests on
   the sign-off's shift-mode timing.
+- The flow times the final layout with the router's extraction, which reads
+  setup 7.3 to 26.0 ps below the sign-off's. Its margins take the smallest
+  of these, measured on release 1.2's layout only.
+- Port inputs take 507 hold cells, against 206 in release 1.2, mostly on
+  `anc_tdata` into the anchor slice, whose clock comes through a gate and
+  arrives after the reference register. The cause is in the interface's
+  zero minimum input delay and was not changed.
 - On their own branch the SRAMs share only the root with the registers
-  that drive them. A trial with the SRAMs back on the register tree took
-  about 60 fewer SRAM input hold cells, and broke the root branch rule.
-- Copying the clock gates cut the scan chains into more groups, and scan
-  hops across gates take 172 hold cells against 88.
-- The first choice of SRAM chains missed the lead once the chains were
-  mixed, for a cause that was not found. The present choice, made with the
-  other chains in place, meets it.
-- Every port's timing moved by up to 87 ps at the first point of its
-  tables, as expected of a new layout, and no parent was timed with the
-  new models.
-- At `anc_tvalid` the timing models ask for 23.2 ps (SS) and 12.4 ps (FF)
-  more hold than flat timing of the netlist, so a parent pads that input
-  more than it needs. The cause was not traced.
+  that drive them. In release 1.2 a trial with the SRAMs back on the
+  register tree took about 60 fewer SRAM input hold cells, and broke the
+  root branch rule.
+- The RTL changes of trials t8 and t9 (run record, section 3) were not run
+  through mutants or coverage, and their cycle equivalence with the release
+  RTL was not proved. They are not in the release.
+- The first choice of SRAM chains in release 1.2 missed the lead once the
+  chains were mixed, for a cause that was not found. The present choice,
+  made with the other chains in place, meets it.
+- Every port's timing moved, as expected of a new layout, and no parent was
+  timed with the new models.
 - The ECO scripts' own failing-input check (`make eco-plan-bad`) needs a
   pending change, so it runs with the next ECO and not in CI.
 
@@ -172,13 +172,13 @@ estimates:
 | `tb/`, `model/`, `tests/cases/` | Testbench, reference model and generated test cases |
 | `tb/unit/`, `tests/unit/` | Unit testbenches and their generated tables |
 | `tests/netlist/` | Scan shift and four-state simulations of the final netlist |
-| `constraints/` | SDC for the functional and scan shift modes |
+| `constraints/` | SDC for the functional mode of both grades and the scan shift mode |
 | `scripts/` | Approved library, cell audit, floorplan check, scan trace, view and pin tables |
 | `flow/` | Layout stages, the routed repair stages, the ECO stages, their settings and reports |
 | `eco/` | The ECO's edit script and make rules, for a later change |
-| `releases/` | Abstract and timing models of earlier releases, for the comparison |
+| `releases/` | Abstract and timing models of releases 1.1 and 1.2, for the comparison |
 | `tools/` | Tool commands, synthesis script and their versions |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configurations and the locked limits of both grades |
 | `runs/` | Run table, run records, recorded figures and report excerpts |
 
 ## Use
@@ -189,13 +189,14 @@ KLayout for pictures, the view check and the GDS merge, and the installed
 `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS
 counts as signed off.
 
-    make ci          # function checks, unit tests, placement, equivalence, early sign-off (the CI entry)
-    make handoff     # every hand-off view under build/layout
-    make signoff     # hand-off, sign-off and the own checks of the final netlist and database
+    make ci          # function checks, unit tests, placement, equivalence, early sign-off at both grades (the CI entry)
+    make handoff     # every hand-off view under build/layout, laid out at GRADE (default 950)
+    make signoff     # hand-off, sign-off under both grades and the own checks of the final netlist and database
     make scan-shift four-state   # the own netlist simulations
     make clock-balance hold-report   # root branch balance and SRAM leads, hold cells by cause
-    make release-compare             # abstract and timing models against release 1.1
-    make view-check pin-table        # views read back in fresh sessions, and the pin table
+    make setup-paths vt-share        # setup endpoints by unit and class (PATHS_BOUND, PATHS_STAGE), SLVT share by stage
+    make release-compare             # abstract and timing models against release 1.2
+    make view-check pin-table        # views read back in fresh sessions at both grades, and the pin table
     make hold-shift clock-report     # estimate losses, clock insertion
     make unit unit-bad checks-bad audit-selftest check-floorplan-bad release-compare-bad   # own checks and their planted faults
     make eco-handoff eco-checks eco-compare ECO_SYNTH=DIR   # a later change as an ECO (specification, section 12)
