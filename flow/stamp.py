@@ -12,7 +12,9 @@ import sys
 def main():
     target, inputs = sys.argv[1], sys.argv[2:]
     digest = hashlib.sha256()
-    for path in sorted(set(inputs)):
+    # Paths count relative to the working folder, so that a make called
+    # with absolute folders stamps alike.
+    for path in sorted({os.path.relpath(os.path.abspath(name)) for name in inputs}):
         if not os.path.isfile(path):
             sys.exit(f"stamp: input {path} is missing")
         digest.update(path.encode() + b"\0")
