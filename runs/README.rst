@@ -29,6 +29,7 @@ r16    ada7323   full sign-off, recorded   +50 (c)    0      +16 (c)    0       
 r17    8bf318c   make signoff, release     +50 (c)    0      +16 (c)    0         0            49603  6652    ``r15_clock_and_hold.rst``
 r18    abb8107   GDS, trials A-C, t1-t9    +19 (g)    0      +12        0         0            49207  \-      ``r18_950_grade.rst``
 r19    43d384c   full sign-off, both (h)   +27 (c)    0      +11 (c)    0         0            49207  6636    ``r18_950_grade.rst``
+r20    18f62ce   make signoff, release     +27 (c)    0      +11 (c)    0         0            49207  6636    ``r18_950_grade.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own

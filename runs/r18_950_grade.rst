@@ -277,7 +277,51 @@ No sequential cell is SLVT at any stage. The repairs trade SLVT for size:
 synthesis at 1.052 ns maps its own SLVT cells, and each repair returns some
 of them to LVT or RVT where the path has room.
 
-8. Not checked, and failed
+8. Sign-off
+===========
+
+Run r19 signed off trial C's flow on commit 43d384c under both
+configurations with ``--record``, and run r20 repeated it with ``make
+signoff`` from a clean checkout of the release commit 18f62ce (68 minutes).
+Both laid out the same DEF (md5 c681c80a...). The verdicts of r20 were:
+
+::
+
+    SIGNOFF PASS zouk_rpn_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zouk_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The main sign-off figures of both grades are given in the next table.
+
+=======================  ==============  ==============
+Figure                   950 MHz grade   850 MHz grade
+=======================  ==============  ==============
+Setup at SS              +26.9 ps        +150.9 ps
+Hold at FF               +11.4 ps        +11.4 ps
+Power at the workload    83.8 mW         79.8 mW
+Clock network power      2.81 mW         2.52 mW
+Leakage                  1.44 mW         1.44 mW
+Static drop, VDD         0.94%           0.84%
+Static drop, VSS         0.90%           0.81%
+Cell area                6,636 um2       6,636 um2
+=======================  ==============  ==============
+
+Timed with the 950 MHz limits, the release 1.2 layout drew 83.9 mW, 2.94 mW
+of it in the clock network and 1.44 mW of leakage, and dropped 0.98% on VDD
+and 1.03% on VSS.
+
+In r20 the own checks that ``make signoff`` calls after the sign-off laid
+the block out a second time. The stage stamps held their input paths as
+make gave them, and the second make got the layout folder as an absolute
+path. The second layout's DEF was the same as the first's, and the scan
+shift and four-state simulations had run on the first. Commit 9ab6854
+stamps paths relative to the working folder, and a make with the absolute
+folder then rebuilds nothing.
+
+The verdict lines of both runs are in ``r19_signoff_summary.txt`` and
+``r20_signoff_summary.txt``, the view check in ``r19_port_timing.rst`` and
+the release comparison in ``r19_release_compare.rst``.
+
+9. Not checked, and failed
 ==========================
 
 - Trial A's hold cells were not counted before its layout was overwritten.

@@ -36,20 +36,26 @@ models agree with flat timing at `anc_tvalid`, where release 1.2's asked
 23.2 ps more hold. Run record r18 to r20 (`runs/r18_950_grade.rst`) gives
 the measurement, the trials and the causes.
 
-Release 1.3 is the commit tagged v1.3. Run r19, the full sign-off of its
-flow under both configurations, with the figures of both grades recorded in
-`runs/signoff.csv`, gave:
+Release 1.3 is commit 18f62ce (tag v1.3). `make signoff` from a clean
+checkout of 18f62ce, beside the locked limits (run r20, 68 minutes), laid
+the block out with the DEF of run r19 and signed it off under both
+configurations:
 
-    SIGNOFF PASS zouk_rpn_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS zouk_rpn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS zouk_rpn_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zouk_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Run r19, the full sign-off of the same flow on commit 43d384c, with the
+figures of both grades recorded in `runs/signoff.csv`, passed the same way.
 The cell audit, the scan shift through all eight chains, the four-state
-simulation, `make clock-balance`, `make hold-report`, the view check at
-both grades and `make release-compare` passed on the same final netlist and
-database. The abstract equals release 1.2's in pins, pin order, outline and
-obstructions, and the timing models moved, as a new layout's do. Run r20,
-`make signoff` from a clean checkout of the tag, is listed in
-`runs/README.rst` once made.
+simulation from five starts, `make clock-balance`, `make hold-report`, the
+view check at both grades and `make release-compare` passed on r20's final
+netlist and database. The view check finds no figure over 5 ps at either
+grade. The abstract equals release 1.2's in pins, pin order, outline and
+obstructions, and the timing models moved, as a new layout's do. In r20 the
+own checks' make laid the block out a second time, with the same DEF,
+because the stage stamps held the layout folder's path as given. Commit
+9ab6854 mends that, and other commits after the tag change documents and
+records only, unless `runs/README.rst` lists a newer run. CI (`.ci/run`) passed on commit 9ab6854 in a fresh clone with an empty HOME, in 613 s.
 
 The targets and the measured results of run r19 at both grades are given in
 the next table, beside release 1.2's. zouk_rpn is one flat level, so its
