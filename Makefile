@@ -57,6 +57,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP)_950.toml
 SIGNOFF_CONFIGS := $(GRADES:%=signoff/$(TOP)_%.toml)
 SIGNOFF_CONFIGS := $(subst _850.toml,.toml,$(SIGNOFF_CONFIGS))
 SIGNOFF_OUT  ?= build/signoff
+SPARE_PREFIX := $(shell sed -n "s/^set spare_prefix *//p" flow/settings/spares.tcl)
 NETLIST      ?= build/synth/$(TOP).v
 SDC_FILE     ?= constraints/func.sdc
 PNR_DIR      ?= build/pnr
@@ -79,7 +80,7 @@ export PLATFORM_DIR
 export QT_QPA_PLATFORM = offscreen
 
 .PHONY: floorplan grid place cts route finish views gds image handoff early hold-report hold-shift view-check pin-table \
-        signoff-layout check-floorplan check-floorplan-bad outline clean-pnr FORCE \
+        signoff-layout check-floorplan check-floorplan-bad check-spares-bad outline clean-pnr FORCE \
         ci ci-function ci-equiv signoff clock-report clock-balance release-compare release-compare-bad setup-paths vt-share
 
 # ----------------------------------------------------------------
@@ -157,7 +158,8 @@ $(P)/scan_chains.tcl: $(P)/scan_chains.hash $(P)/4_global_place.odb
 
 $(eval $(call stage_rule,5_scan_stitch,4_global_place,$(P)/scan_chains.hash,$(P)/scan_chains.tcl))
 $(eval $(call stage_rule,6_detail_place,5_scan_stitch))
-$(eval $(call stage_rule,7_cts,6_detail_place,$(FLOW)/clock_balance.tcl $(TOOLS_MK)))
+$(eval $(call stage_rule,6_spares,6_detail_place))
+$(eval $(call stage_rule,7_cts,6_spares,$(FLOW)/clock_balance.tcl $(TOOLS_MK)))
 
 # The chains are stitched again once the tree stands, in the order of
 # its clock gates and leaf nets.
@@ -188,12 +190,12 @@ cts:       place $(P)/7_shift_hold.odb
 route:     cts $(P)/9_eco_shift.odb
 finish:    route $(P)/10_finish.odb
 
-place: $(FRONTEND) $(P)/6_detail_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(P)/6_detail_place.def \
+place: $(FRONTEND) $(P)/6_spares.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(P)/6_spares.def \
 	  --plan $(P)/plan.json --chains $(P)/scan_chains.json
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(P)/6_detail_place.def \
+	$(PYTHON) scripts/check_floorplan.py --def $(P)/6_spares.def \
 	  --plan $(P)/plan.json --chains $(P)/scan_chains.json
 
 # ----------------------------------------------------------------
@@ -309,7 +311,7 @@ $(P)/setup_paths_%.rst: $(P)/setup_paths_%.tsv scripts/endpoint_table.py
 setup-paths: $(P)/setup_paths_$(PATHS_STAGE).rst
 
 # SLVT share of the logic cells after each stage that sizes or adds cells
-VT_STAGES := 3_scan_swap 6_detail_place 7_cts 7_repair 7_shift_hold 8_global_route 9_detail_route \
+VT_STAGES := 3_scan_swap 6_detail_place 6_spares 7_cts 7_repair 7_shift_hold 8_global_route 9_detail_route \
              9_eco_func 9_eco_shift 10_finish
 
 $(P)/vt_share.tsv: $(P)/10_finish.odb scripts/vt_share.py
@@ -397,7 +399,7 @@ pin-table: $(P)/pins.rst
 early: place
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  $(SIGNOFF) run $$config --early $(P)/6_detail_place.def --out $(SIGNOFF_OUT)/$$name.early || exit 1; \
+	  $(SIGNOFF) run $$config --early $(P)/6_spares.def --out $(SIGNOFF_OUT)/$$name.early || exit 1; \
 	done
 
 # The layout checks alone, to shake out the flow between full runs
@@ -423,6 +425,22 @@ check-floorplan-bad: | $(P)
 	             "anchor leaves its span" "group anchor are not in the middle third"; do \
 	  grep -q "FAIL.*$$fault" $(P)/check_floorplan_bad.log || { echo "missed: $$fault"; exit 1; }; \
 	done; echo "check_floorplan rejects the bad case"
+
+# ----------------------------------------------------------------
+# Spare grid check on its bad case
+# ----------------------------------------------------------------
+# The placed database loses its first coarse cluster, so the check must
+# fail on that square.
+check-spares-bad: place
+	@cluster=$$(grep -o '"name": "g[0-9_]*"' $(P)/spares.json | head -1 | cut -d'"' -f4); \
+	test -n "$$cluster" || { echo "no coarse spare cluster in $(P)/spares.json"; exit 1; }; \
+	grep -v -E "^ +- $(SPARE_PREFIX)_$${cluster}_[^ ]+ [^ (]+ \+ (FIXED|PLACED)" $(P)/6_spares.def > $(P)/spares_bad.def; \
+	$(PYTHON) scripts/check_floorplan.py --def $(P)/spares_bad.def --plan $(P)/plan.json \
+	  --chains $(P)/scan_chains.json > $(P)/check_spares_bad.log 2>&1 \
+	  && { echo "check_floorplan passed a grid without cluster $$cluster"; exit 1; }; \
+	grep -q "FAIL 1 squares of the spare grid have no complete cluster" $(P)/check_spares_bad.log \
+	  || { echo "check_floorplan failed without the missing square, see $(P)/check_spares_bad.log"; exit 1; }; \
+	echo "check_floorplan rejects the grid without cluster $$cluster"
 
 # ----------------------------------------------------------------
 # Release comparison on its bad case
@@ -478,9 +496,9 @@ ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/$(TOP).ci
 
 ci-equiv: place
-	$(MAKE) equiv EQUIV_NETLIST=$(P)/6_detail_place.v EQUIV_NAME=placed FRONTEND=
+	$(MAKE) equiv EQUIV_NETLIST=$(P)/6_spares.v EQUIV_NAME=placed FRONTEND=
 
-ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare-bad place audit ci-equiv early
+ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare-bad place check-spares-bad audit ci-equiv early
 
 # ----------------------------------------------------------------
 # Full sign-off from a clean build

@@ -5,7 +5,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
-load_stage 6_detail_place
+load_stage 6_spares
 derate_macros
 
 set block [ord::get_db_block]
@@ -415,7 +415,7 @@ set clock_mean [clock_mean_arrival [all_registers -clock [get_clocks clk] -clock
 set balance [open $pnr_dir/7_cts.balance.rpt w]
 puts $balance [format "%-48s %9s %12s %10s" instance registers "latency ps" "vs clk ps"]
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [is_spare $inst]} {
     continue
   }
   set sinks [sinks_behind [[output_iterm $inst] getNet]]
@@ -478,7 +478,7 @@ proc clock_path {iterm} {
 set clock_list [open $pnr_dir/scan_clocks.tsv w]
 puts $clock_list "name\tx\ty\tdomain\tgate\tfeed\tleaf"
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} {
+  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL" || [is_spare $inst]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]

@@ -67,7 +67,7 @@ for {set index 0} {$index < [llength $scan_chains]} {incr index} {
 set flops 0
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
-  if {$si ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+  if {$si ne "NULL" && [$inst findITerm SE] ne "NULL" && ![is_spare $inst]} {
     $si disconnect
     incr flops
   }

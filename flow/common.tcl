@@ -67,6 +67,11 @@ proc load_stage {name {sdc {}}} {
   timer_settings
 }
 
+# Spare cells stand apart from the clock tree and the scan chains.
+proc is_spare {inst} {
+  return [string match ${::spare_prefix}_* [$inst getName]]
+}
+
 proc save_stage {name} {
   write_db $::pnr_dir/$name.odb
   write_def $::pnr_dir/$name.def

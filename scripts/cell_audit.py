@@ -118,21 +118,25 @@ def read_netlist(path):
     return modules
 
 
-def flatten(modules, top):
-    # Counts leaf instances under the top, through any hierarchy the netlist keeps.
+def flatten(modules, top, spare_prefix):
+    # Counts leaf instances under the top, through any hierarchy the netlist
+    # keeps, and apart from them the spare cells that the top holds.
     counts = Counter()
+    spares = Counter()
 
     def walk(module, depth):
         if depth > 64:
             raise NetlistError(f"hierarchy under {top} is too deep or recursive")
-        for cell, _ in modules[module]:
+        for cell, name in modules[module]:
             if cell in modules:
                 walk(cell, depth + 1)
             else:
                 counts[cell] += 1
+                if depth == 0 and spare_prefix and name.lstrip("\\").startswith(spare_prefix):
+                    spares[cell] += 1
 
     walk(top, 0)
-    return counts
+    return counts, spares
 
 
 def find_top(modules, requested):
@@ -176,13 +180,14 @@ def main():
     parser.add_argument("--cells", default="build/lib/cells.tsv", help="cell list written by approved_library.py")
     parser.add_argument("--top")
     parser.add_argument("--report", help="also write the report to this file")
+    parser.add_argument("--spare-prefix", default="spare_", help="instance name prefix of the spare cells")
     args = parser.parse_args()
 
     try:
         cells = load_cells(args.cells)
         modules = read_netlist(args.netlist)
         top = find_top(modules, args.top)
-        counts = flatten(modules, top)
+        counts, spares = flatten(modules, top, args.spare_prefix)
     except NetlistError as error:
         print(f"cell_audit: ERROR {error}", file=sys.stderr)
         return 2
@@ -218,6 +223,12 @@ def main():
     for title, found in (("withdrawn", withdrawn), ("SLVT sequential", slvt_sequential), ("outside the kit", unknown)):
         for cell, count in sorted(found.items()):
             lines.append(f"  {title:<22} {cell:<32} {count}")
+
+    # Spares count in the instance total and the SLVT share.
+    lines.append(f"spare instances          {sum(spares.values())}")
+    lines.append(f"logic without spares     {logic - sum(spares.values())}")
+    for cell, count in sorted(spares.items()):
+        lines.append(f"  {'spare':<22} {cell:<32} {count}")
     lines.append(f"AUDIT {'FAIL: ' + '; '.join(failures) if failures else 'PASS'}")
     report = "\n".join(lines) + "\n"
     print(report, end="")

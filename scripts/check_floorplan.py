@@ -29,7 +29,7 @@ def lef_sizes(lib_dir):
         with open(path) as handle:
             for line in handle:
                 words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
+                if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
                     macro = words[1]
                 elif macro and words == ["END", macro]:
                     macro = None
@@ -86,13 +86,20 @@ def def_sections(path):
             body = match.group(2).split("+")[0]
             nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
 
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+"
+                             r"\s+STEP\s+(\d+)\s+\d+", text, re.M):
+        site, x, y, count, step = match.groups()
+        rows.append({"site": site, "x": int(x) / units, "y": int(y) / units,
+                     "width": int(count) * int(step) / units})
+
     special_layers = {}
     for item in section("SPECIALNETS"):
         match = re.match(r"-\s+(\S+)(.*)", item, re.S)
         if match:
             special_layers[match.group(1)] = set(
                 re.findall(r"(?:ROUTED|NEW)\s+(M\d)", match.group(2)))
-    return die, components, pins, nets, special_layers
+    return die, components, pins, nets, special_layers, rows
 
 
 # ----------------------------------------------------------------
@@ -131,7 +138,7 @@ def check(args):
     plan = json.load(open(args.plan))
     chains_report = json.load(open(args.chains))
     sizes = lef_sizes(args.lib_dir)
-    die, components, pins, nets, special_layers = def_sections(args.def_file)
+    die, components, pins, nets, special_layers, rows = def_sections(args.def_file)
     faults, notes = [], []
 
     # outline
@@ -265,7 +272,9 @@ def check(args):
     loads = {}
     for net, members in nets.items():
         loads[net] = members
-    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDF")}
+    spare_prefix = values["spare_prefix"] + "_"
+    scan_flops = {n for n, c in components.items()
+                  if c["master"].startswith("SDF") and not n.startswith(spare_prefix)}
     seen, lengths = set(), []
     count = values["scan_chain_count"]
     out_port = values["scan_out_port"]
@@ -315,6 +324,9 @@ def check(args):
         if end != f"{out_port}[{index}]":
             faults.append(f"chain {index} does not run from scan_in[{index}] to {out_port}[{index}]")
         lengths.append(length)
+    chained_spares = sorted(n for n in seen if n.startswith(spare_prefix))
+    if chained_spares:
+        faults.append(f"{len(chained_spares)} spare flops in a scan chain, first {chained_spares[0]}")
     unchained = scan_flops - seen
     if unchained:
         faults.append(f"{len(unchained)} scan flops in no chain, first {sorted(unchained)[0]}")
@@ -325,7 +337,104 @@ def check(args):
             faults.append(f"chain lengths differ by {100 * spread:.1f}%")
     if [c["flops"] for c in chains_report["chains"]] != lengths:
         faults.append("traced chain lengths differ from the stitch report")
+
+    check_spares(values, components, sizes, rows, macros, channel, width, height, faults, notes)
     return faults, notes
+
+
+# ----------------------------------------------------------------
+# Spare grid
+# ----------------------------------------------------------------
+# Each square of the grid that holds enough free row has a complete
+# cluster, on the fine pitch where the control units fill a coarse
+# square, and no spare lies in the corner channel.
+def check_spares(values, components, sizes, rows, macros, channel, width, height, faults, notes):
+    prefix = values["spare_prefix"] + "_"
+    flavour = values["spare_flavour"]
+    halo = values["tap_halo"]
+    blocked = [[b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo] for _, b in macros] + [channel]
+    pieces = []
+    for row in rows:
+        row_height = sizes[row["site"]][1]
+        spans = [(row["x"], row["x"] + row["width"])]
+        for box in blocked:
+            if box[1] < row["y"] + row_height and row["y"] < box[3]:
+                spans = [part for low, high in spans
+                         for part in ((low, min(high, box[0])), (max(low, box[2]), high)) if part[1] > part[0]]
+        pieces += [(low, high, row["y"], row["y"] + row_height) for low, high in spans]
+
+    def holds_rows(box):
+        area = sum(max(0.0, min(p[1], box[2]) - max(p[0], box[0])) * max(0.0, min(p[3], box[3]) - max(p[2], box[1]))
+                   for p in pieces)
+        return area >= values["spare_row_share"] * (box[2] - box[0]) ** 2
+
+    def is_control(name):
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in values["spare_control_exclude"]):
+            return False
+        return any(name.startswith(unit + ".") for unit in values["spare_control_units"])
+
+    coarse = values["spare_pitch"]
+    fine = values["spare_fine_pitch"]
+    counts = {}
+    clusters = {}
+    for name, component in components.items():
+        master = component["master"]
+        if component["status"] == "UNPLACED" or master in values["macro_masters"]:
+            continue
+        if name.startswith(prefix):
+            cluster = re.match(rf"{re.escape(prefix)}([gf]\d+_\d+)_", name)
+            if cluster is None:
+                faults.append(f"spare {name} belongs to no cluster")
+                continue
+            box = component_box(component, sizes)
+            if overlaps(box, channel):
+                faults.append(f"spare {name} lies in the corner channel")
+            clusters.setdefault(cluster.group(1), []).append((master, box))
+            continue
+        if NOT_COUNTED.match(master):
+            continue
+        key = (int(component["x"] // coarse), int(component["y"] // coarse))
+        entry = counts.setdefault(key, [0, 0])
+        entry[0] += 1
+        entry[1] += is_control(name)
+
+    wanted = {kind + flavour: int(count) for kind, count in zip(values["spare_kinds"], values["spare_counts"])}
+    gate = values["spare_clock_gate"] + flavour
+
+    def complete_in(box):
+        for members in clusters.values():
+            inside = all(b[0] >= box[0] - 1e-6 and b[2] <= box[2] + 1e-6 and b[1] >= box[1] - 1e-6
+                         and b[3] <= box[3] + 1e-6 for _, b in members)
+            found = {}
+            for master, _ in members:
+                found[master] = found.get(master, 0) + 1
+            if inside and all(found.get(master, 0) >= count for master, count in wanted.items()):
+                return True
+        return False
+
+    squares, missing = 0, []
+    for column in range(int(-(-width // coarse))):
+        for line in range(int(-(-height // coarse))):
+            box = [column * coarse, line * coarse, (column + 1) * coarse, (line + 1) * coarse]
+            if not holds_rows(box):
+                continue
+            parts = [box]
+            total, control = counts.get((column, line), [0, 0])
+            if control >= values["spare_control_cells"] and control >= values["spare_control_share"] * total:
+                parts = [[x, y, x + fine, y + fine] for x in (box[0], box[0] + fine)
+                         for y in (box[1], box[1] + fine)]
+                parts = [part for part in parts if holds_rows(part)] or [box]
+            for part in parts:
+                squares += 1
+                if not complete_in(part):
+                    missing.append(f"{part[0]:.0f},{part[1]:.0f} ({part[2] - part[0]:.0f} um)")
+    gates = sum(1 for members in clusters.values() for master, _ in members if master == gate)
+    notes.append(f"spares: {len(clusters)} clusters for {squares} squares, {gates} clock gates")
+    if missing:
+        faults.append(f"{len(missing)} squares of the spare grid have no complete cluster, "
+                      f"first at {missing[0]}")
+    if gates < len(clusters) // 2:
+        faults.append(f"{gates} spare clock gates for {len(clusters)} clusters, fewer than one in two")
 
 
 def main():

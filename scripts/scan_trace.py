@@ -134,6 +134,9 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--spread", type=float, default=0.05)
+    parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--spares-on-chains", action="store_true",
+                        help="a metal-only change may link spare flops into the chains")
     parser.add_argument("--plusargs", required=True, help="expected lengths for the testbench")
     args = parser.parse_args()
 
@@ -160,7 +163,13 @@ def main():
                           min(len(listed), len(chain["flops"])))
                 problems.append(f"chain {index} leaves the chain file's order at flop {at}")
     flops_on_chains = {name for chain in chains for name in chain["flops"]}
-    scan_flops = {name for name, (master, _) in cells.items() if kind_of(master) == "flop"}
+    # Spare flip-flops stand off the chains until a metal-only change links one in.
+    spares = {name for name, (master, _) in cells.items()
+              if kind_of(master) == "flop" and name.startswith(args.spare_prefix)}
+    scan_flops = {name for name, (master, _) in cells.items() if kind_of(master) == "flop"} - spares
+    chained_spares = sorted(spares & flops_on_chains)
+    if chained_spares and not args.spares_on_chains:
+        problems.append(f"{len(chained_spares)} spare flops on a chain, first {chained_spares[0]}")
     stray = sorted(scan_flops - flops_on_chains)
     if stray:
         problems.append(f"{len(stray)} scan flops on no chain, first {stray[0]}")
