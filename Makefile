@@ -81,7 +81,7 @@ export QT_QPA_PLATFORM = offscreen
 
 .PHONY: floorplan grid place cts route finish views gds image handoff early hold-report hold-shift view-check pin-table \
         signoff-layout check-floorplan check-floorplan-bad check-spares-bad outline clean-pnr FORCE \
-        ci ci-function ci-equiv signoff clock-report clock-balance release-compare release-compare-bad setup-paths vt-share
+        ci ci-function ci-equiv signoff clock-report clock-balance release-compare release-compare-bad setup-paths control-slack vt-share
 
 # ----------------------------------------------------------------
 # Stage runner
@@ -216,7 +216,7 @@ $(P)/$(TOP).gds: $(P)/10_finish.odb $(FLOW)/merge_gds.py
 	@tail -1 $(P)/logs/merge_gds.log
 
 $(P)/$(TOP).png $(P)/$(TOP)_density.png &: $(P)/10_finish.odb $(FLOW)/draw.tcl $(FLOW)/draw_view.tcl \
-    $(FLOW)/settings/common.tcl $(FLOW)/settings/floorplan.tcl
+    $(FLOW)/settings/common.tcl $(FLOW)/settings/floorplan.tcl $(FLOW)/settings/spares.tcl
 	$(DRAW) -exit -no_init -threads $(THREADS) $(FLOW)/draw.tcl > $(P)/logs/draw.log 2>&1 \
 	  || { tail -5 $(P)/logs/draw.log; exit 1; }
 
@@ -309,6 +309,19 @@ $(P)/setup_paths_%.rst: $(P)/setup_paths_%.tsv scripts/endpoint_table.py
 	  --title "Setup endpoints at $*, $(GRADE) MHz grade" --rst $@
 
 setup-paths: $(P)/setup_paths_$(PATHS_STAGE).rst
+
+# Setup slack of every endpoint of the control units, the room that a
+# metal-only change has at this grade
+$(P)/control_slack.tsv: $(P)/10_finish.odb $(FLOW)/setup_paths.tcl
+	PATHS_STAGE=10_finish PATHS_SDC=$(SDC_FILE) PATHS_PARASITICS=spef PATHS_SPEF=$(abspath $(P)/$(TOP).spef) \
+	PATHS_SLACK_MAX=100000 PATHS_OUT=$(abspath $@) $(PNR_CMD) -exit -no_init -threads $(THREADS) \
+	  -log $(P)/logs/control_slack.log $(FLOW)/setup_paths.tcl > /dev/null
+	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/control_slack.log
+
+$(P)/control_slack.rst: $(P)/control_slack.tsv scripts/control_slack.py
+	$(PYTHON) scripts/control_slack.py --paths $< --title "Control unit endpoints, $(GRADE) MHz grade" --rst $@
+
+control-slack: $(P)/control_slack.rst
 
 # SLVT share of the logic cells after each stage that sizes or adds cells
 VT_STAGES := 3_scan_swap 6_detail_place 6_spares 7_cts 7_repair 7_shift_hold 8_global_route 9_detail_route \

@@ -262,6 +262,47 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -max_skew $cts_max_skew -balance_levels {*}$::env(CTS_TOOL_ARGS)
 
 # ----------------------------------------------------------------
+# Anchor slice gates
+# ----------------------------------------------------------------
+# The anchor slice registers take anc_tdata straight from the pins, whose
+# minimum input delay counts from the registers' mean clock arrival. The
+# derated tree below the root then stands against each of them at the
+# fast corner, which cost two hold cells on most data bits. Each gate of
+# the slice, copies included, moves from its leaf net to the net that
+# drives its leaf buffer, so that it takes the place of one buffer level.
+set lifted 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [is_spare $inst]} {
+    continue
+  }
+  set matched 0
+  foreach pattern $port_clock_gates {
+    if {[string match $pattern [$inst getName]]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set leaf_buffer [[driver_of $leaf] getInst]
+  if {![is_buffer $leaf_buffer]} {
+    error "clock gate [$inst getName] is not behind a leaf buffer"
+  }
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf_buffer findITerm A] getNet]
+  incr lifted
+
+  # A leaf buffer left with no load goes.
+  if {[llength [$leaf getITerms]] == 1} {
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf
+  }
+}
+puts "anchor slice gates: $lifted moved one level up the tree"
+
+# ----------------------------------------------------------------
 # SRAM clock branch
 # ----------------------------------------------------------------
 # The SRAMs hold their inputs for 50 ps, against a few for a register,

@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/settings/common.tcl
 source $::env(FLOW_DIR)/settings/floorplan.tcl
+source $::env(FLOW_DIR)/settings/spares.tcl
 
 set draw_dir $::env(PNR_DIR)
 if {[info exists ::env(DRAW_OUT)]} {

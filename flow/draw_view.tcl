@@ -90,6 +90,18 @@ foreach {x y title} $macro_labels {
 }
 
 # ----------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 3
+    incr spares
+  }
+}
+puts "draw: $spares spare cells highlighted"
+
+# ----------------------------------------------------------------
 # Pin groups
 # ----------------------------------------------------------------
 # A pin on a horizontal edge is taller than wide. The outward side is

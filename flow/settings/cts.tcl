@@ -20,6 +20,7 @@ set sram_lead_routed_limit   10.0
 set sram_clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_buffer_inset        6.0
 set clock_branch_limit       5.0
+set port_clock_gates         {*u_anchor_slice*}
 
 # ----------------------------------------------------------------
 # Port buffers
