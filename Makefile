@@ -483,7 +483,7 @@ release-compare-bad: | $(P)
 # ----------------------------------------------------------------
 # The abstract must equal the last release's, and every difference of
 # the timing models is listed by port.
-LAST_RELEASE  := 1.2
+LAST_RELEASE  := 1.3
 RELEASE_VIEWS := $(addprefix build/releases/$(LAST_RELEASE)/,$(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib)
 RELEASE_OUT   := $(HANDOFF)/release_compare
 

@@ -45,6 +45,7 @@ source $flow_dir/checks.tcl
 source $pnr_dir/plan.tcl
 check_macros
 check_supplies
+check_spares $pnr_dir/spares_placed.tcl
 
 # Markers between supply rails and the notch, which the router does not
 # count either, are listed for the grid and left to the DRC deck.

@@ -72,3 +72,39 @@ proc check_constraints {report} {
     error "$count unconstrained endpoints, listed in $report"
   }
 }
+
+# Every spare of the spare stage stands where it was placed, with its
+# master, and still has its inputs on its cluster's ties and no load.
+proc check_spares {listing} {
+  source $listing
+  set block [ord::get_db_block]
+  set faults {}
+  foreach entry $spares_placed {
+    lassign $entry name master x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is gone"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend faults "$name is [[$inst getMaster] getName], not $master"
+    }
+    if {[$inst getLocation] ne [list $x $y] || [$inst getPlacementStatus] ne "FIRM"} {
+      lappend faults "$name moved or was freed"
+    }
+    regexp "^(${::spare_prefix}_\[^_\]+_\[^_\]+)_" $name - cluster
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match ${cluster}_tie_* [$net getName]])} {
+        lappend faults "$name/[[$iterm getMTerm] getName] left its tie"
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match ${cluster}_tie_* [$net getName]]} {
+        lappend faults "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+      }
+    }
+  }
+  if {$faults ne {}} {
+    error "spares changed: [llength $faults], first [lrange $faults 0 4]"
+  }
+  puts "check_spares: [llength $spares_placed] spares in place and unused"
+}

@@ -409,10 +409,28 @@ def check_spares(values, components, sizes, rows, macros, channel, width, height
             for master, _ in members:
                 found[master] = found.get(master, 0) + 1
             if inside and all(found.get(master, 0) >= count for master, count in wanted.items()):
-                return True
-        return False
+                return members
+        return None
 
-    squares, missing = 0, []
+    # Manhattan leg from points of free row to the nearest cluster's middle,
+    # sampled about every micron
+    middles = [(sum((b[0] + b[2]) / 2 for _, b in members) / len(members),
+                sum((b[1] + b[3]) / 2 for _, b in members) / len(members)) for members in clusters.values()]
+
+    def legs_in(box):
+        found = []
+        for low, high, bottom, top in pieces:
+            low, high = max(low, box[0]), min(high, box[2])
+            if high <= low or not box[1] <= (bottom + top) / 2 < box[3] or int(bottom / 0.27 + 0.5) % 4:
+                continue
+            y = (bottom + top) / 2
+            steps = max(1, int(high - low))
+            for step in range(steps + 1):
+                x = low + (high - low) * step / steps
+                found.append(min(abs(x - mx) + abs(y - my) for mx, my in middles))
+        return found
+
+    squares, missing, legs = 0, [], {}
     for column in range(int(-(-width // coarse))):
         for line in range(int(-(-height // coarse))):
             box = [column * coarse, line * coarse, (column + 1) * coarse, (line + 1) * coarse]
@@ -426,10 +444,19 @@ def check_spares(values, components, sizes, rows, macros, channel, width, height
                 parts = [part for part in parts if holds_rows(part)] or [box]
             for part in parts:
                 squares += 1
-                if not complete_in(part):
+                members = complete_in(part)
+                if members is None:
                     missing.append(f"{part[0]:.0f},{part[1]:.0f} ({part[2] - part[0]:.0f} um)")
+                    continue
+                legs.setdefault(part[2] - part[0], []).extend(legs_in(part))
     gates = sum(1 for members in clusters.values() for master, _ in members if master == gate)
     notes.append(f"spares: {len(clusters)} clusters for {squares} squares, {gates} clock gates")
+    for side, found in sorted(legs.items()):
+        found.sort()
+        over = sum(1 for leg in found if leg > side + 1e-6)
+        notes.append(f"spares: legs to the nearest cluster in squares of {side:g} um: median "
+                     f"{found[len(found) // 2]:.1f} um, 99th percentile {found[int(0.99 * (len(found) - 1))]:.1f} um, "
+                     f"longest {found[-1]:.1f} um, {100.0 * over / len(found):.1f}% over {side:g} um")
     if missing:
         faults.append(f"{len(missing)} squares of the spare grid have no complete cluster, "
                       f"first at {missing[0]}")
