@@ -310,9 +310,12 @@ puts "anchor slice gates: $lifted moved one level up the tree"
 # sram_clock_lead ahead of the registers' mean latency, so that its
 # inputs need few hold buffers and its read data leaves earlier.
 # Hung on the register tree, their buffers loaded one root branch and
-# made it 10 ps late, so they get a branch of their own off the root
-# net: one buffer beside the root buffer, and from it a chain of two to
-# five buffers to each SRAM pin. Every chain starts with a root buffer
+# made it 10 ps late, so they get a branch of their own: one buffer
+# beside the root buffer, and from it a chain of two to five buffers to
+# each SRAM pin. The branch buffer hangs on the clock pin's net beside
+# the root buffer, not behind it, because the chains to the kept area
+# macro and the far proposal bank, at 130 to 140 um, came 13 to 17 ps
+# too late behind it once the register tree had become shorter. Every chain starts with a root buffer
 # cell beside the branch buffer and ends beside the pin, so that the
 # branch's own net stays short and carries the same load whatever the
 # chains become. Each chain takes the length and the cell of its later
@@ -323,7 +326,7 @@ lassign [[$root_driver getInst] getLocation] root_x root_y
 set sram_root [new_cell $cts_root_buffer clkbuf_sram_root $root_x $root_y]
 set sram_trunk [odb::dbNet_create $block clknet_sram_root]
 $sram_trunk setSigType CLOCK
-[$sram_root findITerm A] connect $root_net
+[$sram_root findITerm A] connect [[$block findBTerm clk] getNet]
 [$sram_root findITerm Y] connect $sram_trunk
 
 proc build_sram_chain {index iterm x y length cell} {
