@@ -312,27 +312,35 @@ puts "anchor slice gates: $lifted moved one level up the tree"
 # Hung on the register tree, their buffers loaded one root branch and
 # made it 10 ps late, so they get a branch of their own: one buffer
 # beside the root buffer, and from it a chain of two to five buffers to
-# each SRAM pin. The branch buffer hangs on the clock pin's net beside
-# the root buffer, not behind it, because the chains to the kept area
-# macro and the far proposal bank, at 130 to 140 um, came 13 to 17 ps
-# too late behind it once the register tree had become shorter. Every chain starts with a root buffer
-# cell beside the branch buffer and ends beside the pin, so that the
-# branch's own net stays short and carries the same load whatever the
-# chains become. Each chain takes the length and the cell of its later
-# stages that come nearest to the lead.
+# each SRAM pin. Every chain starts with a root buffer cell beside the
+# branch buffer and ends beside the pin, so that the branch's own net
+# stays short and carries the same load whatever the chains become.
+# Each chain takes the length and the cell of its later stages that come
+# nearest to the lead.
+#
+# The branch buffer hangs behind the root buffer. A second one hangs on
+# the clock pin's net beside it and serves only the chains that cannot
+# reach the lead behind the root buffer, such as those to the kept area
+# macro and the far proposal bank, 130 to 140 um away. Moving every chain
+# there made the near ones five buffers long, and their buffers above
+# the histogram macro took the static drop to 2.0%.
 set root_net [clock_root_net clk]
 set root_driver [driver_of $root_net]
 lassign [[$root_driver getInst] getLocation] root_x root_y
-set sram_root [new_cell $cts_root_buffer clkbuf_sram_root $root_x $root_y]
-set sram_trunk [odb::dbNet_create $block clknet_sram_root]
-$sram_trunk setSigType CLOCK
-[$sram_root findITerm A] connect [[$block findBTerm clk] getNet]
-[$sram_root findITerm Y] connect $sram_trunk
+set sram_trunks {}
+foreach {trunk source} [list root $root_net pin [[$block findBTerm clk] getNet]] {
+  set buffer [new_cell $cts_root_buffer clkbuf_sram_$trunk $root_x $root_y]
+  set net [odb::dbNet_create $block clknet_sram_$trunk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  dict set sram_trunks $trunk [list $buffer $net]
+}
 
-proc build_sram_chain {index iterm x y length cell} {
-  global block db root_x root_y sram_trunk
+proc build_sram_chain {index iterm x y trunk length cell} {
+  global block db root_x root_y sram_trunks
   set chain {}
-  set input $sram_trunk
+  set input [lindex [dict get $sram_trunks $trunk] 1]
   for {set stage 1} {$stage <= $length} {incr stage} {
     set share [expr {double($stage - 1) / ($length - 1)}]
     set stage_x [expr {round($root_x + ($x - $root_x) * $share)}]
@@ -372,11 +380,11 @@ set_propagated_clock [all_clocks]
 derate_macros
 set register_pins [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]
 
-proc sram_trial {index length cell} {
+proc sram_trial {index trunk length cell} {
   global sram_pins sram_chains register_pins sram_clock_lead
   lassign [lindex $sram_pins $index] iterm net x y
   remove_sram_chain $iterm [dict get $sram_chains $index]
-  dict set sram_chains $index [build_sram_chain $index $iterm $x $y $length $cell]
+  dict set sram_chains $index [build_sram_chain $index $iterm $x $y $trunk $length $cell]
   estimate_parasitics -placement
   set pin [sta::db_to_sta_pin $iterm]
   set target [expr {[clock_mean_arrival $register_pins arrival_max_rise] - $sram_clock_lead}]
@@ -389,35 +397,50 @@ set sram_chains {}
 set index 0
 foreach entry $sram_pins {
   lassign $entry iterm net x y
-  dict set sram_chains $index [build_sram_chain $index $iterm $x $y 3 [lindex $sram_clock_buffers 1]]
+  dict set sram_chains $index [build_sram_chain $index $iterm $x $y root 3 [lindex $sram_clock_buffers 1]]
   incr index
 }
 for {set pass 0} {$pass < 2} {incr pass} {
   for {set index 0} {$index < [llength $sram_pins]} {incr index} {
     set best {}
-    foreach length {2 3 4 5} {
-      foreach cell $sram_clock_buffers {
-        lassign [sram_trial $index $length $cell] error early_lead
-        set fits [expr {$error <= $sram_lead_tolerance}]
-        if {$best eq {}} {
-          set better 1
-        } else {
-          lassign $best - - best_error best_lead best_fits
-          set better [expr {$fits && !$best_fits || $fits && $best_fits && $early_lead > $best_lead \
-            || !$fits && !$best_fits && $error < $best_error}]
-        }
-        if {$better} {
-          set best [list $length $cell $error $early_lead $fits]
+    foreach trunk {root pin} {
+      if {$best ne {} && [lindex $best end]} {
+        break
+      }
+      foreach length {2 3 4 5} {
+        foreach cell $sram_clock_buffers {
+          lassign [sram_trial $index $trunk $length $cell] error early_lead
+          set fits [expr {$error <= $sram_lead_tolerance}]
+          if {$best eq {}} {
+            set better 1
+          } else {
+            lassign $best - - - best_error best_lead best_fits
+            set better [expr {$fits && !$best_fits || $fits && $best_fits && $early_lead > $best_lead \
+              || !$fits && !$best_fits && $error < $best_error}]
+          }
+          if {$better} {
+            set best [list $trunk $length $cell $error $early_lead $fits]
+          }
         }
       }
     }
-    lassign $best length cell error early_lead
-    sram_trial $index $length $cell
+    lassign $best trunk length cell error early_lead
+    sram_trial $index $trunk $length $cell
     if {$pass == 1} {
       set iterm [lindex $sram_pins $index 0]
-      puts [format "sram clock %s: %d buffers of %s, %.1f ps from target, early lead %.1f ps" \
-        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $length $cell $error $early_lead]
+      puts [format "sram clock %s: %s branch, %d buffers of %s, %.1f ps from target, early lead %.1f ps" \
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $trunk $length $cell $error $early_lead]
     }
+  }
+}
+
+# A branch buffer that no chain took goes.
+dict for {trunk entry} $sram_trunks {
+  lassign $entry buffer net
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    puts "sram clock: no chain on the $trunk branch"
   }
 }
 detailed_placement
