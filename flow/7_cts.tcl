@@ -327,9 +327,17 @@ puts "anchor slice gates: $lifted moved one level up the tree"
 set root_net [clock_root_net clk]
 set root_driver [driver_of $root_net]
 lassign [[$root_driver getInst] getLocation] root_x root_y
+# The clock pin's branch stands sram_buffer_inset inside the pin, so that
+# its chains' first buffers do not stack beside the root buffer, which the
+# tree builder may put in the channel between the histogram register files.
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]
+set pin_y [expr {[$clock_pin_box yMax] + [ord::microns_to_dbu $sram_buffer_inset]}]
+set sram_origins [dict create root [list $root_x $root_y] pin [list $pin_x $pin_y]]
 set sram_trunks {}
 foreach {trunk source} [list root $root_net pin [[$block findBTerm clk] getNet]] {
-  set buffer [new_cell $cts_root_buffer clkbuf_sram_$trunk $root_x $root_y]
+  lassign [dict get $sram_origins $trunk] origin_x origin_y
+  set buffer [new_cell $cts_root_buffer clkbuf_sram_$trunk $origin_x $origin_y]
   set net [odb::dbNet_create $block clknet_sram_$trunk]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $source
@@ -338,13 +346,14 @@ foreach {trunk source} [list root $root_net pin [[$block findBTerm clk] getNet]]
 }
 
 proc build_sram_chain {index iterm x y trunk length cell} {
-  global block db root_x root_y sram_trunks
+  global block db sram_trunks sram_origins
   set chain {}
   set input [lindex [dict get $sram_trunks $trunk] 1]
+  lassign [dict get $sram_origins $trunk] origin_x origin_y
   for {set stage 1} {$stage <= $length} {incr stage} {
     set share [expr {double($stage - 1) / ($length - 1)}]
-    set stage_x [expr {round($root_x + ($x - $root_x) * $share)}]
-    set stage_y [expr {round($root_y + ($y - $root_y) * $share)}]
+    set stage_x [expr {round($origin_x + ($x - $origin_x) * $share)}]
+    set stage_y [expr {round($origin_y + ($y - $origin_y) * $share)}]
     set master [expr {$stage == 1 ? $::cts_root_buffer : $cell}]
     set buffer [new_cell $master clkbuf_sram_${index}_$stage $stage_x $stage_y]
     set output [odb::dbNet_create $block clknet_sram_${index}_$stage]
@@ -443,6 +452,44 @@ dict for {trunk entry} $sram_trunks {
     puts "sram clock: no chain on the $trunk branch"
   }
 }
+
+# ----------------------------------------------------------------
+# Clock buffers off the row ends beside macros
+# ----------------------------------------------------------------
+# A row that stops at a macro's halo takes its supply from one side only.
+# A leaf buffer of the tree at such a row end, beside a histogram register
+# file, took the static drop to 1.95%, so every tree buffer within
+# sram_buffer_inset of a macro's side moves that far off it, as the SRAM
+# clock buffers stand.
+set inset [ord::microns_to_dbu $sram_buffer_inset]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  foreach box $macro_boxes {
+    if {$y + $height <= [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    if {$x >= [$box xMax] && $x < [$box xMax] + $inset} {
+      $inst setLocation [expr {[$box xMax] + $inset}] $y
+      incr moved
+    } elseif {$x + $width <= [$box xMin] && $x + $width > [$box xMin] - $inset} {
+      $inst setLocation [expr {[$box xMin] - $inset - $width}] $y
+      incr moved
+    }
+  }
+}
+puts "clock buffers moved off macro sides: $moved"
 detailed_placement
 
 # ----------------------------------------------------------------
