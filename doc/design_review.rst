@@ -227,29 +227,29 @@ timing and the patch method. The findings are listed in the next table.
      - A new register bit joined to the nearest clock net lands on another register's gated clock, so it loads only when that register is written and may miss its own reset. Scan shift hides the fault, because every gate's test enable is on. Without a spare clock gate a new register needs a hold multiplexer on a free-running clock.
      - high
      - A new flip-flop takes the gated clock whose enable equals its load condition, or a spare ICGx1 on the leaf net of its domain. Every second cluster holds one.
-     - equivalence of the trial ECO's netlist with its patched RTL, the trial's four-state run after reset (run r22)
+     - equivalence of the trial ECO's netlist with its patched RTL, the trial's four-state run after reset (run r25)
    * - S-2
      - The cost of a spare was put at a few picoseconds. A routed leg in an 18 um square is up to 18 um, about 4 fF, which slows a small NAND2 by about 27 ps and an AOI22 by 35 ps, and the reused net's driver by as much. A change of one to three cells costs 50 to 150 ps and cannot upsize, so it fails at 950 MHz on any endpoint with less slack.
      - high
      - LVT spares of x1 drive, a 9 um pitch where the control units lie, the cost stated, and the slack of each control unit's endpoints at 950 MHz given with where a metal-only change can be made.
-     - ``make control-slack`` (specification, section 13.5), the trial ECO's sign-off at both grades (run r22)
+     - ``make control-slack`` (specification, section 13.5), the trial ECO's sign-off at both grades (run r25)
    * - S-3
      - Matching every new cell of a fresh synthesis brings the whole input cone of each changed register, because gate and net names do not survive. The cone of the read data register is the full read multiplexer, tens of AOI22 cells against about 50 in all the spares. A uniform grid puts most spares among the lanes and decoders, where no metal-only change is allowed.
      - medium
      - The patch is a netlist difference at cut points that reuses routed nets, proved equal to the patched RTL. The grid is finer over the control units, and the cluster contents come from a list of expected changes.
-     - the trial ECO's cell count against the spares near its logic (run r22)
+     - the trial ECO's cell count against the spares near its logic (run r25)
    * - S-4
      - No spare can mend hold. A new flip-flop at a chain's end on a clock net 30 ps later than the old last flip-flop fails the shift hop at FF, and a metal-only change can insert no buffer.
      - medium
      - HB1xp67 and HB4xp67 in every cluster, and the new flip-flop is linked next to one on the same clock net.
-     - the trial ECO's hold at FF in both modes (run r22)
+     - the trial ECO's hold at FF in both modes (run r25)
    * - S-5
      - Rerouting only the touched nets does not hold with this router, which also moves neighbouring wires and clock trunks, so a frozen table that holds M6 to M9 fails.
      - low
      - The changed nets are routed in a session in which the held nets are fixed as special wires, and M6 to M9 are held only where a trial shows them unchanged.
-     - the trial ECO's frozen item (run r22)
+     - the trial ECO's frozen item (run r25)
 
 The plan's count of about 52 clusters on the coarse grid came to 51 in the
 layout. The chain lengths, the SLVT share (LVT spares can only lower it),
-the spares' leakage and the abstract are given with run r21, against
+the spares' leakage and the abstract are given with run r24, against
 release 1.3.

@@ -5,19 +5,19 @@ zouk-rpn integration notes
 zouk-rpn is one flat hard block with an L-shaped outline. The cluster's NoC
 router sits in the notch, next to the proposal stream pins. These notes give
 what chip integration must know beyond the interface document. Every figure
-comes from the layout of release 1.3 (run r19, which run r20 rebuilt
-alike), unless another run is named.
+comes from the layout of release 1.4 (run r24), unless another run is
+named.
 
-Release 1.3 is the 950 MHz speed grade of the release 1.2 function, in a
-new layout that is signed off at both 950 and 850 MHz. The parent bins the
-block at either clock with one abstract, one netlist, one SPEF and one pair
-of timing models, and takes the functional SDC of its grade. The pins, pin
-order, outline and obstructions are those of releases 1.0 to 1.2, so the
-parent keeps its floorplan and routing. ``make release-compare`` fails on
-any difference from the abstract of release 1.2 kept with the design, and
-lists every difference of the timing models by port. Releases 1.1 and 1.2
-kept the same abstract, and release 1.1 was an ECO on the layout of release
-1.0 (specification, section 12.4).
+Release 1.4 is a new layout of the release 1.3 function that carries spare
+cells for metal-only changes (section 8), signed off at both 950 and 850
+MHz. The parent bins the block at either clock with one abstract, one
+netlist, one SPEF and one pair of timing models, and takes the functional
+SDC of its grade. The pins, pin order, outline and obstructions are those
+of releases 1.0 to 1.3, so the parent keeps its floorplan and routing.
+``make release-compare`` fails on any difference from the abstract of
+release 1.3 kept with the design, and lists every difference of the timing
+models by port. Release 1.1 was an ECO on the layout of release 1.0
+(specification, section 12.4).
 
 The two grades differ only in the ``clk`` period and the crossing bound,
 as the next table shows. The port budgets stay in absolute terms, because
@@ -33,10 +33,11 @@ Functional SDC                   ``func_950.sdc``          ``func_850.sdc``
 Anchor, proposal, interrupt      530, 470 and 590 ps       530, 470 and 590 ps
 APB                              5.0 ns on ``pclk``        5.0 ns on ``pclk``
 Test pins in functional mode     526 ps                    588 ps
-Setup at SS, hold at FF          +26.9 ps, +11.4 ps        +150.9 ps, +11.4 ps
-``clk`` insertion, SS and FF     233.5 and 132.3 ps        233.5 and 132.3 ps
-Power at the workload            83.8 mW                   79.8 mW
-Static drop, VDD and VSS         0.94%, 0.90%              0.84%, 0.81%
+Setup at SS, hold at FF          +52.5 ps, +11.1 ps        +176.5 ps, +11.1 ps
+``clk`` insertion, SS and FF     162.7 to 266.8 ps,        162.7 to 266.8 ps,
+                                 92.8 to 148.9 ps          92.8 to 148.9 ps
+Power at the workload            83.9 mW                   79.9 mW
+Static drop, VDD and VSS         1.02%, 1.06%              0.91%, 0.95%
 ===============================  ========================  ========================
 
 1. Views
@@ -137,20 +138,24 @@ slew of 0.
 =====  ======  ===========================
 Clock  Model   Clock tree path (ps)
 =====  ======  ===========================
-clk    SS      151.9 to 220.6
-clk    FF      91.2 to 132.6
-pclk   SS      103.4 to 113.3
-pclk   FF      63.2 to 70.6
+clk    SS      150.9 to 232.1
+clk    FF      89.1 to 132.7
+pclk   SS      103.3 to 113.1
+pclk   FF      63.2 to 71.0
 =====  ======  ===========================
 
-=====  ======  ===============  ==================
-Clock  Corner  Mean (ps)        Range (ps)
-=====  ======  ===============  ==================
-clk    SS      233.5            171.8 to 262.6
-clk    FF      132.3            97.0 to 150.8
-pclk   SS      139.7            127.4 to 151.8
-pclk   FF      78.3             70.7 to 86.0
-=====  ======  ===============  ==================
+The insertion delay over registers and macros is given in the next table.
+The mean early arrival of the clk registers is 204.3 ps at SS and 117.7 ps
+at FF.
+
+=====  ======  ==================
+Clock  Corner  Range (ps)
+=====  ======  ==================
+clk    SS      162.7 to 266.8
+clk    FF      92.8 to 148.9
+pclk   SS      127.5 to 151.8
+pclk   FF      70.7 to 86.4
+=====  ======  ==================
 
 Both resets may be asserted asynchronously, and each must be held low for its
 minimum length with both clocks running (interface section 5). A reset of the
@@ -177,11 +182,12 @@ Ports                        Clock  Budget outside the block     Hold
                                     2.0 ns in shift at 100 MHz
 ===========================  =====  ===========================  ======
 
-The timing models agree with flat timing of the hand-off netlist, SPEF and
-SDC within 2.6 ps at both corners and both grades, for setup, hold and
-clock to output at the anchor, proposal and APB ports. The figures are
-measured from the clock edge at the block's clock pin with the SDC's drivers
-and loads, and ``runs/r19_port_timing.rst`` holds the table.
+``make view-check`` compares the timing models with flat timing of the
+hand-off netlist, SPEF and SDC for setup, hold and clock to output at the
+anchor, proposal and APB ports, measured from the clock edge at the block's
+clock pin with the SDC's drivers and loads. In release 1.3 they agreed
+within 2.6 ps at both corners and both grades (``runs/r19_port_timing.rst``).
+The release run of 1.4 gives its own table in the run record.
 
 Release 1.2's models asked 23.2 ps (SS) and 12.4 ps (FF) more hold at
 ``anc_tvalid`` than flat timing. The path into ``u_anchor_slice.head_valid_q``
@@ -196,22 +202,22 @@ timed one by one, as the sign-off times them.
 5. Power
 ========
 
-In run r19 the block draws 83.8 mW at the workload of the 950 MHz grade,
-78.7 mW of it in the eleven macros, which is 120 mA into VDD and out of VSS
-at 0.7 V. At 850 MHz it draws 79.8 mW. Each net has 19 supply pins on M9,
-1.6 um wide at a 10.8 um pitch, VSS offset 3.2 um west of VDD. The static
-drop inside the block at 950 MHz, with ideal supplies at those pins and
-every macro at 4 mW, is given in the next table against the limit of 2% per
-rail.
+In run r24 the block draws 83.9 mW at the workload of the 950 MHz grade,
+most of it in the eleven macros at 4 mW each, which is about 120 mA into
+VDD and out of VSS at 0.7 V. At 850 MHz it draws 79.9 mW. Each net has 19
+supply pins on M9, 1.6 um wide at a 10.8 um pitch, VSS offset 3.2 um west
+of VDD. The static drop inside the block at 950 MHz, with ideal supplies at
+those pins and every macro at 4 mW, is given in the next table against the
+limit of 2% per rail.
 
-====  ===============  ========================  ================================
-Rail  Drop in block    Worst place               Left to the parent of 2% a rail
-====  ===============  ========================  ================================
-VDD   0.94% (6.6 mV)   SRAM clock buffer at      1.06% (7.4 mV)
-                       x 104, y 66 um
-VSS   0.90% (6.3 mV)   SRAM clock buffer at      1.10% (7.7 mV)
-                       x 92, y 52 um
-====  ===============  ========================  ================================
+====  ===============  ==========================  ================================
+Rail  Drop in block    Worst place                 Left to the parent of 2% a rail
+====  ===============  ==========================  ================================
+VDD   1.02% (7.1 mV)   Histogram 0 read register   0.98% (6.9 mV)
+                       at x 88.6, y 32.1 um
+VSS   1.06% (7.4 mV)   Histogram 0 read register   0.94% (6.6 mV)
+                       at x 88.6, y 32.4 um
+====  ===============  ==========================  ================================
 
 Drops add across the hierarchy, so if the chip holds each rail to 2%, the
 parent's grid and bumps may drop at most the last column's figure at the
@@ -262,7 +268,26 @@ program must pulse ``clk`` and ``pclk`` in separate capture cycles, as for
 any clocks that are asynchronous in function. No path between them then
 launches and captures on one edge, so none needs a hold check in capture.
 
-8. Estimates
+8. Spare cells
+==============
+
+From release 1.4 the block carries 1,523 spare cells in 87 clusters, on a
+grid of 18 um and of 9 um over the control units (specification, section
+13). They are LVT logic cells, one scan flip-flop a cluster and a clock
+gate in every second one, each with its inputs tied and its outputs open.
+The spares are in the netlist, the GDS and the SPEF, off every clock net
+and scan chain, and the cell audit lists them apart from the logic.
+
+A later change of the control logic can be made in metal and vias alone,
+on wafers whose base layers are already made (specification, section
+12.5). Such a change keeps the abstract, so pins, pin order, outline and
+obstructions stay, and the parent keeps its floorplan and routing. It
+changes the netlist, the SPEF, the GDS's metal layers and the timing
+models, which the parent takes again with the change. A change that links a
+spare flip-flop into a scan chain also changes ``scan_chains.json`` and the
+chain's length and polarity.
+
+9. Estimates
 ============
 
 The SRAM macros have typical Liberty only. Their timing carries a 10% derate

@@ -388,4 +388,8 @@ Release  ``ID``      Change
                      that is also signed off at 850 MHz. Pins, pin order,
                      outline, obstructions and ``ID`` are those of release
                      1.2.
+1.4      0x5a52011N  New layout of the release 1.3 function with spare cells
+                     for metal-only changes, signed off at 950 and 850 MHz.
+                     Pins, pin order, outline, obstructions and ``ID`` are
+                     those of release 1.3.
 =======  ==========  ===========================================================

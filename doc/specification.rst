@@ -281,8 +281,26 @@ straight under the root, 5 to 9 ps off the other branches. The NMS
 candidate gate is one such gate, with 90 registers from x = 51 to 180 um.
 With the copies the root drives three register branches. A copy has the
 function of its original, and equivalence was proved on a layout with
-copied gates. The SRAM clock pins have a branch of their own off the root
-net (section 10.1).
+copied gates. The SRAM clock pins have branches of their own (section
+10.1).
+
+The anchor slice takes ``anc_tdata`` straight from the pins, and the
+minimum input delay of 0 counts from the registers' mean clock arrival. At
+the fast corner the whole derated tree below the root stands against each
+slice register, with no common path to credit, so most data bits took two
+hold cells. The slice's clock gates and their copies therefore hang one
+level up the tree, on the net that drives their leaf buffers, and each
+takes the place of one buffer level. Their registers are clocked about 6 ps
+earlier at FF and 14 ps at SS. That takes the port input hold cells from
+412 to about 200 (221 in the layout of release 1.4), and adds about as many
+on the paths out of the slice, whose registers now launch early (run record
+r21 to r26, section 2).
+
+A row that stops at a macro's halo takes its supply from one side only.
+Every buffer of the clock tree therefore stands at least 6 um off a
+macro's side, as the SRAM clock buffers do (section 10.1). A leaf buffer
+at such a row end beside a histogram register file held the static drop
+at 1.95% (run r23).
 
 The mean early clock arrival of every root branch, which stands for the
 fast corner, must lie within 5 ps of the mean over all clk registers. A
@@ -492,8 +510,8 @@ that need no time. The lead therefore stays at 50 ps at 950 MHz.
 Hung on the register tree, the SRAM clock buffers load it unevenly. In
 release 1.0 nine of the thirteen landed on one root branch and made it
 9.8 ps late (run record "r11: functional hold cells within one clock",
-section 2). The SRAM clock pins therefore get a branch of their own off the
-root net. One buffer is placed beside the root buffer, and from it a chain
+section 2). The SRAM clock pins therefore get a branch of their own. One
+buffer is placed beside the root buffer, and from it a chain
 of two to five buffers runs to each SRAM clock pin. The first buffer of a
 chain is of the root buffer's cell and stands beside the branch buffer, and
 the last stands beside the pin. Each chain takes the length and cell (LVT
@@ -502,6 +520,18 @@ comes within 5 ps of the 50 ps lead. Among those it takes the one with the
 largest lead on early arrivals, because long wires keep their delay at the
 fast corner while the cells speed up, and SRAM input hold is decided there.
 A chain that no choice brings within 5 ps takes the one nearest the lead.
+
+With the spare cells the register tree came out about 19 ps shorter (mean
+late arrival 248 ps at the tree stage against 267 ps in release 1.3), and
+the chains to the kept area macro and to the far proposal bank, 130 to 140
+um from the root, stayed 13 to 17 ps late with any choice. Routed, the area
+macro's lead was 39.9 ps and ``make clock-balance`` failed (run r21). A
+second branch buffer therefore hangs on the clock pin's net, 6 um inside
+the pin, and skips the root buffer's delay. A chain takes it only where no
+choice behind the root buffer comes within 5 ps. With every chain on it
+the near chains grew to five BUFx12 above the histogram macro (run r22).
+In release 1.4 four chains take the clock pin's branch, every chain comes
+within 5 ps, and the routed leads lie within 42.2 and 56.6 ps.
 
 The chains are chosen on placement estimates, and routing moves their
 arrivals by up to 7 ps (histogram 0's read clock came to 43.1 ps on trial
@@ -541,7 +571,8 @@ area macro. Once hold was repaired at its causes (section 10.1), the layout
 of run r11 held 49,529 placed instances from 44,487 synthesized cells, of
 them 1,659 hold cells. The rest of the difference is taps, the clock tree,
 the scan enable tree and the port buffers. The sign-off ceiling on
-synthesized cells is 100,000.
+synthesized cells is 100,000. From release 1.4 the layout also holds 1,523
+spare cells (section 13).
 
 12. Functional ECO
 ==================
@@ -653,3 +684,207 @@ outputs of the four new cells, 12 routed nets that gained an input of a new
 cell and the old data net of the error register. The patch and the ECO's sign-off configuration are kept at
 tag ``v1.1``. The function of release 1.1 is now part of the sources, and
 release 1.2 is a new layout of it.
+
+12.5 Metal-only form
+--------------------
+
+From release 1.4 a change of the control logic can also be made in metal
+and vias alone, on the spare cells of section 13, so that wafers whose base
+layers are made can take it. Every cell, tap and filler keeps its place.
+
+.. code-block:: sh
+
+   make eco-metal-handoff eco-metal-checks eco-metal-equiv ECO_PATCH=change.patch
+
+The patch is applied to a copy of the sources, and the copy is synthesized
+with every cell barred but the spare kinds and the flip-flop that the spare
+scan flip-flop takes, so that each new term comes out in cells that a
+cluster holds. A second synthesis of the copy with the release's library is
+the reference of the equivalence proof. ``eco/eco_metal.py`` compares the
+spare-kind synthesis with the routed netlist by function, as in section
+12.1, and keeps only the new terms at cut points that reuse routed nets (a
+write enable, the read multiplexer's output ahead of the read data register,
+a state decode). Each new cell is matched to the nearest free spare of its
+kind, its ties are removed and its new connections made. No routed cell is
+removed or moved. A cell that falls out stays in place with its inputs
+connected.
+
+A new flip-flop takes the gated clock net whose enable equals its load
+condition, or a spare clock gate on the leaf net of its domain, and it is
+linked into a scan chain next to a flip-flop on the same clock net
+(section 13.4). The chain order written with the hand-off follows it.
+
+Only the changed nets are routed. The router moves neighbouring wires and
+clock trunks when it reroutes a net, so the routing runs in a scratch
+session read from the DEF, in which every held net is made special with its
+shapes as special wires. The new wires keep to M2 to M6, and their wiring
+is spliced into the patched DEF, from which the finished database and the
+hand-off views are built. The change is signed off with a configuration of
+its own whose frozen table keeps the base layers, pins and outline, and the
+layers above M6 where a trial shows them unchanged. No repair can run,
+because a metal-only change cannot add or size a cell, so each changed
+endpoint needs the room that section 13.5 gives.
+
+13. Spare cells
+===============
+
+The layout carries spare cells, so that a later change of the control logic
+can be made in metal and vias alone, on wafers whose base layers are already
+made (section 12.5). A metal-only change may touch the configuration and
+status registers, the interrupt, the APB bridge, and the NMS and merge
+control. A change in the arithmetic of the IoU lanes, the box decoders or
+the histogram, in a macro or in the structure of the clock tree needs new
+base layers, because such logic is wide and its timing leaves no room for
+the slow legs of spare cells.
+
+13.1 Expected changes
+---------------------
+
+The cluster contents follow from the changes that the control units are
+expected to need, listed in the next table with the cells that each takes.
+
+==========================================  ================================================
+Change                                      Cells
+==========================================  ================================================
+New status or interrupt cause bit           SDFHx1, ICGx1 for its load enable, NAND2 and
+                                            NOR2 for the set and clear terms, INV, one AOI22
+                                            or NAND2 with INV as the read multiplexer's term
+Changed condition in a state machine        One or two of NAND2, NOR2, AOI22, OAI22
+Write enable that gains or loses a term     NAND2 with INV, or OAI22 as a hold multiplexer
+Changed compare or parity                   XOR2 with NOR2
+Changed reset value or polarity             INV
+New net across a unit                       BUFx4
+New short path at the fast corner           HB1xp67 or HB4xp67
+==========================================  ================================================
+
+A cluster holds one change of the first kind and one or two small ones. It
+contains the cells of the next table, all LVT, because the block's
+sequential cells are LVT and a metal-only change cannot upsize. Every cell
+is on the approved list.
+
+=========  =====================  ====================================
+Cell       Count                  Input tie
+=========  =====================  ====================================
+INVx2      3                      high
+NAND2x1    2                      high
+NOR2x1     2                      low
+AOI22x1    2                      high
+OAI22x1    1                      low
+XOR2x1     1                      low
+BUFx4      1                      low
+HB1xp67    1                      low
+HB4xp67    1                      low
+SDFHx1     1                      low, clock included
+ICGx1      1 in every second      low, clock included
+TIEHIx1    1                      (drives the high ties)
+TIELOx1    1                      (drives the low ties)
+=========  =====================  ====================================
+
+Each cluster has its own tie cells, so that a change frees the inputs it
+needs without touching another cluster. The low tie drives 17 inputs, 20 where
+the cluster has a clock gate, and the high tie 15, under the fanout limit
+of 24 (section 10.2). The spare
+flip-flop and clock gate have every input tied low, the clock too, so that
+neither is on a clock net, a scan chain or a timed path.
+
+13.2 Grid
+---------
+
+The cost of a spare is its wire. A cluster stands near the middle of a
+square of side p, so no point of the square lies more than p away along
+the wires. At 18 um a leg adds about 4 fF, which makes a NAND2 about 25 ps
+and an AOI22 about 35 ps slower than with a local load, and the gate that
+drives a reused net loses about as much. The coarse pitch is 18 um, and it
+is 9 um where the control units fill a square, so that a change there
+costs half as much wire. A square of 18 um takes the fine pitch when the
+control units hold at least 30 of its placed cells and at least a quarter
+of them, counted after placement (the IoU lanes are not control). A square
+holds rows when at least 10% of it is row outside the macros' tap halos and
+the corner channel. Each such square of its pitch holds one complete
+cluster, and a coarse square that holds rows but none of whose fine squares
+does keeps one coarse cluster.
+
+The next table gives the grid of release 1.4 (run r24). The legs are
+Manhattan distances from points of free row to the middle of the nearest
+cluster, sampled about every micron.
+
+========================================  ============  ============
+Figure                                    9 um squares  18 um squares
+========================================  ============  ============
+Clusters                                  36            51
+Median leg                                4.6 um        8.4 um
+99th percentile of the legs               8.6 um        16.7 um
+Longest leg                               9.4 um        19.9 um
+========================================  ============  ============
+
+A few legs pass the pitch where a macro's halo or the corner channel holds
+the cluster off its square's middle.
+
+13.3 Count, area and placement
+------------------------------
+
+The layout holds 87 clusters, 1,523 cells and 172.6 um2 of spare cells,
+3.0% of the placed instances and 2.5% of the cell area. Utilization over
+the L, of cells and macros in the final layout, rises from 55.35% in
+release 1.3 to 55.85% within the fixed outline. The spare stage
+(``6_spares``) runs after detailed placement. It finds the free rows by
+query of the rows, macros and corner channel, counts the control units'
+placed cells in each square, places each cluster at the free row nearest
+its square's middle, legalizes, and fixes the spares. Logic spares, tie
+cells and tie nets are dont_touch. The spare flip-flops and clock gates
+are not, because the tree builder stops on a dont_touch flip-flop, and they
+are fixed in place instead. Repair, hold insertion and the tree stage
+neither use, move, resize nor remove a spare. The finish stage checks
+that every spare stands where the spare stage placed it, as the same cell,
+with its inputs on its ties and no load.
+
+The floorplan check holds the grid: every square of its pitch that holds
+rows has a complete cluster, no spare lies in a macro halo or the corner
+channel, and no spare flip-flop is on a chain. ``make check-spares-bad``
+removes one cluster from the placed DEF, and the check must fail.
+The cell audit lists the spares by cell and count, apart from the logic.
+They count in the instance total and in the SLVT share.
+
+13.4 New flip-flops
+-------------------
+
+A new flip-flop takes the gated clock net whose enable equals its load
+condition. Where no such net exists, a spare clock gate on the leaf clock
+net of its domain supplies one, with the load condition built from spares
+at its enable, so that clock gating holds throughout. A flip-flop joined to
+the nearest clock net instead would load only when that net's register is
+written. The new flip-flop is linked into a scan chain next to a flip-flop
+on the same clock net, or on the leaf net of its spare gate, which adds one
+flip-flop to that chain. The chains hold 1,120 and 1,121 flip-flops, so
+they stay within 5% of each other for up to 56 added flip-flops, and new
+flip-flops are spread over the chains. The chain order written with the
+hand-off follows every flip-flop that joins a chain.
+
+13.5 Room at 950 MHz
+--------------------
+
+A change of one to three cells needs about 50 to 150 ps of setup slack at
+its endpoint at 950 MHz, and a new short path may need a spare hold cell at
+FF. ``make control-slack`` gives the slack of every endpoint of the control
+units on the routed layout, at SS on extracted wires. The next table gives
+it for release 1.4 (run r24).
+
+=============================================  =========  ==========  ===========  ============  ============
+Unit                                           Endpoints  Worst (ps)  Below 50 ps  Below 100 ps  Below 150 ps
+=============================================  =========  ==========  ===========  ============  ============
+Configuration and status registers, interrupt  1982       200.0       0            0             0
+APB bridge                                     326        152.4       0            0             0
+NMS control                                    3297       54.2        0            11            20
+Merge control and proposal store               2564       62.0        0            49            279
+=============================================  =========  ==========  ===========  ============  ============
+
+A change of up to three cells can be made at every endpoint of the
+registers, the interrupt and the APB bridge. In the NMS control the
+endpoints under 100 ps are the scaled areas and the candidate area of the
+keep test (``scaled_low_q``, ``scaled_high_q``, ``candidate_area_q``,
+``candidate_scaled_area_q``), which take one cell at most. In the merge
+control the read pointers, remaining counts and in-flight flags
+(``pointer_q``, ``remaining_q``, ``in_flight_q``) lie at 62 to 66 ps and
+take one cell at most, and the proposal record and head registers, at 94
+to 150 ps, take two. Every other control endpoint takes up to three. No
+repair setting was changed to give these endpoints more slack.

@@ -30,6 +30,10 @@ r17    8bf318c   make signoff, release     +50 (c)    0      +16 (c)    0       
 r18    abb8107   GDS, trials A-C, t1-t9    +19 (g)    0      +12        0         0            49207  \-      ``r18_950_grade.rst``
 r19    43d384c   full sign-off, both (h)   +27 (c)    0      +11 (c)    0         0            49207  6636    ``r18_950_grade.rst``
 r20    18f62ce   make signoff, release     +27 (c)    0      +11 (c)    0         0            49207  6636    ``r18_950_grade.rst``
+r21    2879af4   full sign-off, both (i)   +56 (c)    0      +11 (c)    0         0            50739  6781    ``r21_spares.rst``
+r22    66e3482   sign-off, 950 MHz (j)     +30 (c)    0      +11 (c)    0         0            50707  6781    ``r21_spares.rst``
+r23    640d978   full sign-off, both       +37 (c)    0      +11 (c)    0         0            \-     6804    ``r21_spares.rst``
+r24    0b9c32b   sign-off, layout (k)      +52 (c)    0      +11 (c)    0         \-           50732  6782    ``r21_spares.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own
@@ -47,6 +51,13 @@ flow of the release, whose DEF r16 repeats byte for byte.
 trees between them. The row gives trial C, the flow of release 1.3.
 (h) Sign-off under the 950 MHz and the 850 MHz configuration, each with its
 figures recorded. Slack is at 1.052 ns, and +151 ps at 1.176 ns.
+
+(i) Both configurations passed, and ``make clock-balance`` failed at the
+kept area macro's SRAM clock lead.
+(j) The 950 MHz configuration passed with a static drop of 1.99%, and the
+850 MHz run was stopped.
+(k) Placement, size, slack, clocks, constrained, exceptions, routing, power
+and drop checks of both configurations, with their figures recorded.
 
 The database of run r11, which r12 and r14 repeat byte for byte, has a
 second record, ``r11_hold_functional.rst``, which traces its functional hold

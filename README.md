@@ -8,86 +8,69 @@ non-maximum suppression with six IoU lanes, and streams the frame's
 proposals out on a 64-bit AXI4-Stream, highest score first. It is one flat
 block in ASAP7 on an approved cell list, with eleven SRAM macros and an
 L-shaped outline whose notch holds the cluster's NoC router. One layout is
-signed off at two speed grades, 950 MHz and 850 MHz.
+signed off at two speed grades, 950 MHz and 850 MHz, and carries spare
+cells, so that a small change of the control logic can be made in metal
+alone.
 
-![Layout of release 1.3 (runs r19 and r20): macros by function, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
+![Layout of release 1.4 (run r24): macros by function, spare cells marked, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the 950 MHz speed grade of the release 1.2 function. `clk`
-runs at 1.052 ns, and `pclk`, the uncertainties, every port's outside
-delay and the scan shift mode stay as at 850 MHz, because the neighbours'
-own paths do not speed up with the grade. The layout is closed at 950 MHz
-and signed off under both grades' limits, so that the parent can bin the
-block at either clock with one abstract, one netlist and one pair of timing
-models. The parent takes the functional SDC of its grade (`func_950.sdc`
-or `func_850.sdc`).
+Release 1.4 lays the release 1.3 function out again with 87 clusters of
+spare cells, so that a fix of the configuration and status registers, the
+interrupt, the APB bridge or the NMS and merge control can be made on
+wafers whose base layers are already made. Each cluster holds 17 or 18
+LVT cells (inverters, NAND2, NOR2, AOI22, OAI22, XOR2, a BUFx4, two hold
+cells, a scan flip-flop, a clock gate in every second cluster, and its own
+ties), on a grid of 18 um and of 9 um over the control units. The spares
+cost 1,523 cells and 172.6 um2, 3.0% of the placed instances and 2.5% of
+the cell area, and half a point of utilization within the fixed outline.
+The specification's section 13 derives the contents, the grid and the room
+that each control unit's endpoints leave at 950 MHz, and section 12.5
+specifies the metal-only form of the ECO, whose scripts and trial (run
+r25) follow the tag. The RTL, the pins and the abstract are
+those of release 1.3.
 
-Timed at 1.052 ns, the release 1.2 layout missed setup by 74.2 ps on 132
-endpoints, mostly in the IoU lanes and the box decoders. Its netlist and
-repairs had aimed at 1.176 ns. Release 1.3 synthesizes and repairs at
-1.052 ns, which met the period with 3.6% SLVT. RTL changes for the lanes
-and the decoders were laid out as trials and not taken, because they cost 2
-to 3% more cell area for margin that was not needed. The RTL is release
-1.2's. The flow's repair margins were derived again at 950 MHz, now that the
-router's timer times the inputs of one gate that share a net one by one, as
-the sign-off does (specification, section 10.1). That also made the timing
-models agree with flat timing at `anc_tvalid`, where release 1.2's asked
-23.2 ps more hold. Run record r18 to r20 (`runs/r18_950_grade.rst`) gives
-the measurement, the trials and the causes.
+The release also hangs the anchor slice's clock gates one level up the
+tree, which takes the port input hold cells from 507 to 221, while about as
+many now stand on the slice's outputs. With the spares the register tree
+came out shorter, so the SRAM clock chains that could not reach their lead
+take a second branch on the clock pin's net, and every clock buffer keeps
+6 um off the macros' sides, where a leaf buffer at a one-sided row end had
+held the static drop at 1.97%. Run record r21 to r26
+(`runs/r21_spares.rst`) gives the runs, the failed ones included.
 
-Release 1.3 is commit 18f62ce (tag v1.3). `make signoff` from a clean
-checkout of 18f62ce, beside the locked limits (run r20, 68 minutes), laid
-the block out with the DEF of run r19 and signed it off under both
-configurations:
+Release 1.4 is tag `v1.4`, and run r26 is `make signoff` from a clean
+checkout of it, whose result the commit after the tag records here. Run r24
+timed the release layout and measured its power and drop under both
+configurations, and recorded the figures in `runs/signoff.csv`. Run r23, a
+full sign-off of the layout before the last fix of the clock buffers,
+passed under both configurations, with the own checks, and the sign-off's
+DRC and LVS. The targets and the measured results are given in the next
+table, beside release 1.3's. zouk_rpn is one flat level, so its flat timing
+is the sign-off's own.
 
-    SIGNOFF PASS zouk_rpn_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS zouk_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-Run r19, the full sign-off of the same flow on commit 43d384c, with the
-figures of both grades recorded in `runs/signoff.csv`, passed the same way.
-The cell audit, the scan shift through all eight chains, the four-state
-simulation from five starts, `make clock-balance`, `make hold-report`, the
-view check at both grades and `make release-compare` passed on r20's final
-netlist and database. The view check finds no figure over 5 ps at either
-grade. The abstract equals release 1.2's in pins, pin order, outline and
-obstructions, and the timing models moved, as a new layout's do. In r20 the
-own checks' make laid the block out a second time, with the same DEF,
-because the stage stamps held the layout folder's path as given. Commit
-9ab6854 mends that, and other commits after the tag change documents and
-records only, unless `runs/README.rst` lists a newer run. CI (`.ci/run`) passed on commit 9ab6854 in a fresh clone with an empty HOME, in 613 s.
-
-The targets and the measured results of run r19 at both grades are given in
-the next table, beside release 1.2's. zouk_rpn is one flat level, so its
-flat timing is the sign-off's own.
-
-| Target | Required | Release 1.3, 950 MHz (r19) | Release 1.3, 850 MHz (r19) | Release 1.2, 850 MHz (r17) |
-|---|---|---|---|---|
-| clk, setup at SS | 35 ps uncertainty, 5% OCV, aim +10 ps | +26.9 ps at 1.052 ns | +150.9 ps at 1.176 ns | +49.8 ps at 1.176 ns |
-| Hold at FF, both modes | 8 ps uncertainty | +11.4 ps | +11.4 ps | +16.1 ps |
-| pclk | 100 MHz, asynchronous | met, crossings bounded at 1.052 ns | met, bounded at 1.176 ns | met |
-| Anchor stream, proposal stream | 530 ps and 470 ps in and out | met | met | met |
-| APB, interrupt | 5.0 ns on pclk, 590 ps | met | met | met |
-| Scan shift | 100 MHz, 8 chains within 5% | met, chains of 1,120 and 1,121, flushed | met | met |
-| Root branches of clk, FF, extracted | each within 5 ps of the clk mean | -1.5 to +1.5 ps (3 branches) | same layout | -1.1 to +1.1 ps |
-| SRAM clock lead, SS, extracted | 50 ps, within 10 ps routed | 44.7 to 56.6 ps | same layout | 46.3 to 53.9 ps |
-| Hold cells, functional within one clock | at most 400 | 133 | same layout | 239 |
-| Hold cells in all | at most 1,350 | 978 | same layout | 1,193 |
-| SLVT share | at most 32%, no SLVT sequential cell | 3.58% (audit of the final netlist), none | same layout | 2.8%, none |
-| Static IR drop | at most 2% per rail | 0.94% VDD, 0.90% VSS | 0.84% VDD, 0.81% VSS | 0.88%, 0.92% |
-| Power at the workload | (recorded) | 83.8 mW, clock 2.8 mW, leakage 1.44 mW | 79.8 mW, clock 2.5 mW, leakage 1.44 mW | 79.9 mW, clock 2.6 mW |
-| Pass stall cycles, NMS excess cycles | 0, at most 0 | 0, 0 | 0, 0 | 0, 0 |
-| Synthesized cells | at most 100,000 | 44,682 | same netlist | 44,653 |
-| Placed instances | about 50,000 | 49,207 without taps and fill | same layout | 49,603 |
-| Cell area without macros | (recorded) | 6,636 um2 | same layout | 6,652 um2 |
-| Outline | at most 33,733 um2 | 33,732 um2 bounding box, 29,050 um2 of L | same | same |
-| DRC, LVS | clean | pass | pass | pass |
-
-Timed at 1.052 ns, the release 1.2 layout drew 83.9 mW at the workload, of
-which 2.9 mW in the clock network and 1.44 mW of leakage, and dropped
-0.98% on VDD and 1.03% on VSS, with 6,652 um2 of cells and 2.8% SLVT (run
-r18, section 1). The SLVT share after each stage is in the run record
-(section 7).
+| Target | Required | 1.4, 950 MHz (r24) | 1.4, 850 MHz (r24) | 1.3, 950 MHz (r19) | 1.3, 850 MHz (r19) |
+|---|---|---|---|---|---|
+| clk, setup at SS | 35 ps uncertainty, 5% OCV, aim +10 ps | +52.5 ps at 1.052 ns | +176.5 ps at 1.176 ns | +26.9 ps | +150.9 ps |
+| Hold at FF, both modes | 8 ps uncertainty | +11.1 ps | +11.1 ps | +11.4 ps | +11.4 ps |
+| pclk | 100 MHz, asynchronous | met, crossings bounded at 1.052 ns | met, bounded at 1.176 ns | met | met |
+| Anchor, proposal, APB, interrupt | 530 ps, 470 ps, 5.0 ns, 590 ps | met | met | met | met |
+| Scan shift | 100 MHz, 8 chains within 5% | chains of 1,120 and 1,121, spares on none | same layout | 1,120 and 1,121 | same layout |
+| Root branches of clk, FF, extracted | each within 5 ps of the clk mean | -2.3 to +1.3 ps | same layout | -1.5 to +1.5 ps | same layout |
+| SRAM clock lead, SS, extracted | 50 ps, within 10 ps routed | 42.2 to 56.6 ps | same layout | 44.7 to 56.6 ps | same layout |
+| Hold cells, functional within one clock | at most 400 | 387 | same layout | 133 | same layout |
+| Hold cells in all | at most 1,350 | 1,111 (221 at port inputs) | same layout | 978 (507 at port inputs) | same layout |
+| SLVT share | at most 32%, no SLVT sequential cell | 3.98%, none | same layout | 3.58%, none | same layout |
+| Static IR drop | at most 2% per rail | 1.02% VDD, 1.06% VSS | 0.91% VDD, 0.95% VSS | 0.94%, 0.90% | 0.84%, 0.81% |
+| Power at the workload | (recorded) | 83.9 mW, clock 2.9 mW, leakage 1.44 mW | 79.9 mW, clock 2.6 mW | 83.8 mW, clock 2.8 mW, leakage 1.44 mW | 79.8 mW |
+| Pass stall cycles, NMS excess cycles | 0, at most 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Synthesized cells | at most 100,000 | 44,682 | same netlist | 44,682 | same netlist |
+| Placed instances | about 50,000 | 50,732, of them 1,523 spares | same layout | 49,207 | same layout |
+| Cell area without macros | (recorded) | 6,782 um2, of it 172.6 um2 spares | same layout | 6,636 um2 | same layout |
+| Utilization over the L | 52% at the start | 55.85% | same layout | 55.35% | same layout |
+| Outline | at most 33,733 um2 | 33,732 um2 bounding box, 29,050 um2 of L | same | same | same |
+| DRC, LVS | clean | the release run (r26) | the release run (r26) | pass | pass |
 
 `make handoff` builds the hand-off into `build/layout`:
 
@@ -104,12 +87,13 @@ r18, section 1). The SLVT share after each stage is in the run record
 
 `doc/integration.rst` tells chip integration what the views do not: the two
 grades side by side, pins, clock insertion, port budgets, power and drop per
-rail, routing in the notch and test.
+rail, routing in the notch, test and the spare cells.
 
-## Releases 1.2, 1.1 and 1.0
+## Releases 1.3, 1.2, 1.1 and 1.0
 
 | Release | Tag | Commit | Signed off by | Change |
 |---|---|---|---|---|
+| 1.3 | `v1.3` | 18f62ce | runs r19 and r20 | 950 MHz grade of the release 1.2 function, signed off at 950 and 850 MHz |
 | 1.2 | `v1.2` | 8bf318c | runs r16 and r17 | New layout of the release 1.1 function: SRAM clock branch, copied clock gates, shift hold fixed at the cause |
 | 1.1 | `v1.1` | 5eb41cd | run r14 | Write to a read-only register ends with an error, `ID[7:4]` holds the revision; an ECO on release 1.0's layout |
 | 1.0 | `v1.0` | de8fc44 | runs r12 and r14 | First release |
@@ -118,12 +102,8 @@ A tag's layout and hand-off are rebuilt by `make handoff` in a checkout of
 the tag placed beside the locked limits (at `v1.1`, `make eco-handoff` as
 well, for the ECO). Its `make signoff` compares it with the locked limits
 of its own time, so beside a later lock its lock item fails, while the
-other checks run. The abstracts and timing models of releases 1.1 and 1.2
+other checks run. The abstracts and timing models of releases 1.1 to 1.3
 are kept in `releases/` for `make release-compare`.
-
-Release 1.3 took the RTL out of the locked files, so that it may change for
-timing, each change with its reason from a timing report. No RTL change was
-needed for release 1.3.
 
 ## Open and unchecked
 
@@ -149,20 +129,18 @@ estimates:
 - The flow times the final layout with the router's extraction, which reads
   setup 7.3 to 26.0 ps below the sign-off's. Its margins take the smallest
   of these, measured on release 1.2's layout only.
-- Port inputs take 507 hold cells, against 206 in release 1.2, mostly on
-  `anc_tdata` into the anchor slice, whose clock comes through a gate and
-  arrives after the reference register. The cause is in the interface's
-  zero minimum input delay and was not changed.
-- On their own branch the SRAMs share only the root with the registers
-  that drive them. In release 1.2 a trial with the SRAMs back on the
-  register tree took about 60 fewer SRAM input hold cells, and broke the
-  root branch rule.
-- The RTL changes of trials t8 and t9 (run record, section 3) were not run
-  through mutants or coverage, and their cycle equivalence with the release
-  RTL was not proved. They are not in the release.
-- The first choice of SRAM chains in release 1.2 missed the lead once the
-  chains were mixed, for a cause that was not found. The present choice,
-  made with the other chains in place, meets it.
+- The anchor slice's gates moved up the tree take the port input hold cells
+  from 507 to 221, but about as many cells now stand on the paths out of
+  the slice. The cause, a zero minimum input delay counted from the mean
+  clock arrival with no common clock path to credit, stays. Functional hold
+  cells within one clock are 387 against a target of 400.
+- The SRAM input hold cells rose from 279 to 438 with the new layout, and
+  that was not traced beyond the SRAM chains.
+- The merge control's pointers and counters and the NMS keep test's areas
+  leave 54 to 66 ps at 950 MHz, enough for one spare cell only. No repair
+  setting was tried to give them more.
+- The spare legs are sampled distances to a cluster's middle, not routed
+  lengths.
 - Every port's timing moved, as expected of a new layout, and no parent was
   timed with the new models.
 - The ECO scripts' own failing-input check (`make eco-plan-bad`) needs a
@@ -179,10 +157,10 @@ estimates:
 | `tb/unit/`, `tests/unit/` | Unit testbenches and their generated tables |
 | `tests/netlist/` | Scan shift and four-state simulations of the final netlist |
 | `constraints/` | SDC for the functional mode of both grades and the scan shift mode |
-| `scripts/` | Approved library, cell audit, floorplan check, scan trace, view and pin tables |
-| `flow/` | Layout stages, the routed repair stages, the ECO stages, their settings and reports |
-| `eco/` | The ECO's edit script and make rules, for a later change |
-| `releases/` | Abstract and timing models of releases 1.1 and 1.2, for the comparison |
+| `scripts/` | Approved library, cell audit, floorplan and spare grid check, scan trace, view, pin and control slack tables |
+| `flow/` | Layout stages, the spare stage, the routed repair stages, the ECO stages, their settings and reports |
+| `eco/` | The ECO's edit scripts and make rules, in its full and its metal-only form, for a later change |
+| `releases/` | Abstract and timing models of releases 1.1 to 1.3, for the comparison |
 | `tools/` | Tool commands, synthesis script and their versions |
 | `signoff/` | Sign-off configurations and the locked limits of both grades |
 | `runs/` | Run table, run records, recorded figures and report excerpts |
@@ -201,7 +179,8 @@ counts as signed off.
     make scan-shift four-state   # the own netlist simulations
     make clock-balance hold-report   # root branch balance and SRAM leads, hold cells by cause
     make setup-paths vt-share        # setup endpoints by unit and class (PATHS_BOUND, PATHS_STAGE), SLVT share by stage
-    make release-compare             # abstract and timing models against release 1.2
+    make release-compare             # abstract and timing models against release 1.3
+    make control-slack check-spares-bad   # control units' endpoint slack, spare grid check on its bad case
     make view-check pin-table        # views read back in fresh sessions at both grades, and the pin table
     make hold-shift clock-report     # estimate losses, clock insertion
     make unit unit-bad checks-bad audit-selftest check-floorplan-bad release-compare-bad   # own checks and their planted faults
