@@ -19,6 +19,9 @@ CHECKS_DIR   ?= build/checks
 NETLIST_TESTS ?= tests/netlist
 CHECK_DIR    ?= $(CHECKS_DIR)
 
+# A metal-only change may link spare flops into the chains.
+SCAN_TRACE_OPTIONS ?=
+
 PYTHON       ?= python3
 CELL_MODELS  := $(CHECKS_DIR)/cells/asap7_cells.v
 SRAM_MODELS  := $(sort $(wildcard sim/models/*.v))
@@ -65,7 +68,7 @@ scan-shift: $(CELL_MODELS)
 	@test -f $(CHECK_NETLIST) || { echo "scan-shift: FAIL, $(CHECK_NETLIST) is missing"; exit 1; }
 	@test -f $(CHAINS) || { echo "scan-shift: FAIL, $(CHAINS) is missing"; exit 1; }
 	@echo "scan-shift: $(CHECK_NETLIST) with $(CHAINS)"
-	@$(PYTHON) scripts/scan_trace.py --netlist $(CHECK_NETLIST) --chains $(CHAINS) \
+	@$(PYTHON) scripts/scan_trace.py --netlist $(CHECK_NETLIST) --chains $(CHAINS) $(SCAN_TRACE_OPTIONS) \
 	  --plusargs $(CHECK_DIR)/scan_expect.f > $(CHECK_DIR)/scan_trace.log 2>&1; \
 	  status=$$?; cat $(CHECK_DIR)/scan_trace.log; \
 	  [ $$status -eq 0 ] || { echo "scan-shift: FAIL, chains do not trace as planned"; exit 1; }
