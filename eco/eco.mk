@@ -11,7 +11,7 @@ ECO_DIR     := build/eco
 ECO_SYNTH   ?=
 ECO_PNR     := $(ECO_DIR)/pnr
 ECO_HANDOFF := $(ECO_DIR)/layout
-BASE_PNR    := build/pnr
+BASE_PNR    ?= build/pnr
 
 .PHONY: eco-plan eco-plan-bad eco eco-handoff eco-compare eco-checks eco-pending
 
@@ -127,3 +127,186 @@ ECO_NETLIST_CHECKS := NETLIST=$(ECO_HANDOFF)/$(TOP).v CHAINS=$(ECO_PNR)/scan_ord
 eco-checks: eco-handoff
 	$(MAKE) --no-print-directory scan-shift four-state $(ECO_NETLIST_CHECKS)
 	$(MAKE) --no-print-directory VIEWS_ONLY=1 PNR_DIR=$(ECO_ABS) HANDOFF=$(ECO_HANDOFF) view-check
+
+# ----------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------
+# A change that the spares can carry is made on the released layout in
+# metal and vias alone, every cell, tap and filler staying in place:
+#   make eco-metal-handoff eco-metal-checks eco-metal-equiv ECO_PATCH=change.patch
+# The patch is applied to a copy of the sources, and the copy is
+# synthesized with only the spare kinds allowed, so that each new term
+# comes out in cells that a cluster holds.
+ECO_PATCH     ?=
+ECO_SRC       ?= $(ECO_DIR)/src
+ECO_TREES     := rtl tb model tests sim
+ECO_RTL       := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
+METAL_DIR     ?= $(ECO_DIR)/metal
+METAL_LIB     := $(METAL_DIR)/lib
+METAL_SYNTH   := $(METAL_DIR)/synth
+METAL_PNR     := $(METAL_DIR)/pnr
+METAL_HANDOFF := $(METAL_DIR)/layout
+METAL_ABS      = $(abspath $(METAL_PNR))
+
+SPARE_SETTING  = $(shell sed -n "s/^set $(1)  *//p" flow/settings/spares.tcl | tr -d '{}')
+SPARE_FLAVOUR := $(call SPARE_SETTING,spare_flavour)
+SPARE_KINDS   := $(call SPARE_SETTING,spare_kinds) $(call SPARE_SETTING,spare_clock_gate)
+
+# Synthesis maps registers to this flop, which the spare scan flop takes.
+METAL_FLOP    := DFFHQNx1
+METAL_CELLS   := $(addsuffix $(SPARE_FLAVOUR),$(SPARE_KINDS) $(METAL_FLOP))
+
+.PHONY: eco-metal-pending eco-source eco-metal-synth eco-metal-reference eco-metal-plan eco-metal-plan-bad eco-metal \
+        eco-metal-handoff eco-metal-checks eco-metal-equiv
+
+eco-metal-pending:
+	@test -n "$(ECO_PATCH)" || { echo "eco: no change is pending, name its patch in ECO_PATCH"; exit 1; }
+	@test -f $(ECO_PATCH) || { echo "eco: $(ECO_PATCH) is missing"; exit 1; }
+	@test -f $(BASE_PNR)/10_finish.def || { echo "eco: $(BASE_PNR) holds no finished layout"; exit 1; }
+
+# ----------------------------------------------------------------
+# Patched copy of the sources
+# ----------------------------------------------------------------
+ECO_SOURCES = $(ECO_PATCH) $(shell find $(ECO_TREES) -type f 2>/dev/null | sort)
+
+$(ECO_SRC)/applied: $(ECO_SOURCES) | eco-metal-pending
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	$(PYTHON) $(ECO_SRC)/model/generate_cases.py > $(ECO_SRC)/generate_cases.log
+	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|g; s|"tb/|"$(ECO_SRC)/tb/|g; s|"tests/|"$(ECO_SRC)/tests/|g; s|"model/|"$(ECO_SRC)/model/|g' \
+	  design.json > $(ECO_SRC)/design.json
+	touch $@
+
+eco-source: $(ECO_SRC)/applied
+
+# ----------------------------------------------------------------
+# Synthesis in the spare kinds
+# ----------------------------------------------------------------
+# Every cell of the library but the spare kinds is barred.
+$(METAL_LIB)/synthesis_dont_use.txt: $(LIB_DIR)/approved.mk flow/settings/spares.tcl
+	@mkdir -p $(METAL_LIB)
+	cp $(addprefix $(LIB_DIR)/,lef.txt liberty_ss.txt macro_liberty.txt cells.tsv) $(METAL_LIB)/
+	awk -F'\t' -v keep="$(METAL_CELLS)" 'BEGIN {n = split(keep, cells, " "); for (i = 1; i <= n; i++) allowed[cells[i]] = 1} \
+	  NR > 1 && $$3 != "macro" && $$3 != "physical" && !($$1 in allowed) {print $$1}' $(LIB_DIR)/cells.tsv > $@
+	@echo "eco: synthesis barred from $$(wc -l < $@) cells, allowed $(METAL_CELLS)"
+
+$(METAL_SYNTH)/rtl.f: $(ECO_SRC)/applied
+	@mkdir -p $(METAL_SYNTH)
+	printf '%s\n' $(abspath $(ECO_RTL)) > $@
+
+$(METAL_SYNTH)/$(TOP).v: $(METAL_LIB)/synthesis_dont_use.txt $(METAL_SYNTH)/rtl.f $(FRONTEND_SDC) $(SYNTH_SCRIPT)
+	$(call synth_run,$(TOP),$(METAL_SYNTH)/rtl.f,$(FRONTEND_SDC),$(METAL_LIB),$(METAL_SYNTH),$@)
+	@grep -E "cells|registers|area|slack" $(METAL_SYNTH)/results.rpt || true
+
+eco-metal-synth: $(METAL_SYNTH)/$(TOP).v
+
+# The patched RTL synthesized as the release is, the reference of the
+# sign-off's equivalence check. Proved against the spare-kind synthesis,
+# whose arithmetic is built from other cells, 105 register inputs of the
+# NMS stayed undecided.
+METAL_REFERENCE := $(METAL_DIR)/reference
+
+$(METAL_REFERENCE)/rtl.f: $(METAL_SYNTH)/rtl.f
+	@mkdir -p $(METAL_REFERENCE)
+	cp $< $@
+
+$(METAL_REFERENCE)/$(TOP).v: $(LIB_DIR)/approved.mk $(METAL_REFERENCE)/rtl.f $(FRONTEND_SDC) $(SYNTH_SCRIPT)
+	$(call synth_run,$(TOP),$(METAL_REFERENCE)/rtl.f,$(FRONTEND_SDC),$(LIB_DIR),$(METAL_REFERENCE),$@)
+
+eco-metal-reference: $(METAL_REFERENCE)/$(TOP).v
+
+# ----------------------------------------------------------------
+# Spares joined to the patch
+# ----------------------------------------------------------------
+# New wires of the changed nets keep to these layers and every other net
+# is held, so that M7 and the grid above can stay as released.
+METAL_NEW_LAYERS ?= M2-M6
+METAL_MAX_FANOUT := $(shell sed -n 's/^set_max_fanout  *\([0-9]*\).*/\1/p' $(SDC_FILE))
+METAL_BASE_FILES = $(addprefix $(BASE_PNR)/,10_finish.def $(TOP).v spares.json scan_order.json scan_order.tcl)
+
+ifneq ($(abspath $(P)),$(abspath $(METAL_PNR)))
+$(METAL_PNR) $(METAL_PNR)/logs:
+	@mkdir -p $@
+endif
+
+$(METAL_PNR)/eco_plan.hash: $(METAL_SYNTH)/$(TOP).v FORCE | $(METAL_PNR) eco-metal-pending
+	@$(PYTHON) $(FLOW)/stamp.py $@ $(METAL_BASE_FILES) $(METAL_SYNTH)/$(TOP).v eco/eco_metal.py eco/eco_netlist.py \
+	  $(LIB_LISTS)
+
+$(METAL_PNR)/eco_plan.tcl: $(METAL_PNR)/eco_plan.hash
+	$(PYTHON) eco/eco_metal.py --patched $(METAL_SYNTH)/$(TOP).v --routed $(BASE_PNR)/$(TOP).v \
+	  --def $(BASE_PNR)/10_finish.def --spares $(BASE_PNR)/spares.json --chains $(BASE_PNR)/scan_order.json \
+	  --chains-out $(METAL_PNR)/scan_order.json --liberty $(LIB_DIR)/liberty_ss.txt \
+	  --liberty $(LIB_DIR)/macro_liberty.txt --cells $(LIB_DIR)/cells.tsv --inserted 'scan_out*' \
+	  --spare-prefix $(SPARE_PREFIX) --flavour $(SPARE_FLAVOUR) --flop-kind $(METAL_FLOP):SDFHx1 \
+	  --max-fanout $(METAL_MAX_FANOUT) --tcl $@ --report $(METAL_PNR)/eco_plan.json
+
+eco-metal-plan: $(METAL_PNR)/eco_plan.tcl
+
+# The plan must fail where too few patterns tell nets apart.
+eco-metal-plan-bad: $(METAL_PNR)/eco_plan.tcl
+	@if $(PYTHON) eco/eco_metal.py --patched $(METAL_SYNTH)/$(TOP).v --routed $(BASE_PNR)/$(TOP).v \
+	  --def $(BASE_PNR)/10_finish.def --spares $(BASE_PNR)/spares.json --chains $(BASE_PNR)/scan_order.json \
+	  --chains-out $(METAL_PNR)/bad/scan_order.json --liberty $(LIB_DIR)/liberty_ss.txt \
+	  --liberty $(LIB_DIR)/macro_liberty.txt --cells $(LIB_DIR)/cells.tsv --inserted 'scan_out*' \
+	  --spare-prefix $(SPARE_PREFIX) --flavour $(SPARE_FLAVOUR) --flop-kind $(METAL_FLOP):SDFHx1 \
+	  --max-fanout $(METAL_MAX_FANOUT) --patterns 2 \
+	  --tcl $(METAL_PNR)/bad/eco_plan.tcl --report $(METAL_PNR)/bad/eco_plan.json > $(METAL_PNR)/eco_plan_bad.log 2>&1; then \
+	  echo "eco_metal passed an edit chosen on two patterns"; exit 1; fi; \
+	grep -q "differs from the patched synthesis" $(METAL_PNR)/eco_plan_bad.log \
+	  || { echo "eco_metal failed without its check's message, see $(METAL_PNR)/eco_plan_bad.log"; exit 1; }; \
+	echo "eco_metal rejects an edit chosen on two patterns"
+
+# metal_stage(name)
+define metal_stage
+	@mkdir -p $(METAL_PNR)/logs
+	@echo "== eco $(1)"
+	@/usr/bin/time -f "$(1): %e s wall, %M kB" -o $(METAL_PNR)/logs/$(1).time \
+	  env PNR_DIR=$(METAL_ABS) ECO_BASE_DB=$(abspath $(BASE_PNR))/10_finish.odb ECO_EDIT=$(METAL_ABS)/eco_plan.tcl \
+	  METAL_NEW_LAYERS=$(METAL_NEW_LAYERS) \
+	  $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(METAL_PNR)/logs/$(1).log $(FLOW)/$(1).tcl > /dev/null \
+	  || { tail -20 $(METAL_PNR)/logs/$(1).log; exit 1; }
+	@$(PYTHON) $(FLOW)/check_log.py $(METAL_PNR)/logs/$(1).log
+	@cat $(METAL_PNR)/logs/$(1).time
+endef
+
+$(METAL_PNR)/plan.tcl $(METAL_PNR)/plan.json: $(METAL_PNR)/%: $(BASE_PNR)/% | $(METAL_PNR)
+	cp $< $@
+
+$(METAL_PNR)/eco_metal_edit.def: $(METAL_PNR)/eco_plan.tcl $(FLOW)/eco_metal_edit.tcl $(COMMON)
+	$(call metal_stage,eco_metal_edit)
+
+$(METAL_PNR)/eco_metal_route.def: $(METAL_PNR)/eco_metal_edit.def $(FLOW)/eco_metal_route.tcl
+	$(call metal_stage,eco_metal_route)
+
+$(METAL_PNR)/eco_metal_spliced.def: $(METAL_PNR)/eco_metal_route.def $(FLOW)/splice_def.py
+	$(PYTHON) $(FLOW)/splice_def.py --edited $(METAL_PNR)/eco_metal_edit.def --routed $< \
+	  --edit $(METAL_PNR)/eco_plan.tcl --out $@
+
+$(METAL_PNR)/10_finish.odb: $(METAL_PNR)/eco_metal_spliced.def $(METAL_PNR)/plan.tcl $(FLOW)/eco_metal_finish.tcl
+	$(call metal_stage,eco_metal_finish)
+
+eco-metal: $(METAL_PNR)/10_finish.odb
+
+# ----------------------------------------------------------------
+# Hand-off, checks and equivalence of the metal-only change
+# ----------------------------------------------------------------
+METAL_VIEWS := $(addprefix $(METAL_HANDOFF)/,$(HANDOFF_FILES)) $(METAL_HANDOFF)/shift.sdc \
+               $(GRADES:%=$(METAL_HANDOFF)/func_%.sdc)
+
+eco-metal-handoff: eco-metal $(METAL_PNR)/plan.json
+	$(MAKE) --no-print-directory VIEWS_ONLY=1 PNR_DIR=$(METAL_ABS) HANDOFF=$(METAL_HANDOFF) $(METAL_VIEWS)
+	$(MAKE) --no-print-directory audit AUDIT_NETLIST=$(METAL_HANDOFF)/$(TOP).v FRONTEND=
+
+# Spare flops that the change linked in stand on the chains.
+eco-metal-checks: eco-metal-handoff
+	$(MAKE) --no-print-directory scan-shift four-state NETLIST=$(METAL_HANDOFF)/$(TOP).v \
+	  CHAINS=$(METAL_PNR)/scan_order.json CHECK_DIR=$(METAL_DIR)/checks NETLIST_TESTS=$(ECO_SRC)/tests/netlist \
+	  SCAN_TRACE_OPTIONS=--spares-on-chains
+	$(MAKE) --no-print-directory VIEWS_ONLY=1 PNR_DIR=$(METAL_ABS) HANDOFF=$(METAL_HANDOFF) view-check
+
+# The routed netlist of the change against the patched RTL, with the
+# reference synthesis as the checker's guide.
+eco-metal-equiv: eco-metal-handoff $(METAL_REFERENCE)/$(TOP).v
+	$(call equiv_run,$(TOP),$(METAL_REFERENCE)/rtl.f,$(LIB_DIR),$(METAL_HANDOFF)/$(TOP).v,$(METAL_REFERENCE)/stages,$(METAL_DIR)/equiv/metal)

@@ -356,6 +356,19 @@ def simulate(netlist, patterns):
                 stack.pop()
                 continue
             instance = netlist.instances[name]
+            # A clock gate passes the clock where its enable or test
+            # enable is high, so that the tree's copies of one gate and a
+            # new gate on the same enable read alike.
+            if instance.cell.startswith("ICG"):
+                pending = [n for n in (instance.pins.get(p) for p in ("CLK", "ENA", "SE"))
+                           if n is not None and n not in value]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                level = {p: value[instance.pins[p]] if p in instance.pins else 0 for p in ("CLK", "ENA", "SE")}
+                value[current] = level["CLK"] & (level["ENA"] | level["SE"]) & mask
+                stack.pop()
+                continue
             if netlist.is_sequential(name):
                 value[current] = patterns.leaf((name, pin))
                 stack.pop()

@@ -1,0 +1,186 @@
+# ----------------------------------------------------------------
+# eco_metal_route.tcl
+# Changed nets routed among held wires in a scratch session
+# ----------------------------------------------------------------
+
+# The router moves neighbouring wires and clock trunks even where they
+# are fixed, so every net that the edit leaves alone is made special
+# here, its wires turned into special wires that the router only sees as
+# shapes. The session reads the edited DEF, because the router stops on
+# a database read from the layout's own file. Only the changed nets'
+# wiring leaves this session.
+source $::env(FLOW_DIR)/common.tcl
+foreach lef [lib_list $lef_list] {
+  read_lef $lef
+}
+read_def $pnr_dir/eco_metal_edit.def
+
+set block [ord::get_db_block]
+source $::env(ECO_EDIT)
+
+# ----------------------------------------------------------------
+# Held nets
+# ----------------------------------------------------------------
+set changed [dict create]
+foreach name $metal_rerouted {
+  dict set changed $name 1
+}
+# Special wires lose a clock net's non-default rule, so the spacing that
+# the rule wants is kept by obstructions around its wires from M4 up,
+# where the trunks run. The router lets a wire abut an obstruction, so
+# each one reaches out by the rule's whole spacing.
+set held 0
+set shapes 0
+set guarded 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  set rule [$net getNonDefaultRule]
+  if {$wire ne "NULL" && $rule ne "NULL"} {
+    set shape_iterator [odb::dbWireShapeItr]
+    $shape_iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$shape_iterator next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set layer_rule [$rule getLayerRule $layer]
+      if {[$layer getRoutingLevel] < 4 || $layer_rule eq "NULL"} {
+        continue
+      }
+      set extra [$layer_rule getSpacing]
+      if {$extra > [$layer getSpacing]} {
+        odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+          [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}]
+        incr guarded
+      }
+    }
+  }
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shape_iterator [odb::dbWireShapeItr]
+    $shape_iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$shape_iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+puts "eco: $held nets held with $shapes shapes, $guarded guarded, [dict size $changed] nets to route"
+
+# ----------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------
+# The changed nets keep the wires that they have on the layers above
+# METAL_NEW_LAYERS, and new wires stay below them: each such layer is
+# covered by obstructions but for a margin around those kept wires.
+set tech [[ord::get_db] getTech]
+set new_top [[$tech findLayer [lindex [split $::env(METAL_NEW_LAYERS) -] 1]] getRoutingLevel]
+set signal_top [[$tech findLayer [lindex [split $signal_layers -] 1]] getRoutingLevel]
+set margin [ord::microns_to_dbu 0.2]
+set die [$block getDieArea]
+for {set level [expr {$new_top + 1}]} {$level <= $signal_top} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  set holes {}
+  foreach name $metal_rerouted {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set shape_iterator [odb::dbWireShapeItr]
+    $shape_iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$shape_iterator next $shape]} {
+      if {![$shape isVia] && [$shape getTechLayer] eq $layer} {
+        lappend holes [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+          [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+      }
+    }
+  }
+  # Bands between the holes' edges, each cut around the holes it meets
+  set edges [list [$die yMin] [$die yMax]]
+  foreach hole $holes {
+    lappend edges [lindex $hole 1] [lindex $hole 3]
+  }
+  set edges [lsort -integer -unique $edges]
+  set covered 0
+  foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+    set x [$die xMin]
+    foreach hole [lsort -integer -index 0 $holes] {
+      lassign $hole hx0 hy0 hx1 hy1
+      if {$hy0 < $y1 && $y0 < $hy1} {
+        if {$hx0 > $x} {
+          odb::dbObstruction_create $block $layer $x $y0 $hx0 $y1
+          incr covered
+        }
+        set x [expr {max($x, $hx1)}]
+      }
+    }
+    if {$x < [$die xMax]} {
+      odb::dbObstruction_create $block $layer $x $y0 [$die xMax] $y1
+      incr covered
+    }
+  }
+  puts "eco: [$layer getName] covered by $covered obstructions around [llength $holes] kept wires"
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -verbose -congestion_report_file $pnr_dir/eco_metal_route.congestion.rpt
+
+set drc_report $pnr_dir/eco_metal_route.drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations
+# Held wires that meet the obstructions are no faults of the route; a
+# marker counts where a changed net is among its sources.
+set violations 0
+set held_markers 0
+if {[file exists $drc_report]} {
+  set text [read [set handle [open $drc_report]]]
+  close $handle
+  foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    set own 0
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source - name] && [dict exists $changed $name]} {
+        set own 1
+      }
+    }
+    if {$own} {
+      incr violations
+    } else {
+      incr held_markers
+    }
+  }
+}
+puts "eco metal detailed route: $violations violations on changed nets, $held_markers on held wires"
+if {$violations > 0} {
+  error "the metal route left $violations violations on changed nets, listed in $drc_report"
+}
+
+set unrouted {}
+foreach name $metal_rerouted {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {$unrouted ne {}} {
+  error "eco: [llength $unrouted] changed nets left unrouted, first [lindex $unrouted 0]"
+}
+
+write_def $pnr_dir/eco_metal_route.def
