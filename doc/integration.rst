@@ -186,8 +186,9 @@ Ports                        Clock  Budget outside the block     Hold
 hand-off netlist, SPEF and SDC for setup, hold and clock to output at the
 anchor, proposal and APB ports, measured from the clock edge at the block's
 clock pin with the SDC's drivers and loads. In release 1.3 they agreed
-within 2.6 ps at both corners and both grades (``runs/r19_port_timing.rst``).
-The release run of 1.4 gives its own table in the run record.
+within 2.6 ps at both corners and both grades (``runs/r19_port_timing.rst``),
+and in release 1.4 none of the 1,140 figures differs by more than 5 ps at
+either grade (run r26, ``runs/r26_port_timing.rst``).
 
 Release 1.2's models asked 23.2 ps (SS) and 12.4 ps (FF) more hold at
 ``anc_tvalid`` than flat timing. The path into ``u_anchor_slice.head_valid_q``

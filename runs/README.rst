@@ -34,6 +34,8 @@ r21    2879af4   full sign-off, both (i)   +56 (c)    0      +11 (c)    0       
 r22    66e3482   sign-off, 950 MHz (j)     +30 (c)    0      +11 (c)    0         0            50707  6781    ``r21_spares.rst``
 r23    640d978   full sign-off, both       +37 (c)    0      +11 (c)    0         0            \-     6804    ``r21_spares.rst``
 r24    0b9c32b   sign-off, layout (k)      +52 (c)    0      +11 (c)    0         \-           50732  6782    ``r21_spares.rst``
+r25    ebab2e7   metal-only ECO trial (l)  +52 (c)    0      +11 (c)    0         0            50732  6782    ``r25_metal_trial.rst``
+r26    ebab2e7   make signoff, release     +52 (c)    0      +11 (c)    0         0            50732  6782    ``r21_spares.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own
@@ -58,6 +60,9 @@ kept area macro's SRAM clock lead.
 850 MHz run was stopped.
 (k) Placement, size, slack, clocks, constrained, exceptions, routing, power
 and drop checks of both configurations, with their figures recorded.
+(l) On the release layout with the trial change, from a working tree of the
+tag. The row gives the flow's timing of the base, and the record the
+sign-off's.
 
 The database of run r11, which r12 and r14 repeat byte for byte, has a
 second record, ``r11_hold_functional.rst``, which traces its functional hold

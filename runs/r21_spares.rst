@@ -194,7 +194,23 @@ tag with the scripts of the metal-only form, and has a record of its own.
 7. Release run
 ==============
 
-Run r26 is recorded after it ends.
+Run r26 ran ``make signoff`` in a clean clone of commit ebab2e7 (tag
+``v1.4``) beside the lock, in 62 minutes. The layout's DEF was that of run
+r24 byte for byte (md5 c3819f06), and both configurations passed, the
+record check included.
+
+.. code-block:: text
+
+   SIGNOFF PASS zouk_rpn_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS zouk_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks passed: the cell audit, the scan shift through all eight
+chains, the four-state simulation from five starts, the root branches
+(-2.3 ps worst at FF), the hold classes (1,111 cells, 387 functional
+within one clock, 221 at port inputs), the view check at both grades (none
+of 1,140 figures over 5 ps, ``r26_port_timing.rst``) and the comparison
+with release 1.3 (abstract equal, ``r26_release_compare.rst``). The
+summary is ``r26_signoff_summary.txt``.
 
 8. Not checked
 ==============
@@ -204,5 +220,3 @@ Run r26 is recorded after it ends.
 - The rise of the SLVT share from 3.58% in release 1.3 to 3.98% was not
   traced by stage.
 - The legs are sampled distances to a cluster's middle, not routed lengths.
-- Run r24 did not run the function, logic and deck checks on the release
-  layout. Run r26 runs them.

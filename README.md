@@ -40,13 +40,23 @@ take a second branch on the clock pin's net, and every clock buffer keeps
 held the static drop at 1.97%. Run record r21 to r26
 (`runs/r21_spares.rst`) gives the runs, the failed ones included.
 
-Release 1.4 is tag `v1.4`, and run r26 is `make signoff` from a clean
-checkout of it, whose result the commit after the tag records here. Run r24
-timed the release layout and measured its power and drop under both
-configurations, and recorded the figures in `runs/signoff.csv`. Run r23, a
-full sign-off of the layout before the last fix of the clock buffers,
-passed under both configurations, with the own checks, and the sign-off's
-DRC and LVS. The targets and the measured results are given in the next
+Release 1.4 is commit ebab2e7 (tag `v1.4`). `make signoff` from a clean
+checkout of ebab2e7, beside the locked limits (run r26, 62 minutes), laid
+the block out with the DEF of run r24 and signed it off under both
+configurations:
+
+    SIGNOFF PASS zouk_rpn_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zouk_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The cell audit, the scan shift through all eight chains, the four-state
+simulation from five starts, `make clock-balance`, `make hold-report`, the
+view check at both grades (none of 1,140 figures over 5 ps) and
+`make release-compare` passed on r26's final netlist and database. The
+abstract equals release 1.3's in pins, pin order, outline and obstructions.
+Run r24 recorded the figures of the same layout in `runs/signoff.csv`.
+Commits after the tag add the scripts of the metal-only form, the trial
+and documents, and change no file that the layout reads. CI (`.ci/run`)
+passed on the tag in a fresh clone with an empty HOME, in 666 s. The targets and the measured results are given in the next
 table, beside release 1.3's. zouk_rpn is one flat level, so its flat timing
 is the sign-off's own.
 
@@ -70,7 +80,7 @@ is the sign-off's own.
 | Cell area without macros | (recorded) | 6,782 um2, of it 172.6 um2 spares | same layout | 6,636 um2 | same layout |
 | Utilization over the L | 52% at the start | 55.85% | same layout | 55.35% | same layout |
 | Outline | at most 33,733 um2 | 33,732 um2 bounding box, 29,050 um2 of L | same | same | same |
-| DRC, LVS | clean | the release run (r26) | the release run (r26) | pass | pass |
+| DRC, LVS | clean | pass (r26) | pass (r26) | pass | pass |
 
 `make handoff` builds the hand-off into `build/layout`:
 
@@ -143,8 +153,15 @@ estimates:
   lengths.
 - Every port's timing moved, as expected of a new layout, and no parent was
   timed with the new models.
-- The ECO scripts' own failing-input check (`make eco-plan-bad`) needs a
-  pending change, so it runs with the next ECO and not in CI.
+- The ECO scripts' own failing-input checks (`make eco-plan-bad`,
+  `make eco-metal-plan-bad`) need a pending change, so they run with the
+  next ECO and not in CI.
+- The metal-only form was tried on one change only (run r25). Its decode
+  of 11 cells took the spares of four clusters, with legs up to 35.7 um,
+  twice the pitch. A new flip-flop clocked by an existing gate, a free
+  clock and more than one new flip-flop were not tried, and the project's
+  own equivalence target of the metal-only form gave no verdict within its
+  hour. The trial's sign-off results are in its record.
 
 ## Contents
 
@@ -185,5 +202,6 @@ counts as signed off.
     make hold-shift clock-report     # estimate losses, clock insertion
     make unit unit-bad checks-bad audit-selftest check-floorplan-bad release-compare-bad   # own checks and their planted faults
     make eco-handoff eco-checks eco-compare ECO_SYNTH=DIR   # a later change as an ECO (specification, section 12)
+    make eco-metal-handoff eco-metal-checks eco-metal-equiv ECO_PATCH=FILE   # a change on the spares, in metal alone (section 12.5)
 
 `.ci/run` runs `make ci`.
