@@ -188,8 +188,8 @@ repair setting was changed for them, for lack of time.
 6. Metal-only trial
 ===================
 
-Run r25, the metal-only trial on the release layout, follows the release
-tag with the scripts of the metal-only form, and has a record of its own.
+Run r25, the metal-only trial on the release layout, signed off at both
+grades and is recorded in ``r25_metal_trial.rst``.
 
 7. Release run
 ==============

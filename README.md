@@ -27,8 +27,13 @@ cost 1,523 cells and 172.6 um2, 3.0% of the placed instances and 2.5% of
 the cell area, and half a point of utilization within the fixed outline.
 The specification's section 13 derives the contents, the grid and the room
 that each control unit's endpoints leave at 950 MHz, and section 12.5
-specifies the metal-only form of the ECO, whose scripts and trial (run
-r25) follow the tag. The RTL, the pins and the abstract are
+specifies the metal-only form of the ECO, whose scripts follow the tag.
+Run r25 tried it once on the release layout, with a new sticky status bit
+that took 16 spares, a spare flip-flop and a spare clock gate among them.
+It signed off at both grades (`SIGNOFF PASS zouk_rpn_metal_950` and
+`zouk_rpn_metal_850`, 30 passed each), with no base layer, pin, outline or
+layer from M7 up changed, and 42 nets rerouted on M2 to M6
+(`runs/r25_metal_trial.rst`). The trial is not released. The RTL, the pins and the abstract are
 those of release 1.3.
 
 The release also hangs the anchor slice's clock gates one level up the
@@ -161,7 +166,7 @@ estimates:
   twice the pitch. A new flip-flop clocked by an existing gate, a free
   clock and more than one new flip-flop were not tried, and the project's
   own equivalence target of the metal-only form gave no verdict within its
-  hour. The trial's sign-off results are in its record.
+  hour, so the sign-off's proof alone stands for the trial.
 
 ## Contents
 
