@@ -220,8 +220,9 @@ eco-metal-reference: $(METAL_REFERENCE)/$(TOP).v
 # Spares joined to the patch
 # ----------------------------------------------------------------
 # New wires of the changed nets keep to these layers and every other net
-# is held, so that M7 and the grid above can stay as released.
-METAL_NEW_LAYERS ?= M2-M6
+# is held, so that the layers above, with their vias, stay as released.
+METAL_NEW_LAYERS ?= M2-M4
+METAL_KEEP_ABOVE  = $(lastword $(subst -, ,$(METAL_NEW_LAYERS)))
 METAL_MAX_FANOUT := $(shell sed -n 's/^set_max_fanout  *\([0-9]*\).*/\1/p' $(SDC_FILE))
 METAL_BASE_FILES = $(addprefix $(BASE_PNR)/,10_finish.def $(TOP).v spares.json scan_order.json scan_order.tcl)
 
@@ -277,11 +278,19 @@ $(METAL_PNR)/plan.tcl $(METAL_PNR)/plan.json: $(METAL_PNR)/%: $(BASE_PNR)/% | $(
 $(METAL_PNR)/eco_metal_edit.def: $(METAL_PNR)/eco_plan.tcl $(FLOW)/eco_metal_edit.tcl $(COMMON)
 	$(call metal_stage,eco_metal_edit)
 
-$(METAL_PNR)/eco_metal_route.def: $(METAL_PNR)/eco_metal_edit.def $(FLOW)/eco_metal_route.tcl
+# A net that loses a pin keeps its wires less the dead branch of that
+# pin, and the changed nets' wiring above METAL_NEW_LAYERS is held for
+# the route.
+$(METAL_PNR)/eco_metal_pruned.def: $(METAL_PNR)/eco_metal_edit.def $(FLOW)/prune_def.py
+	$(PYTHON) $(FLOW)/prune_def.py --edited $< --lost $(METAL_PNR)/eco_metal_lost.json \
+	  --edit $(METAL_PNR)/eco_plan.tcl --keep-above $(METAL_KEEP_ABOVE) \
+	  --out $@ --report $(METAL_PNR)/eco_metal_pruned.rpt
+
+$(METAL_PNR)/eco_metal_route.def: $(METAL_PNR)/eco_metal_pruned.def $(FLOW)/eco_metal_route.tcl
 	$(call metal_stage,eco_metal_route)
 
-$(METAL_PNR)/eco_metal_spliced.def: $(METAL_PNR)/eco_metal_route.def $(FLOW)/splice_def.py
-	$(PYTHON) $(FLOW)/splice_def.py --edited $(METAL_PNR)/eco_metal_edit.def --routed $< \
+$(METAL_PNR)/eco_metal_spliced.def: $(METAL_PNR)/eco_metal_route.def $(METAL_PNR)/eco_metal_pruned.def $(FLOW)/splice_def.py
+	$(PYTHON) $(FLOW)/splice_def.py --edited $(METAL_PNR)/eco_metal_pruned.def --routed $< \
 	  --edit $(METAL_PNR)/eco_plan.tcl --out $@
 
 $(METAL_PNR)/10_finish.odb: $(METAL_PNR)/eco_metal_spliced.def $(METAL_PNR)/plan.tcl $(FLOW)/eco_metal_finish.tcl

@@ -6,14 +6,14 @@
 # The router moves neighbouring wires and clock trunks even where they
 # are fixed, so every net that the edit leaves alone is made special
 # here, its wires turned into special wires that the router only sees as
-# shapes. The session reads the edited DEF, because the router stops on
+# shapes. The session reads the pruned DEF, because the router stops on
 # a database read from the layout's own file. Only the changed nets'
 # wiring leaves this session.
 source $::env(FLOW_DIR)/common.tcl
 foreach lef [lib_list $lef_list] {
   read_lef $lef
 }
-read_def $pnr_dir/eco_metal_edit.def
+read_def $pnr_dir/eco_metal_pruned.def
 
 set block [ord::get_db_block]
 source $::env(ECO_EDIT)
@@ -87,57 +87,119 @@ puts "eco: $held nets held with $shapes shapes, $guarded guarded, [dict size $ch
 # ----------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------
-# The changed nets keep the wires that they have on the layers above
-# METAL_NEW_LAYERS, and new wires stay below them: each such layer is
-# covered by obstructions but for a margin around those kept wires.
+# The changed nets keep the wires that they have above METAL_NEW_LAYERS,
+# held as FIXED in the pruned DEF, and new wires stay below them. Each
+# such metal layer is covered by obstructions but for a margin around
+# those kept wires, and each cut layer above is covered but for its kept
+# cuts, because a new via could otherwise land on a kept wire inside its
+# margin.
 set tech [[ord::get_db] getTech]
 set new_top [[$tech findLayer [lindex [split $::env(METAL_NEW_LAYERS) -] 1]] getRoutingLevel]
 set signal_top [[$tech findLayer [lindex [split $signal_layers -] 1]] getRoutingLevel]
-set margin [ord::microns_to_dbu 0.2]
 set die [$block getDieArea]
-for {set level [expr {$new_top + 1}]} {$level <= $signal_top} {incr level} {
-  set layer [$tech findRoutingLayer $level]
-  set holes {}
-  foreach name $metal_rerouted {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set shape_iterator [odb::dbWireShapeItr]
-    $shape_iterator begin $wire
-    set shape [odb::dbShape]
-    while {[$shape_iterator next $shape]} {
-      if {![$shape isVia] && [$shape getTechLayer] eq $layer} {
-        lappend holes [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
-          [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+
+proc upper_wiring {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set shape_iterator [odb::dbWireShapeItr]
+  $shape_iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$shape_iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
       }
+      if {[[$via getTopLayer] getRoutingLevel] > $::new_top} {
+        lappend shapes [concat [$via getName] [$shape getViaXY]]
+      }
+    } elseif {[[$shape getTechLayer] getRoutingLevel] > $::new_top} {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
   }
-  # Bands between the holes' edges, each cut around the holes it meets
-  set edges [list [$die yMin] [$die yMax]]
+  return [lsort $shapes]
+}
+
+# Bands between the holes' edges, each cut around the holes it meets
+proc cover_layer {layer holes} {
+  set edges [list [$::die yMin] [$::die yMax]]
   foreach hole $holes {
     lappend edges [lindex $hole 1] [lindex $hole 3]
   }
   set edges [lsort -integer -unique $edges]
   set covered 0
   foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
-    set x [$die xMin]
+    set x [$::die xMin]
     foreach hole [lsort -integer -index 0 $holes] {
       lassign $hole hx0 hy0 hx1 hy1
       if {$hy0 < $y1 && $y0 < $hy1} {
         if {$hx0 > $x} {
-          odb::dbObstruction_create $block $layer $x $y0 $hx0 $y1
+          odb::dbObstruction_create $::block $layer $x $y0 $hx0 $y1
           incr covered
         }
         set x [expr {max($x, $hx1)}]
       }
     }
-    if {$x < [$die xMax]} {
-      odb::dbObstruction_create $block $layer $x $y0 [$die xMax] $y1
+    if {$x < [$::die xMax]} {
+      odb::dbObstruction_create $::block $layer $x $y0 [$::die xMax] $y1
       incr covered
     }
   }
-  puts "eco: [$layer getName] covered by $covered obstructions around [llength $holes] kept wires"
+  return $covered
+}
+
+set upper_before [dict create]
+foreach name $metal_rerouted {
+  dict set upper_before $name [upper_wiring [$block findNet $name]]
+}
+
+# Kept wires on each metal layer, and kept cuts on each cut layer, above
+# METAL_NEW_LAYERS. A cut's hole reaches out by 0.04 um, more than the
+# cut spacing of 0.034 um and less than a second cut would need.
+set margin [ord::microns_to_dbu 0.2]
+set cut_margin [ord::microns_to_dbu 0.04]
+set holes [dict create]
+foreach name $metal_rerouted {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shape_iterator [odb::dbWireShapeItr]
+  $shape_iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$shape_iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "CUT" && [[$layer getLowerLayer] getRoutingLevel] >= $new_top} {
+          dict lappend holes [$layer getName] [list [expr {$x + [$box xMin] - $cut_margin}] \
+            [expr {$y + [$box yMin] - $cut_margin}] [expr {$x + [$box xMax] + $cut_margin}] \
+            [expr {$y + [$box yMax] + $cut_margin}]]
+        }
+      }
+    } elseif {[[$shape getTechLayer] getRoutingLevel] > $new_top} {
+      dict lappend holes [[$shape getTechLayer] getName] [list [expr {[$shape xMin] - $margin}] \
+        [expr {[$shape yMin] - $margin}] [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+    }
+  }
+}
+
+for {set level [expr {$new_top + 1}]} {$level <= $signal_top} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  foreach covered_layer [list [$layer getLowerLayer] $layer] {
+    set name [$covered_layer getName]
+    set layer_holes [expr {[dict exists $holes $name] ? [dict get $holes $name] : {}}]
+    set covered [cover_layer $covered_layer $layer_holes]
+    puts "eco: $name covered by $covered obstructions around [llength $layer_holes] kept shapes"
+  }
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -170,6 +232,17 @@ if {[file exists $drc_report]} {
 puts "eco metal detailed route: $violations violations on changed nets, $held_markers on held wires"
 if {$violations > 0} {
   error "the metal route left $violations violations on changed nets, listed in $drc_report"
+}
+
+# Wiring above METAL_NEW_LAYERS must come out of the route as it went in.
+set moved {}
+foreach name $metal_rerouted {
+  if {[upper_wiring [$block findNet $name]] ne [dict get $upper_before $name]} {
+    lappend moved $name
+  }
+}
+if {$moved ne {}} {
+  error "eco: the route changed the wiring above $::env(METAL_NEW_LAYERS) of [llength $moved] nets, first [lindex $moved 0]"
 }
 
 set unrouted {}

@@ -33,9 +33,26 @@ def connections(entry):
     return sorted(re.findall(r"\( (\S+) (\S+) \)", head.split(" + ")[0]))
 
 
+def routed_wiring(entry, net):
+    """Wiring held as FIXED for the route session goes back to routed wiring."""
+    blocks = list(re.finditer(r"(\s)\+ (ROUTED|FIXED) ", entry))
+    if not any(block.group(2) == "FIXED" for block in blocks):
+        return entry
+    keywords = re.findall(r"\s\+ (\S+)", entry[blocks[0].start():])
+    if any(keyword not in ("ROUTED", "FIXED") for keyword in keywords):
+        fail(f"net {net} has other statements between its wiring blocks")
+    text = entry[:blocks[0].start()] + blocks[0].group(1) + "+ ROUTED "
+    for block, following in zip(blocks, blocks[1:] + [None]):
+        end = following.start() if following else len(entry)
+        text += entry[block.end():end]
+        if following:
+            text += following.group(1) + "NEW "
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Wiring of the changed nets into the edited DEF")
-    parser.add_argument("--edited", required=True, help="DEF of the edit, the changed nets without wires")
+    parser.add_argument("--edited", required=True, help="DEF of the edit with the dead branches cut")
     parser.add_argument("--routed", required=True, help="DEF of the scratch session that routed them")
     parser.add_argument("--edit", required=True, help="edit of the layout stage, for its list of changed nets")
     parser.add_argument("--out", required=True)
@@ -61,7 +78,7 @@ def main():
             fail(f"net {net} is missing in one of the DEF files")
         if connections(entries[name]) != connections(routed_entries[name]):
             fail(f"net {net} has other pins in the scratch DEF")
-        entries[name] = routed_entries[name]
+        entries[name] = routed_wiring(routed_entries[name], net)
     body = "".join(entries.values())
     text = edited[:start] + f"NETS {count} ;\n" + body + edited[end:]
 
