@@ -210,26 +210,41 @@ set drc_report $pnr_dir/eco_metal_route.drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $route_iterations
 # Held wires that meet the obstructions are no faults of the route; a
 # marker counts where a changed net is among its sources.
+# A marker between a kept wire above METAL_NEW_LAYERS and the cover
+# obstructions of this session is no fault either, since the covers are
+# not in the layout, whose own check runs in the finish stage.
 set violations 0
 set held_markers 0
+set cover_markers 0
 if {[file exists $drc_report]} {
   set text [read [set handle [open $drc_report]]]
   close $handle
-  foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+  foreach {- sources layer_name} [regexp -all -inline {srcs: ([^\n]*)\n[^\n]*on Layer (\S+)} $text] {
     set own 0
+    set others 0
     foreach source $sources {
       if {[regexp {^net:(.*)$} $source - name] && [dict exists $changed $name]} {
         set own 1
+      } elseif {$source ne "obstruction:"} {
+        incr others
       }
     }
-    if {$own} {
+    set layer [$tech findLayer $layer_name]
+    set level [expr {$layer eq "NULL" ? 0 : [$layer getRoutingLevel]}]
+    if {$level == 0 && $layer ne "NULL" && [$layer getType] eq "CUT"} {
+      set level [[$layer getUpperLayer] getRoutingLevel]
+    }
+    if {$own && $others == 0 && $level > $new_top} {
+      incr cover_markers
+    } elseif {$own} {
       incr violations
     } else {
       incr held_markers
     }
   }
 }
-puts "eco metal detailed route: $violations violations on changed nets, $held_markers on held wires"
+puts "eco metal detailed route: $violations violations on changed nets, $held_markers on held wires,\
+  $cover_markers against the covers above [lindex [split $::env(METAL_NEW_LAYERS) -] 1]"
 if {$violations > 0} {
   error "the metal route left $violations violations on changed nets, listed in $drc_report"
 }

@@ -478,6 +478,11 @@ def prune_net(wiring, record, technology, keep_above, cut_stubs=False):
             raise DefError(f"net {wiring.name}: no wire touches lost pin {pin_label(pin)}")
     anchors = set().union(*kept_contacts) if kept_contacts else set()
 
+    # A net left with its driver alone needs no wire, and a stub on it
+    # would break the minimum area, unless the wire reaches held layers.
+    if len(kept) < 2 and not any(held(element, technology, keep_above) for element in elements):
+        return {id(element) for element in elements}, {}, 0
+
     adjacent = defaultdict(list)
     for link in graph.links:
         a, b = graph.find(link[1]), graph.find(link[2])
