@@ -110,7 +110,7 @@ def read_netlist(path):
         match = INSTANCE.match(statement)
         if not match or statement.count("(") != statement.count(")"):
             raise NetlistError(f"{path}: cannot read the statement {statement[:80]!r} in {current}")
-        modules[current].append((match[1], match[2]))
+        modules[current].append((match[1], match[2], statement))
     if current is not None:
         raise NetlistError(f"{path}: module {current} has no endmodule")
     if not modules:
@@ -123,20 +123,25 @@ def flatten(modules, top, spare_prefix):
     # keeps, and apart from them the spare cells that the top holds.
     counts = Counter()
     spares = Counter()
+    used = Counter()
 
     def walk(module, depth):
         if depth > 64:
             raise NetlistError(f"hierarchy under {top} is too deep or recursive")
-        for cell, name in modules[module]:
+        for cell, name, statement in modules[module]:
             if cell in modules:
                 walk(cell, depth + 1)
             else:
                 counts[cell] += 1
                 if depth == 0 and spare_prefix and name.lstrip("\\").startswith(spare_prefix):
                     spares[cell] += 1
+                    # A free spare has every pin on its cluster's ties or open.
+                    nets = re.findall(r"\.\w+\s*\(\s*([^()\s]*)\s*\)", statement)
+                    if any(net and not re.search(r"_tie_(high|low)$", net) for net in nets):
+                        used[cell] += 1
 
     walk(top, 0)
-    return counts, spares
+    return counts, spares, used
 
 
 def find_top(modules, requested):
@@ -144,7 +149,7 @@ def find_top(modules, requested):
         if requested not in modules:
             raise NetlistError(f"top module {requested} is not in the netlist")
         return requested
-    used = {cell for instances in modules.values() for cell, _ in instances}
+    used = {cell for instances in modules.values() for cell, *_ in instances}
     tops = [name for name in modules if name not in used]
     if len(tops) != 1:
         raise NetlistError(f"cannot tell the top module among {', '.join(sorted(tops)) or 'none'}; give --top")
@@ -187,7 +192,7 @@ def main():
         cells = load_cells(args.cells)
         modules = read_netlist(args.netlist)
         top = find_top(modules, args.top)
-        counts, spares = flatten(modules, top, args.spare_prefix)
+        counts, spares, used = flatten(modules, top, args.spare_prefix)
     except NetlistError as error:
         print(f"cell_audit: ERROR {error}", file=sys.stderr)
         return 2
@@ -227,8 +232,9 @@ def main():
     # Spares count in the instance total and the SLVT share.
     lines.append(f"spare instances          {sum(spares.values())}")
     lines.append(f"logic without spares     {logic - sum(spares.values())}")
+    lines.append(f"spare instances in use   {sum(used.values())}")
     for cell, count in sorted(spares.items()):
-        lines.append(f"  {'spare':<22} {cell:<32} {count}")
+        lines.append(f"  {'spare':<22} {cell:<32} {count:<6} {used[cell]} in use, {count - used[cell]} free")
     lines.append(f"AUDIT {'FAIL: ' + '; '.join(failures) if failures else 'PASS'}")
     report = "\n".join(lines) + "\n"
     print(report, end="")
