@@ -483,7 +483,7 @@ release-compare-bad: | $(P)
 # ----------------------------------------------------------------
 # The abstract must equal the last release's, and every difference of
 # the timing models is listed by port.
-LAST_RELEASE  := 1.3
+LAST_RELEASE  := 1.4
 RELEASE_VIEWS := $(addprefix build/releases/$(LAST_RELEASE)/,$(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib)
 RELEASE_OUT   := $(HANDOFF)/release_compare
 
@@ -511,17 +511,29 @@ ci-function:
 ci-equiv: place
 	$(MAKE) equiv EQUIV_NETLIST=$(P)/6_spares.v EQUIV_NAME=placed FRONTEND=
 
-ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare-bad place check-spares-bad audit ci-equiv early
+ci: ci-function eco-function unit unit-bad audit-selftest check-floorplan-bad release-compare-bad place check-spares-bad audit \
+    ci-equiv early
 
 # ----------------------------------------------------------------
 # Full sign-off from a clean build
 # ----------------------------------------------------------------
+# Release 1.4 from the sources, then release 1.5, its metal-only change,
+# each signed off at both grades. The own checks run on release 1.5.
+# METAL_RECORD=--record renews the change's rows of runs/signoff.csv.
+METAL_CONFIGS := signoff/$(TOP)_metal_950.toml signoff/$(TOP)_metal.toml
+METAL_RECORD  ?=
+
 signoff: handoff
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  $(SIGNOFF) run $$config -j 8 --out $(SIGNOFF_OUT)/$$name || exit 1; \
 	done
-	$(MAKE) --no-print-directory scan-shift four-state view-check clock-balance hold-report release-compare
+	$(MAKE) --no-print-directory eco-metal-handoff eco-metal-reference
+	@for config in $(METAL_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  $(SIGNOFF) run $$config -j 8 $(METAL_RECORD) --out $(SIGNOFF_OUT)/$$name || exit 1; \
+	done
+	$(MAKE) --no-print-directory eco-metal-checks eco-metal-own
 
 include tools/checks.mk
 include tools/unit.mk

@@ -137,7 +137,8 @@ eco-checks: eco-handoff
 # The patch is applied to a copy of the sources, and the copy is
 # synthesized with only the spare kinds allowed, so that each new term
 # comes out in cells that a cluster holds.
-ECO_PATCH     ?=
+# The pending change: release 1.5's level done interrupts
+ECO_PATCH     ?= eco/level_done.patch
 ECO_SRC       ?= $(ECO_DIR)/src
 ECO_TREES     := rtl tb model tests sim
 ECO_RTL       := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
@@ -156,12 +157,14 @@ SPARE_KINDS   := $(call SPARE_SETTING,spare_kinds) $(call SPARE_SETTING,spare_cl
 METAL_FLOP    := DFFHQNx1
 METAL_CELLS   := $(addsuffix $(SPARE_FLAVOUR),$(SPARE_KINDS) $(METAL_FLOP))
 
-.PHONY: eco-metal-pending eco-source eco-metal-synth eco-metal-reference eco-metal-plan eco-metal-plan-bad eco-metal \
+.PHONY: eco-metal-ends eco-function eco-patch-pending eco-metal-pending eco-source eco-fault-patch eco-metal-own eco-metal-synth eco-metal-reference eco-metal-plan eco-metal-plan-bad eco-metal \
         eco-metal-handoff eco-metal-checks eco-metal-equiv
 
-eco-metal-pending:
+eco-patch-pending:
 	@test -n "$(ECO_PATCH)" || { echo "eco: no change is pending, name its patch in ECO_PATCH"; exit 1; }
 	@test -f $(ECO_PATCH) || { echo "eco: $(ECO_PATCH) is missing"; exit 1; }
+
+eco-metal-pending: eco-patch-pending
 	@test -f $(BASE_PNR)/10_finish.def || { echo "eco: $(BASE_PNR) holds no finished layout"; exit 1; }
 
 # ----------------------------------------------------------------
@@ -169,16 +172,32 @@ eco-metal-pending:
 # ----------------------------------------------------------------
 ECO_SOURCES = $(ECO_PATCH) $(shell find $(ECO_TREES) -type f 2>/dev/null | sort)
 
-$(ECO_SRC)/applied: $(ECO_SOURCES) | eco-metal-pending
+$(ECO_SRC)/applied: $(ECO_SOURCES) | eco-patch-pending
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_TREES) $(ECO_SRC)/
 	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
 	$(PYTHON) $(ECO_SRC)/model/generate_cases.py > $(ECO_SRC)/generate_cases.log
+	$(PYTHON) $(ECO_SRC)/model/generate_unit_cases.py > $(ECO_SRC)/generate_unit_cases.log
 	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|g; s|"tb/|"$(ECO_SRC)/tb/|g; s|"tests/|"$(ECO_SRC)/tests/|g; s|"model/|"$(ECO_SRC)/model/|g' \
 	  design.json > $(ECO_SRC)/design.json
 	touch $@
 
 eco-source: $(ECO_SRC)/applied
+
+# The sign-off's fault of a change: the patched copy with the present
+# register file, which the patched testbench must fail. The file is
+# committed beside the patch and written again whenever the patch changes.
+ECO_FAULT := eco/faults/unpatched_registers.patch
+
+eco-fault-patch: $(ECO_SRC)/applied
+	@mkdir -p $(dir $(ECO_FAULT))
+	@{ echo "deliberate test bug: the patched copy with the register file of the sources,"; \
+	   echo "written by make eco-fault-patch"; \
+	   diff -u $(ECO_SRC)/rtl/config_registers.sv rtl/config_registers.sv \
+	     | sed -e '1s|^--- .*|--- a/$(ECO_SRC)/rtl/config_registers.sv|' \
+	           -e '2s|^+++ .*|+++ b/$(ECO_SRC)/rtl/config_registers.sv|'; } > $(ECO_FAULT)
+	@grep -q '^@@' $(ECO_FAULT) || { echo "eco: the patch leaves the register file unchanged"; exit 1; }
+	@echo "eco: $(ECO_FAULT) written"
 
 # ----------------------------------------------------------------
 # Synthesis in the spare kinds
@@ -280,10 +299,12 @@ $(METAL_PNR)/eco_metal_edit.def: $(METAL_PNR)/eco_plan.tcl $(FLOW)/eco_metal_edi
 
 # A net that loses a pin keeps its wires less the dead branch of that
 # pin, and the changed nets' wiring above METAL_NEW_LAYERS is held for
-# the route.
+# the route. A dead branch goes whole, on held layers too, because a
+# stub cut at METAL_NEW_LAYERS can leave its landing below the minimum
+# area.
 $(METAL_PNR)/eco_metal_pruned.def: $(METAL_PNR)/eco_metal_edit.def $(FLOW)/prune_def.py
 	$(PYTHON) $(FLOW)/prune_def.py --edited $< --lost $(METAL_PNR)/eco_metal_lost.json \
-	  --edit $(METAL_PNR)/eco_plan.tcl --keep-above $(METAL_KEEP_ABOVE) \
+	  --edit $(METAL_PNR)/eco_plan.tcl --keep-above $(METAL_KEEP_ABOVE) --cut-stubs \
 	  --out $@ --report $(METAL_PNR)/eco_metal_pruned.rpt
 
 $(METAL_PNR)/eco_metal_route.def: $(METAL_PNR)/eco_metal_pruned.def $(FLOW)/eco_metal_route.tcl
@@ -319,3 +340,50 @@ eco-metal-checks: eco-metal-handoff
 # reference synthesis as the checker's guide.
 eco-metal-equiv: eco-metal-handoff $(METAL_REFERENCE)/$(TOP).v
 	$(call equiv_run,$(TOP),$(METAL_REFERENCE)/rtl.f,$(LIB_DIR),$(METAL_HANDOFF)/$(TOP).v,$(METAL_REFERENCE)/stages,$(METAL_DIR)/equiv/metal)
+
+# Clock balance, hold classes and the comparison with the last release's
+# views, on the change's database
+eco-metal-own: eco-metal-handoff
+	$(MAKE) --no-print-directory VIEWS_ONLY=1 PNR_DIR=$(METAL_ABS) HANDOFF=$(METAL_HANDOFF) \
+	  clock-balance hold-report release-compare
+
+# ----------------------------------------------------------------
+# Function of the change in CI
+# ----------------------------------------------------------------
+# The patched copy's bench, coverage and mutants through the sign-off
+# command, and its unit benches, with no layout.
+ECO_UNIT_DIR := $(ECO_DIR)/unit
+
+eco-function: $(ECO_SRC)/applied
+	$(SIGNOFF) run signoff/$(TOP)_metal_950.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/$(TOP)_metal.ci
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(abspath tools/unit.mk) unit UNIT_DIR=$(abspath $(ECO_UNIT_DIR))
+
+# ----------------------------------------------------------------
+# Slack of the changed endpoints
+# ----------------------------------------------------------------
+# Setup at SS and hold at FF of every changed input, on the base and on
+# the change, at both grades, by the flow's timer on extracted wires.
+METAL_ENDS := $(METAL_DIR)/ends
+
+$(METAL_ENDS)/pins.txt: $(METAL_PNR)/eco_plan.tcl scripts/eco_ends.py
+	@mkdir -p $(METAL_ENDS)
+	$(PYTHON) scripts/eco_ends.py --plan $(METAL_PNR)/eco_plan.json --pins $@
+
+# metal_ends(label, pnr dir, sdc, period)
+define metal_ends
+	env PNR_DIR=$(abspath $(2)) END_SDC=$(abspath $(3)) END_SPEF=$(TOP).spef END_PINS=$(abspath $(METAL_ENDS)/pins.txt) \
+	  END_OUT=$(abspath $(METAL_ENDS)/$(1).tsv) CLK_PERIOD_PS=$(4) CROSSING_PS=$(4) \
+	  $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(METAL_ENDS)/$(1).log $(FLOW)/eco_metal_ends.tcl > /dev/null \
+	  || { tail -20 $(METAL_ENDS)/$(1).log; exit 1; }
+endef
+
+eco-metal-ends: $(METAL_ENDS)/pins.txt $(METAL_PNR)/10_finish.odb
+	$(call metal_ends,func_950_base,$(BASE_PNR),$(SDC_FILE),$(PERIOD_950))
+	$(call metal_ends,func_950_change,$(METAL_PNR),$(SDC_FILE),$(PERIOD_950))
+	$(call metal_ends,func_850_base,$(BASE_PNR),$(SDC_FILE),$(PERIOD_850))
+	$(call metal_ends,func_850_change,$(METAL_PNR),$(SDC_FILE),$(PERIOD_850))
+	$(call metal_ends,shift_base,$(BASE_PNR),$(SHIFT_SDC),$(PERIOD_950))
+	$(call metal_ends,shift_change,$(METAL_PNR),$(SHIFT_SDC),$(PERIOD_950))
+	$(PYTHON) scripts/eco_ends.py --plan $(METAL_PNR)/eco_plan.json --rst $(METAL_ENDS)/ends.rst \
+	  $(foreach label,func_950 func_850 shift,--slack $(label):base=$(METAL_ENDS)/$(label)_base.tsv \
+	    --slack $(label):change=$(METAL_ENDS)/$(label)_change.tsv)
