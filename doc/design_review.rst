@@ -253,3 +253,41 @@ The plan's count of about 52 clusters on the coarse grid came to 51 in the
 layout. The chain lengths, the SLVT share (LVT spares can only lower it),
 the spares' leakage and the abstract are given with run r24, against
 release 1.3.
+
+5. Level done interrupts as a metal-only change
+===============================================
+
+The level done interrupts of release 1.5 (specification, section 14) were
+read against the requirements and the rest of the plan for faults between
+the change and the registers, clocks, scan and timing budgets. The findings
+are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - A new status bit given its neighbours' clock lands on a gated net if the netlist gates the status bits with an enable made of their own set terms, the write and reset. A level's NMS ends in a cycle with no other event and no write, the gate stays closed, the bit stays 0 and ``irq`` never rises.
+     - high
+     - A new flip-flop takes its neighbours' clock only where that clock is free-running or its gate's enable contains the new bit's load condition, and otherwise a spare clock gate on the leaf net. The status and enable bits of release 1.4 are on free-running leaf nets, so the six new flip-flops are too.
+     - the patched testbench, in which each level's event comes in a cycle of its own (run ``caps``), and the equivalence of the patched netlist with the patched RTL in the sign-off of release 1.5
+   * - L-2
+     - One sticky level done bit merges level ends that come close together, so the host sees four events for a five-level frame and cannot tell which ``RESULT`` is new.
+     - medium
+     - One status bit per level, ``IRQ_STATUS[9:5]``, set with each level's ``RESULT`` write and enabled onto ``irq`` together by ``IRQ_ENABLE[5]``.
+     - the patched testbench on frames whose last two levels end within a few cycles (run ``caps``)
+   * - L-3
+     - Three cells were allowed at 152 ps. Priced with each added cell's own delay and the 5% derate, three cells cost about 165 to 195 ps and fail setup at the APB bridge's endpoints at 950 MHz.
+     - medium
+     - Each added cell is priced at about 55 ps. A changed path is at most two cells deep at a bridge endpoint and three at a register's, and the patched database's timing at SS confirms it.
+     - the depth of each changed input in the edit's report, the slack of the changed endpoints before and after (``make eco-metal-ends``) and the sign-off of release 1.5 at both grades
+   * - L-4
+     - Were the specification to describe release 1.5 alone, release 1.4, still built and signed off from the sources, would contradict it, and a testbench written from it would fail release 1.4.
+     - low
+     - The specification and interface keep release 1.4's values and give release 1.5's differences in sections of their own. The patch gives the copy's testbench and model the release 1.5 behaviour.
+     - the sign-off of release 1.4 with the sources' testbench and of release 1.5 with the patched testbench

@@ -392,4 +392,47 @@ Release  ``ID``      Change
                      for metal-only changes, signed off at 950 and 850 MHz.
                      Pins, pin order, outline, obstructions and ``ID`` are
                      those of release 1.3.
+1.5      0x5a52012N  Level done interrupts (section 7.1). A metal-only change
+                     of release 1.4: base layers, pins, pin order, outline,
+                     obstructions and abstract are those of release 1.4.
 =======  ==========  ===========================================================
+
+The rest of this document gives release 1.4. Release 1.5 differs from it
+only as section 7.1 says.
+
+7.1 Release 1.5
+---------------
+
+Release 1.5 sets an interrupt status bit as each level's NMS ends, so that
+software can read that level's ``NMS_CYCLES`` and ``RESULT`` before the
+next frame's same level writes them again. The registers that differ from
+release 1.4 are given in the next table. Every other register, field,
+reset value and port is as in release 1.4, and bits 0 to 4 of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their meaning.
+
+=========================  ======  =====  ==================================================================
+Register and field         Access  Reset  Release 1.5
+=========================  ======  =====  ==================================================================
+``ID``                     RO      \-     0x5a52012N, revision 2 in ``ID[7:4]`` (0x5a520126 with six lanes)
+``IRQ_STATUS[9:5]``        RW1C    0      Level 0 to 4 done. Bit 5 + l is set in the cycle in which level
+                                          l's NMS ends, the cycle that writes its ``NMS_CYCLES`` and
+                                          ``RESULT``. An event in the cycle of a clear wins, as for bits
+                                          0 to 4. Bits 8 and 9 are cleared by a write with
+                                          ``apb_pstrb[1]`` set, bits 5 to 7 with ``apb_pstrb[0]``.
+``IRQ_ENABLE[5]``          RW     0      Enables the five level done bits onto ``irq`` together
+``IRQ_ENABLE[9:6]``        RO     0      Reserved, read 0
+``irq``                    \-     0      Also set one cycle after a level done bit while
+                                          ``IRQ_ENABLE[5]`` is 1
+=========================  ======  =====  ==================================================================
+
+A level's bit is set once in every frame in which that level's NMS ends.
+Level 4's NMS can end a few cycles after level 3's, so both bits can be set
+before software reads either, and each bit tells which ``RESULT`` is new.
+In an aborted frame the levels that were complete before the erroneous
+beat keep running through NMS and set their bits (section 2.4). The level
+in progress and the later levels do not run NMS and set no bit.
+
+``rst_n`` alone clears the level done bits, ``IRQ_ENABLE[5]`` and ``irq``,
+as it clears bits 0 to 4. ``presetn`` alone leaves them and ``irq`` as they
+are. An access to ``IRQ_STATUS`` or ``IRQ_ENABLE`` in the first cycle after
+either reset ends is handled normally.

@@ -709,6 +709,21 @@ kind, its ties are removed and its new connections made. No routed cell is
 removed or moved. A cell that falls out stays in place with its inputs
 connected.
 
+Synthesis rebuilds decodes that the layout already has under other names,
+so a copied cone can be long. Before a cone is copied, a search rebuilds
+each changed input from the routed nets whose leaves lie in the input's
+support, the outputs of the new flip-flops and the small cones of the
+synthesis that the layout lacks. It tries chains of NAND2, NOR2 and INV
+with an AOI22 or OAI22 (one input tied where a three-input gate serves)
+and keeps the cheapest circuit that stays within the depth of section
+14.4 from any routed net. Paths that start at a new flip-flop are new and
+do not count in that depth. A circuit found on two sets of 16,384 patterns
+is tried on 65,536 more, simulated on the cones of the nets it uses, and
+the patterns on which it fails join the search until it holds. Buses of up
+to 12 bits count through every value in half of the patterns, so that each
+address decode is met. The edited netlist is then compared with the
+patched synthesis on a fourth set of 16,384 patterns.
+
 A new flip-flop takes the gated clock net whose enable equals its load
 condition, or a spare clock gate on the leaf net of its domain, and it is
 linked into a scan chain next to a flip-flop on the same clock net
@@ -717,9 +732,14 @@ linked into a scan chain next to a flip-flop on the same clock net
 Only the changed nets are routed. The router moves neighbouring wires and
 clock trunks when it reroutes a net, so the routing runs in a scratch
 session read from the DEF, in which every held net is made special with its
-shapes as special wires. The new wires keep to M2 to M6, and their wiring
-is spliced into the patched DEF, from which the finished database and the
-hand-off views are built. The change is signed off with a configuration of
+shapes as special wires. A net that loses a pin keeps its wires less the
+dead branch of that pin (``flow/prune_def.py``), cut back to the first
+point that still reaches another pin or branches, and a net that gains a
+pin keeps its wires and gets a new branch. The changed nets' wiring above
+M4 is held as it is, and the new wires keep to M2 to M4, so that M5 to M9
+and V4 to V8 stay unchanged. The wiring of the changed nets is spliced into
+the patched DEF, from which the finished database and the hand-off views
+are built. The change is signed off with a configuration of
 its own whose frozen table keeps the base layers, pins and outline, and the
 layers above M6 where a trial shows them unchanged. No repair can run,
 because a metal-only change cannot add or size a cell, so each changed
@@ -888,3 +908,93 @@ control the read pointers, remaining counts and in-flight flags
 take one cell at most, and the proposal record and head registers, at 94
 to 150 ps, take two. Every other control endpoint takes up to three. No
 repair setting was changed to give these endpoints more slack.
+
+14. Release 1.5: level done interrupts
+======================================
+
+Release 1.5 adds an interrupt as each level's NMS ends, so that software
+can read that level's ``NMS_CYCLES`` and ``RESULT`` before the next frame's
+same level writes them again. Frames follow each other without a gap, so
+the frame done bit alone comes too late for level 0 when the host is slow.
+The change is made in metal and vias alone on the routed database of
+release 1.4 (section 12.5), so the base layers, pins, outline and abstract
+stay those of release 1.4. The sources keep the function of release 1.4,
+which is still built and signed off from them, and the change is the patch
+``eco/level_done.patch``, which make applies to a copy of the sources
+(section 14.2).
+
+14.1 Register changes
+---------------------
+
+The next table gives the registers of release 1.5 that differ from release
+1.4. Every other register, field and reset value is unchanged, and bits 0 to
+4 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their meaning.
+
+=========================  ======  =====  ==================================================================
+Register and field         Access  Reset  Release 1.5
+=========================  ======  =====  ==================================================================
+``IRQ_STATUS[9:5]``        RW1C    0      Level 0 to 4 done. Bit 5 + l is set in the cycle in which level
+                                          l's NMS ends, the cycle that writes its ``NMS_CYCLES`` and
+                                          ``RESULT``. A write of one clears it, and an event in the cycle
+                                          of a clear wins.
+``IRQ_ENABLE[5]``          RW     0      Enables all five level done bits onto ``irq``
+``IRQ_ENABLE[9:6]``        RO     0      Reserved, read 0, writes ignored
+``ID[7:4]``                RO     2      Revision 2, so ``ID`` reads 0x5a520126 with six lanes
+``irq``                    \-     0      Registered OR of ``IRQ_STATUS[4:0] & IRQ_ENABLE[4:0]`` and of
+                                          ``IRQ_STATUS[9:5]`` (any bit) with ``IRQ_ENABLE[5]``, one cycle
+                                          after the status bit
+=========================  ======  =====  ==================================================================
+
+Bits 8 and 9 lie in the second byte of ``IRQ_STATUS``, so a write clears
+them only with ``apb_pstrb[1]`` set, and bits 5 to 7 only with
+``apb_pstrb[0]``, as for every byte-wise write. A level's bit is set once in
+every frame in which that level's NMS ends. Level 4's NMS can end a few
+cycles after level 3's, so both bits can be set before software reads
+either, and each bit says which ``RESULT`` is new. In an aborted frame the
+levels that were complete before the erroneous beat keep running through
+NMS, write their ``NMS_CYCLES`` and ``RESULT`` and set their bits. The
+level in progress at the abort and the later levels do not run NMS and set
+no bit.
+
+``rst_n`` clears the level done bits and ``IRQ_ENABLE[5]``, as it clears
+bits 0 to 4. ``presetn`` alone leaves them and ``irq`` as they are. An
+access in the first cycle after either reset ends is handled normally.
+Reads return the bits as for bits 0 to 4, and scan treats the new flip-flops
+as every other one.
+
+14.2 Patch and testbench
+------------------------
+
+The patch ``eco/level_done.patch`` changes the register file, the
+testbench, the unit testbench of the register file, the model and the
+case generators. ``make eco-source`` applies it to a copy of the sources in
+``build/eco/src`` and writes the copy's cases and unit vectors with its
+own generators. The sources and their testbench stay those of release 1.4.
+The patched testbench checks, besides all that the testbench of release
+1.4 checks, each level's bit once per frame in a cycle with no other
+event, two level ends a few cycles apart, a clear in the cycle of an event,
+``irq`` with and without ``IRQ_ENABLE[5]``, the reserved bits, ``ID``, the
+byte strobes of a clear, each reset alone in mid-traffic with the new bits
+set followed by an access to both registers in the first cycle after it,
+and the bits of aborted frames. The sign-off of release 1.5 plants the
+register file of release 1.4 in the copy (``eco/faults/unpatched_registers.patch``,
+written by ``make eco-fault-patch``), and the patched testbench must fail
+on it.
+
+14.3 Layout change
+------------------
+
+``make eco-metal-handoff`` runs the metal-only ECO of section 12.5 with
+the patch on the routed database of release 1.4, into ``build/eco/metal``.
+The cut points are the ones that the layout offers: each level's ``RESULT``
+write enable, the write decodes of ``IRQ_STATUS`` and ``IRQ_ENABLE``, the
+write data, the read multiplexer's outputs ahead of read data bits 4 to 9
+and the OR ahead of the ``irq`` register.
+
+The status and enable bits of release 1.4 are clocked by free-running leaf
+nets, with their load condition in the data path, so the six new
+flip-flops are too (design review, L-1). Each is linked into a scan chain
+next to a flip-flop on its own leaf net. The free-running leaf nets that can
+take one more load clock flip-flops of chains 1 and 2 only, so the new
+flip-flops are spread over those two, three each, and the chains hold
+1,120 to 1,124 flip-flops, within 5% of each other.
