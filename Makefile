@@ -523,17 +523,21 @@ ci: ci-function eco-function unit unit-bad audit-selftest check-floorplan-bad re
 METAL_CONFIGS := signoff/$(TOP)_metal_950.toml signoff/$(TOP)_metal.toml
 METAL_RECORD  ?=
 
+# Every configuration and check runs, and the target fails at the end if
+# any of them failed.
 signoff: handoff
-	@for config in $(SIGNOFF_CONFIGS); do \
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  $(SIGNOFF) run $$config -j 8 --out $(SIGNOFF_OUT)/$$name || exit 1; \
-	done
-	$(MAKE) --no-print-directory eco-metal-handoff eco-metal-reference
-	@for config in $(METAL_CONFIGS); do \
+	  $(SIGNOFF) run $$config -j 8 --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
+	done; \
+	$(MAKE) --no-print-directory eco-metal-handoff eco-metal-reference || exit 1; \
+	for config in $(METAL_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  $(SIGNOFF) run $$config -j 8 $(METAL_RECORD) --out $(SIGNOFF_OUT)/$$name || exit 1; \
-	done
-	$(MAKE) --no-print-directory eco-metal-checks eco-metal-own
+	  $(SIGNOFF) run $$config -j 8 $(METAL_RECORD) --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
+	done; \
+	$(MAKE) --no-print-directory eco-metal-checks eco-metal-own eco-metal-ends || failed="$$failed own-checks"; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 include tools/checks.mk
 include tools/unit.mk

@@ -337,9 +337,10 @@ eco-metal-checks: eco-metal-handoff
 	$(MAKE) --no-print-directory VIEWS_ONLY=1 PNR_DIR=$(METAL_ABS) HANDOFF=$(METAL_HANDOFF) view-check
 
 # The routed netlist of the change against the patched RTL, with the
-# reference synthesis as the checker's guide.
+# reference synthesis as the checker's guide and the edit report naming the
+# spares that carry new registers and clock gates.
 eco-metal-equiv: eco-metal-handoff $(METAL_REFERENCE)/$(TOP).v
-	$(call equiv_run,$(TOP),$(METAL_REFERENCE)/rtl.f,$(LIB_DIR),$(METAL_HANDOFF)/$(TOP).v,$(METAL_REFERENCE)/stages,$(METAL_DIR)/equiv/metal)
+	$(call equiv_layout_run,$(TOP),$(METAL_REFERENCE)/rtl.f,$(LIB_DIR),$(METAL_HANDOFF)/$(TOP).v,$(METAL_REFERENCE)/stages,$(METAL_DIR)/equiv/metal,$(METAL_PNR)/eco_plan.json)
 
 # Clock balance, hold classes and the comparison with the last release's
 # views, on the change's database

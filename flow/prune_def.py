@@ -561,6 +561,11 @@ def prune_net(wiring, record, technology, keep_above, cut_stubs=False):
                 if id(element) in shortened:
                     shapes = [rect for link in shortened[id(element)] for rect in piece_shapes(element, link)]
                 if any(overlaps(shape, rect) for shape in shapes for rect in rects):
+                    # A wire that runs on over the pin, as a tie's trunk
+                    # does, is routed again whole where it keeps to the
+                    # free layers.
+                    if not any(held(item, technology, keep_above) for item in elements):
+                        return {id(item) for item in elements}, {}, 0
                     raise DefError(f"net {wiring.name}: a kept {element.kind} on {layer} still touches lost pin "
                                    f"{pin_label(pin)}, its branch closes a loop or passes on")
     return gone, shortened, len(stubs)
