@@ -288,6 +288,17 @@ models, which the parent takes again with the change. A change that links a
 spare flip-flop into a scan chain also changes ``scan_chains.json`` and the
 chain's length and polarity.
 
+Release 1.5, the level done interrupts (interface, section 7.1), is such a
+change and is not yet signed off (runs r27 and r28). It adds
+``IRQ_STATUS[9:5]`` and ``IRQ_ENABLE[5]`` and moves ``ID`` to revision 2,
+with no new port. Its abstract equals release 1.4's in pins, pin order,
+outline and obstructions, so the parent's floorplan and routing stay. Masks
+M1 to M7 and V1 to V6 change, and M8, M9, V7 and V8 do not. Six spare
+flip-flops join scan chains 1 and 2 (counted from 0), which then hold
+1,126 and 1,122 flip-flops, so ``scan_chains.json`` changes. In run r27
+the timing models moved by up to 123.5 ps on ``clk`` arcs, from clock legs
+of up to 143 um that run r28 shortens, and by under 7 ps elsewhere.
+
 9. Estimates
 ============
 

@@ -995,6 +995,73 @@ The status and enable bits of release 1.4 are clocked by free-running leaf
 nets, with their load condition in the data path, so the six new
 flip-flops are too (design review, L-1). Each is linked into a scan chain
 next to a flip-flop on its own leaf net. The free-running leaf nets that can
-take one more load clock flip-flops of chains 1 and 2 only, so the new
-flip-flops are spread over those two, three each, and the chains hold
-1,120 to 1,124 flip-flops, within 5% of each other.
+take one more load clock flip-flops of chains 1 and 2 only (counted from 0),
+and a new flip-flop takes a chain flip-flop near its spare before an unused
+chain, so chain 1 takes five and chain 2 one. The chains hold 1,120 to
+1,126 flip-flops, within 5% of each other (run r28).
+
+The edit of run r28 uses 92 spares: 39 NOR2x1, 20 NAND2x1, 14 INVx2, 8
+AOI22x1, 5 OAI22x1 and the 6 SDFHx1. It adds, removes, moves and resizes no
+cell, and reroutes 214 nets. The next table gives the patch of each changed
+input, with its cells and its depth in cells from a routed net (paths from
+new flip-flops alone not counted) against the depth that section 14.4
+allows.
+
+===============================  =====================================  =====  =====
+Changed input                    Patch                                  Cells  Depth
+===============================  =====================================  =====  =====
+``irq_q``                        cone of the synthesis: OR of the old   9      2/3
+                                 term with the level done term
+``level_done_enable_q``          cone of the synthesis                  6      5/4
+``level_done_q[0]`` to ``[2]``   cone of the synthesis                  8, 9   4/4
+``level_done_q[3]``              search, from the write decode          4      4/4
+``level_done_q[4]``              cone of the synthesis                  10     5/4
+``response_read_data_q[4]``      search, at an input of the gate ahead  2      2/3
+``response_read_data_q[5]``      cone of the synthesis                  29     10/3
+``response_read_data_q[6..9]``   search                                 2      2/3
+===============================  =====================================  =====  =====
+
+Read data bit 5 takes the new bit of ``IRQ_STATUS``, the new bit of
+``IRQ_ENABLE`` and bit 5 of ``ID``, whose decodes the layout does not
+carry, so its cone rebuilds them from the address. The search found no
+circuit of up to seven cells within the allowed depth.
+
+A net that loses a pin keeps its wires less the dead branch (section
+12.5). Four nets lose their only load on a wire that climbs above M4: the
+old ``irq`` input and three scan nets that a new flip-flop now follows.
+Their dead wires are taken off whole, on M5 to M7 too, because a stub cut
+at M4 left its landing under the minimum area (run r27). So M1 to M7 and
+V1 to V6 change, with wires only taken off above M4, and M8, M9, V7 and V8
+are unchanged and held by the frozen table.
+
+14.4 Timing
+-----------
+
+Each added cell costs about 55 ps at SS with its leg and the 5% derate,
+so a changed path may gain at most three cells at an endpoint of the
+registers and interrupt (200 ps of slack at 950 MHz) and two at the APB
+bridge's (152 ps). The input of a new flip-flop is a new path from the same
+decodes and may take four. ``eco/eco_metal.py`` reports the depth of each
+changed input against these, and ``make eco-metal-ends`` times every
+changed endpoint on the base and on the change at both grades. The next
+table gives setup at SS for run r28, with release 1.4 in brackets.
+
+=================================  ================  ================
+Endpoint                           950 MHz (ps)      850 MHz (ps)
+=================================  ================  ================
+``irq_q``                          +349.9 (+548.0)   +473.9 (+672.0)
+New flip-flops, worst              +66.7             +190.7
+``response_read_data_q[4]``        -86.1 (+338.9)    +37.9 (+462.9)
+``response_read_data_q[5]``        -10.4 (+200.0)    +113.6 (+324.0)
+``response_read_data_q[6]``        -39.6 (+228.5)    +84.4 (+352.5)
+``response_read_data_q[7]``        +47.5 (+271.7)    +171.5 (+395.7)
+``response_read_data_q[8]``        -83.1 (+221.0)    +40.9 (+345.0)
+``response_read_data_q[9]``        -25.6 (+210.8)    +98.4 (+334.8)
+=================================  ================  ================
+
+The read data bits lose 220 to 420 ps, far more than their two cells
+should cost, so release 1.5 misses setup at 950 MHz on five of them. The
+paths were not traced one by one. The two-cell patches reuse decode nets
+whose drivers lie far from the spares that the level done cones left free,
+and the long legs and the reused drivers' added load are the likely cause. Hold at FF holds on
+every changed endpoint in both modes (+22 ps worst, a new flip-flop).

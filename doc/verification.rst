@@ -460,3 +460,42 @@ function is checked once, at the period that the design description gives
 of the 950 MHz grade runs ``clk`` at 1.052 ns, because the sign-off takes
 power at the period that it times. The RTL, the testbench and the test
 cases are those of release 1.2.
+
+11. Release 1.5 checks
+======================
+
+Release 1.5's function (specification, section 14) is checked on the
+patched copy of the sources that ``make eco-source`` writes into
+``build/eco/src``. The patch gives the copy's testbench, unit testbench,
+model and case generators the release 1.5 behaviour, and the copy's cases
+and unit vectors are written by its own generators. The twelve runs of
+section 4 keep their names. The next table gives where each new check
+stands.
+
+=====================================================  =======================================
+Check                                                  Run
+=====================================================  =======================================
+Each level's bit once per frame, in a quiet cycle      ``caps``, read and cleared on each
+                                                       ``irq`` with only ``IRQ_ENABLE[5]`` set
+Two level ends a few cycles apart, both bits seen      ``caps``, level 3 keeps 128 boxes and
+                                                       level 4 has one record
+Clear in the cycle of a level done event               ``caps``, ten frames stepped across
+                                                       the pclk phase; unit bench, offsets
+                                                       -2 to +2 on every level
+``irq`` with and without ``IRQ_ENABLE[5]``             ``caps``, ``errors``, ``multierror``
+Reserved bits, byte strobes of a clear                 ``config``; unit bench
+``ID`` 0x5a520126                                      first access after every reset
+``rst_n`` alone, ``presetn`` alone, with bits set      ``minreset``, ``apbreset``
+Levels of aborted frames                               ``errors``, ``multierror``
+=====================================================  =======================================
+
+On the copy all twelve runs pass, with 98.97% of lines and 97.88% of
+branches covered and no line of ``config_registers.sv`` left out; the new
+continuous assignments are not counted as lines, and the unit bench toggles
+every new register and event bit. On the register file of release 1.4 every
+run fails at its first read of ``ID``. A bit set twice before a read counts
+once, the same-cycle race at port level is aimed at level 4 only, and a
+reset in the cycle of a level's end or of a clear is not run. The sign-off
+of the change at 950 MHz (run r27) passed its mutants check on the copy, 2
+of 2 items with no survivor, and its fault check, on which the patched
+testbench fails on the register file of release 1.4.

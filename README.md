@@ -14,6 +14,41 @@ alone.
 
 ![Layout of release 1.4 (run r24): macros by function, spare cells marked, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
 
+## Release 1.5 (not signed off)
+
+Release 1.5 adds an interrupt as each level's NMS ends, so that software
+can read that level's `NMS_CYCLES` and `RESULT` before the next frame's
+same level writes them again: `IRQ_STATUS[9:5]`, one level done bit per
+level, `IRQ_ENABLE[5]`, which enables all five onto `irq`, and revision 2
+in `ID` (0x5a520126). The interface's section 7.1 and the specification's
+section 14 give the differences from release 1.4. The change is made in
+metal and vias alone on release 1.4's routed database, on its spare cells:
+the patch `eco/level_done.patch` is applied to a copy of the sources, and
+`make eco-metal-handoff` joins 92 spares to the layout, the six scan
+flip-flops on free-running leaf nets among them. No cell is added, removed,
+moved or resized, and the abstract equals release 1.4's. Masks M1 to M7 and
+V1 to V6 change, above M4 only by dead wires taken off, and M8, M9, V7 and
+V8 stay as they are.
+
+The change is not signed off and not released. At 950 MHz five read data
+bits miss setup by 10 to 86 ps after their patches (run r28 from commit
+9aa03d2, flow timing), and run r27's sign-off (commit 33900d3) failed
+setup, clock slew and data slew:
+
+    SIGNOFF FAIL zouk_rpn_metal_950 (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, record
+
+R28-README
+
+The patched testbench passed on the patched copy and failed on release
+1.4's register file, the scan shift, four-state simulation, view check,
+clock balance, hold classes and release comparison passed on r27's
+database, and `make eco-metal-equiv` proved r27's netlist equal to the
+patched RTL. `runs/r27_level_done.rst` records both runs, the failures
+included. `make signoff` now builds release 1.4, signs it off, applies the
+change and signs it off at both grades, with the own checks on the change;
+it was not run from a clean checkout for release 1.5. Release 1.4 below is
+the block's signed-off release.
+
 ## Release 1.4
 
 Release 1.4 lays the release 1.3 function out again with 87 clusters of
@@ -122,7 +157,12 @@ are kept in `releases/` for `make release-compare`.
 
 ## Open and unchecked
 
-Nothing stands open in the sign-off. These are not checked, or rest on
+Release 1.5 stands open: its sign-off fails at 950 MHz (setup on read data
+bits 4, 5, 6, 8 and 9, clock and data slew in run r27). Read data bit 5
+takes a cone of 29 cells, 10 deep, and the new flip-flops
+`level_done_enable_q` and `level_done_q[4]` go one cell past their depth
+(design review, L-3). The metal-only plan takes
+10 to 12 minutes. These and the rest are not checked, or rest on
 estimates:
 
 - The SRAM macros have typical-only Liberty with a 10% derate, and their
@@ -161,12 +201,13 @@ estimates:
 - The ECO scripts' own failing-input checks (`make eco-plan-bad`,
   `make eco-metal-plan-bad`) need a pending change, so they run with the
   next ECO and not in CI.
-- The metal-only form was tried on one change only (run r25). Its decode
-  of 11 cells took the spares of four clusters, with legs up to 35.7 um,
-  twice the pitch. A new flip-flop clocked by an existing gate, a free
-  clock and more than one new flip-flop were not tried, and the project's
-  own equivalence target of the metal-only form gave no verdict within its
-  hour, so the sign-off's proof alone stands for the trial.
+- The metal-only form was tried on r25's change and on release 1.5's (runs
+  r27, r28). A new flip-flop clocked by an existing gate or by a spare
+  clock gate in the same change as others was not tried. Legs reach 139.6
+  um in r28, against a pitch of 18 um.
+- The equivalence of a routed netlist now runs as three chained proofs, the
+  last of which takes the tree's copies of a clock gate to power up like
+  the gate.
 
 ## Contents
 
@@ -181,8 +222,8 @@ estimates:
 | `constraints/` | SDC for the functional mode of both grades and the scan shift mode |
 | `scripts/` | Approved library, cell audit, floorplan and spare grid check, scan trace, view, pin and control slack tables |
 | `flow/` | Layout stages, the spare stage, the routed repair stages, the ECO stages, their settings and reports |
-| `eco/` | The ECO's edit scripts and make rules, in its full and its metal-only form, for a later change |
-| `releases/` | Abstract and timing models of releases 1.1 to 1.3, for the comparison |
+| `eco/` | The ECO's edit scripts and make rules, in its full and its metal-only form, and the release 1.5 patch |
+| `releases/` | Abstract and timing models of releases 1.1 to 1.4, for the comparison |
 | `tools/` | Tool commands, synthesis script and their versions |
 | `signoff/` | Sign-off configurations and the locked limits of both grades |
 | `runs/` | Run table, run records, recorded figures and report excerpts |
@@ -197,16 +238,16 @@ counts as signed off.
 
     make ci          # function checks, unit tests, placement, equivalence, early sign-off at both grades (the CI entry)
     make handoff     # every hand-off view under build/layout, laid out at GRADE (default 950)
-    make signoff     # hand-off, sign-off under both grades and the own checks of the final netlist and database
+    make signoff     # release 1.4 signed off at both grades, then the release 1.5 change, its sign-off at both grades and the own checks
     make scan-shift four-state   # the own netlist simulations
     make clock-balance hold-report   # root branch balance and SRAM leads, hold cells by cause
     make setup-paths vt-share        # setup endpoints by unit and class (PATHS_BOUND, PATHS_STAGE), SLVT share by stage
-    make release-compare             # abstract and timing models against release 1.3
+    make release-compare             # abstract and timing models against release 1.4
     make control-slack check-spares-bad   # control units' endpoint slack, spare grid check on its bad case
     make view-check pin-table        # views read back in fresh sessions at both grades, and the pin table
     make hold-shift clock-report     # estimate losses, clock insertion
     make unit unit-bad checks-bad audit-selftest check-floorplan-bad release-compare-bad   # own checks and their planted faults
     make eco-handoff eco-checks eco-compare ECO_SYNTH=DIR   # a later change as an ECO (specification, section 12)
-    make eco-metal-handoff eco-metal-checks eco-metal-equiv ECO_PATCH=FILE   # a change on the spares, in metal alone (section 12.5)
+    make eco-metal-handoff eco-metal-checks eco-metal-own eco-metal-equiv eco-metal-ends   # the release 1.5 change on the spares, in metal alone (ECO_PATCH for another)
 
-`.ci/run` runs `make ci`.
+`.ci/run` runs `make ci`, which also runs the release 1.5 copy's bench, coverage, mutants and unit benches (`make eco-function`).
