@@ -295,9 +295,9 @@ with no new port. Its abstract equals release 1.4's in pins, pin order,
 outline and obstructions, so the parent's floorplan and routing stay. Masks
 M1 to M7 and V1 to V6 change, and M8, M9, V7 and V8 do not. Six spare
 flip-flops join scan chains 1 and 2 (counted from 0), which then hold
-1,126 and 1,122 flip-flops, so ``scan_chains.json`` changes. In run r27
-the timing models moved by up to 123.5 ps on ``clk`` arcs, from clock legs
-of up to 143 um that run r28 shortens, and by under 7 ps elsewhere.
+1,126 and 1,122 flip-flops, so ``scan_chains.json`` changes. In run r28
+the timing models moved by up to 128 ps on ``clk`` arcs and by under 7 ps
+elsewhere, which the release must bring back before it is taken.
 
 9. Estimates
 ============

@@ -1061,7 +1061,11 @@ New flip-flops, worst              +66.7             +190.7
 
 The read data bits lose 220 to 420 ps, far more than their two cells
 should cost, so release 1.5 misses setup at 950 MHz on five of them. The
-paths were not traced one by one. The two-cell patches reuse decode nets
-whose drivers lie far from the spares that the level done cones left free,
-and the long legs and the reused drivers' added load are the likely cause. Hold at FF holds on
+sign-off's worst path (run r28, read data bit 8, -46.9 ps) shows why. Its
+patch sits at an input of the AOI21 in front of the register: a spare
+OAI22 and NAND2 cost 107 ps, and the reused net's driver, a NOR4xp25 of
+the read multiplexer, now drives 4.9 fF through the leg to the spare and
+takes 121 ps with a slew of 249 ps, about 90 ps more than with its old
+load. A metal-only change cannot upsize that driver, and no spare buffer
+was tried in front of the leg. Hold at FF holds on
 every changed endpoint in both modes (+22 ps worst, a new flip-flop).

@@ -37,7 +37,7 @@ r24    0b9c32b   sign-off, layout (k)      +52 (c)    0      +11 (c)    0       
 r25    ebab2e7   metal-only ECO trial (l)  +52 (c)    0      +11 (c)    0         0            50732  6782    ``r25_metal_trial.rst``
 r26    ebab2e7   make signoff, release     +52 (c)    0      +11 (c)    0         0            50732  6782    ``r21_spares.rst``
 r27    33900d3   metal-only ECO, 950 (m)   -46 (c)    \-     +11 (c)    0         0            50732  6782    ``r27_level_done.rst``
-r28    9aa03d2   metal-only ECO, both (n)  R28-WNS    \-     R28-HOLD   0         0            50732  6782    ``r27_level_done.rst``
+r28    9aa03d2   metal-only ECO, both (n)  -47 (c)    \-     +11 (c)    0         0            50732  6782    ``r27_level_done.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own
@@ -89,4 +89,5 @@ a timing report. The RTL changes laid out for release 1.3 were not taken
 
 (m) Release 1.5's change on release 1.4's layout, signed off at 950 MHz
 only: setup, clock slew and data slew failed. The 850 MHz run was stopped.
-(n) The same change with short clock legs, signed off at both grades.
+(n) The same change with shorter clock legs, signed off at both grades:
+slew and clock slew failed at both, setup at 950 MHz.

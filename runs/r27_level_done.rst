@@ -134,13 +134,47 @@ equivalence, RTL, bench, coverage, mutants (no survivor), the fault of the
 release 1.4 register file, gate simulation, LVS, DRC, power and drop
 passed. Its 850 MHz run was stopped for r28.
 
-R28-VERDICTS
+Run r28 signed off the change with the short clock legs at both grades:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zouk_rpn_metal_950 (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF FAIL zouk_rpn_metal (not signed off): 28 passed; failed: clocks, electrical; not applicable: antenna, rebuilt, levels, record
+
+At 950 MHz setup misses by 46.9 ps at ``response_read_data_q[8]`` (3 of
+19,627 endpoints, 90.4 ps in all). The worst path (specification, section
+14.4) spends 107 ps in a spare OAI22 and NAND2 and about 90 ps more in the
+read multiplexer's NOR4xp25, whose net now also runs to the spare. At 850
+MHz setup passes. At both grades 13 pins break the data slew limit (worst
+0.486 ns at ``spare_g03_05_AOI22x1_0/A1`` against 0.32 ns), and 16 clock
+pins the clock slew limit at TT (104 ps at ``spare_f08_08_SDFHx1_0/CLK``
+against 60 ps), the new flip-flops' leaf nets taking legs of up to 25 um.
+Every other check passed, frozen (no cell added, removed, moved or
+resized, 214 nets rerouted), equivalence, RTL, mutants, the fault, bench,
+coverage, gate simulation, DRC, LVS, power (83.9 mW at 950 MHz, as release
+1.4) and drop (1.06% at 950 MHz) among them. Hold is +11.1 ps at FF in
+both modes, as in release 1.4, and both runs wrote their figures to
+``runs/signoff.csv`` with ``--record``.
+
+On r28's netlist and database the scan shift passed through all eight
+chains (1,120 to 1,126 flip-flops), the four-state simulation from five
+starts, the view check at both grades (none of 1,140 figures over 5 ps),
+``make clock-balance``, ``make hold-report``, ``make release-compare``
+(abstract equal; models up to 128.0 ps apart on ``clk`` arcs, 6.6 ps on
+``rst_n``, under 1 ps elsewhere) and ``make eco-metal-equiv``, equivalent
+in its three proofs. The layout picture of r28 is
+``zouk_rpn_level_done.png``.
 
 7. What failed and what was not done
 ====================================
 
-- Setup at 950 MHz on five read data bits, after two-cell patches, not
-  traced path by path. No spare buffer or other spare choice was tried.
+- Setup at 950 MHz on five read data bits, from reused weak drivers that
+  now also drive the legs to their spares. No spare buffer ahead of a leg,
+  nor a patch away from such a driver, was tried.
+- Data slew on 13 pins and clock slew on 16 pins at both grades, from long
+  legs of x1 spares and of the new flip-flops' clock pins.
+- The timing models differ from release 1.4's by up to 128 ps on ``clk``
+  arcs, where the change should leave them.
 - Read data bit 5 took a cone of 29 cells, 10 deep, and ``irq_q``,
   ``level_done_enable_q`` and ``level_done_q[4]`` went past the allowed
   depth (section 14.3).

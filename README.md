@@ -37,13 +37,26 @@ setup, clock slew and data slew:
 
     SIGNOFF FAIL zouk_rpn_metal_950 (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, record
 
-R28-README
+Run r28 (commit 9aa03d2) shortened the new flip-flops' clock legs and
+signed the change off at both grades; setup passes at 850 MHz, while the
+data and clock slew limits fail at both:
+
+    SIGNOFF FAIL zouk_rpn_metal_950 (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF FAIL zouk_rpn_metal (not signed off): 28 passed; failed: clocks, electrical; not applicable: antenna, rebuilt, levels, record
+
+Frozen passed in both runs (no cell added, removed, moved or resized, 214
+nets rerouted, M8, M9, V7 and V8 held), as did equivalence, RTL, mutants,
+the unpatched register file as a fault of the patched bench, gate
+simulation, DRC and LVS. Hold is +11.1 ps at FF and power 83.9 mW at 950
+MHz, as in release 1.4. CI passed on commit 9aa03d2 in a fresh clone with
+an empty HOME, in 997 s, the patched copy's bench, coverage, mutants and
+unit benches included.
 
 The patched testbench passed on the patched copy and failed on release
-1.4's register file, the scan shift, four-state simulation, view check,
-clock balance, hold classes and release comparison passed on r27's
-database, and `make eco-metal-equiv` proved r27's netlist equal to the
-patched RTL. `runs/r27_level_done.rst` records both runs, the failures
+1.4's register file. The scan shift, four-state simulation, view check,
+clock balance, hold classes and release comparison passed on r28's
+database (abstract equal, timing models up to 128 ps apart on `clk` arcs),
+and `make eco-metal-equiv` proved r28's netlist equal to the patched RTL. `runs/r27_level_done.rst` records both runs, the failures
 included. `make signoff` now builds release 1.4, signs it off, applies the
 change and signs it off at both grades, with the own checks on the change;
 it was not run from a clean checkout for release 1.5. Release 1.4 below is
@@ -157,8 +170,9 @@ are kept in `releases/` for `make release-compare`.
 
 ## Open and unchecked
 
-Release 1.5 stands open: its sign-off fails at 950 MHz (setup on read data
-bits 4, 5, 6, 8 and 9, clock and data slew in run r27). Read data bit 5
+Release 1.5 stands open: its sign-off fails at both grades on data and
+clock slew, and at 950 MHz on setup of read data bits 4, 5, 6, 8 and 9
+(run r28). Its timing models move by up to 128 ps on `clk` arcs. Read data bit 5
 takes a cone of 29 cells, 10 deep, and the new flip-flops
 `level_done_enable_q` and `level_done_q[4]` go one cell past their depth
 (design review, L-3). The metal-only plan takes
