@@ -1,6 +1,6 @@
-=====================================================
+=========================================================
 r27 and r28: level done interrupts as a metal-only change
-=====================================================
+=========================================================
 
 Runs r27 and r28 made the release 1.5 change (specification, section 14)
 in metal and vias alone on the routed database of release 1.4 (DEF md5
