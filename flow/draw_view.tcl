@@ -92,14 +92,81 @@ foreach {x y title} $macro_labels {
 # ----------------------------------------------------------------
 # Spare clusters
 # ----------------------------------------------------------------
-set spares 0
+# A spare is in use when its output reaches another pin or an input sits
+# on a clock net. A free spare has every input on a net driven by a tie
+# cell, and a spare that is neither stops the picture, because the
+# change left it half connected.
+set used_colour  1
+set free_colour  3
+set marker_size  9
+set tie_masters  [list $spare_tie_high$spare_flavour $spare_tie_low$spare_flavour]
+
+set used_spares {}
+set free_spares 0
+set tie_cells   0
 foreach inst [$block getInsts] {
-  if {[string match ${spare_prefix}_* [$inst getName]]} {
-    gui::highlight_inst [$inst getName] 3
-    incr spares
+  if {![string match ${spare_prefix}_* [$inst getName]]} {
+    continue
+  }
+  if {[[$inst getMaster] getName] in $tie_masters} {
+    gui::highlight_inst [$inst getName] $free_colour
+    incr tie_cells
+    continue
+  }
+
+  set used 0
+  set tied 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set used 1
+      }
+    } elseif {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        set tied 0
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        set used 1
+      }
+      set driven 0
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] in $tie_masters} {
+          set driven 1
+        }
+      }
+      if {!$driven} {
+        set tied 0
+      }
+    }
+  }
+
+  if {$used} {
+    gui::highlight_inst [$inst getName] $used_colour
+    lappend used_spares $inst
+  } elseif {$tied} {
+    gui::highlight_inst [$inst getName] $free_colour
+    incr free_spares
+  } else {
+    error "[$inst getName] has an input off the tie nets and no load"
   }
 }
-puts "draw: $spares spare cells highlighted"
+
+# A used cell is about one pixel wide, so a marker is drawn over it.
+foreach inst $used_spares {
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  gui::add_label $x $y "\u25cf" center yellow $marker_size
+}
+
+# Legend in the notch
+gui::add_label $die_xmax $die_ymax "\u25cf spares used by the change: [llength $used_spares]" \
+  "top right" yellow $label_size
+gui::add_label $die_xmax [expr {$die_ymax - 5}] "\u25a0 free spares: $free_spares" \
+  "top right" magenta $label_size
+puts "draw: [llength $used_spares] spares used by the change, $free_spares free spares, $tie_cells tie cells"
 
 # ----------------------------------------------------------------
 # Pin groups
