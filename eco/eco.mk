@@ -299,13 +299,14 @@ $(METAL_PNR)/eco_metal_edit.def: $(METAL_PNR)/eco_plan.tcl $(FLOW)/eco_metal_edi
 
 # A net that loses a pin keeps its wires less the dead branch of that
 # pin, and the changed nets' wiring above METAL_NEW_LAYERS is held for
-# the route. A dead branch goes whole, on held layers too, because a
-# stub cut at METAL_NEW_LAYERS can leave its landing below the minimum
-# area.
+# the route. A branch that reaches the held layers loses only its access
+# at the pin, and the rest stays on the driver as a dead stub, so that
+# the held masks stay as released and no landing shrinks under the
+# minimum area, which the LEF gives.
 $(METAL_PNR)/eco_metal_pruned.def: $(METAL_PNR)/eco_metal_edit.def $(FLOW)/prune_def.py
 	$(PYTHON) $(FLOW)/prune_def.py --edited $< --lost $(METAL_PNR)/eco_metal_lost.json \
-	  --edit $(METAL_PNR)/eco_plan.tcl --keep-above $(METAL_KEEP_ABOVE) --cut-stubs \
-	  --out $@ --report $(METAL_PNR)/eco_metal_pruned.rpt
+	  --edit $(METAL_PNR)/eco_plan.tcl --keep-above $(METAL_KEEP_ABOVE) --cut-at-pin \
+	  --lef $$(cat $(LIB_DIR)/lef.txt) --out $@ --report $(METAL_PNR)/eco_metal_pruned.rpt
 
 $(METAL_PNR)/eco_metal_route.def: $(METAL_PNR)/eco_metal_pruned.def $(FLOW)/eco_metal_route.tcl
 	$(call metal_stage,eco_metal_route)

@@ -464,7 +464,7 @@ def held(element, technology, keep_above):
     return keep_above is not None and technology.level[layer] > keep_above
 
 
-def prune_net(wiring, record, technology, keep_above, cut_stubs=False):
+def prune_net(wiring, record, technology, keep_above, cut_stubs=False, min_area=None):
     elements = wiring.elements()
     if not elements:
         raise DefError(f"net {wiring.name} has no wiring to prune")
@@ -500,12 +500,16 @@ def prune_net(wiring, record, technology, keep_above, cut_stubs=False):
         return any(overlaps(shape, rect) for pin in lost for rect in pin_shapes(pin).get(link[0].layer, [])
                    for shape in shapes)
 
+    if min_area is not None:
+        removed_links, dead_nodes = cut_pin_ends(graph, adjacent, record, lost_contacts, anchors, technology,
+                                                 keep_above, min_area)
+
     # A branch that climbs onto held layers keeps its wire there as a
     # stub, and the free segment that lands on it stays too, because a
     # lone via enclosure breaks the minimum area.
     stub_limit = None if cut_stubs else keep_above
     stubs = set()
-    work = [node for found in lost_contacts for node in found]
+    work = [] if min_area is not None else [node for found in lost_contacts for node in found]
     while work:
         node = work.pop()
         if node in anchors:
@@ -528,12 +532,37 @@ def prune_net(wiring, record, technology, keep_above, cut_stubs=False):
             removed_links.add(id(link))
             work.append(other)
 
+    gone, shortened = settle(elements, graph, removed_links, dead_nodes)
+
+    # Checks of the result
+    remaining = [element for element in elements if id(element) not in gone]
+    for pin in lost:
+        for layer, rects in pin_shapes(pin).items():
+            for element in remaining:
+                shapes = element.shapes.get(layer, [])
+                if id(element) in shortened:
+                    shapes = [rect for link in shortened[id(element)] for rect in piece_shapes(element, link)]
+                if any(overlaps(shape, rect) for shape in shapes for rect in rects):
+                    # A wire that runs on over the pin, as a tie's trunk
+                    # does, is routed again whole where it keeps to the
+                    # free layers.
+                    if not any(held(item, technology, keep_above) for item in elements):
+                        return {id(item) for item in elements}, {}, 0
+                    if min_area is not None:
+                        raise CutRefused(f"a kept {element.kind} on {layer} still touches lost pin {pin_label(pin)}")
+                    raise DefError(f"net {wiring.name}: a kept {element.kind} on {layer} still touches lost pin "
+                                   f"{pin_label(pin)}, its branch closes a loop or passes on")
+    return gone, shortened, len(stubs)
+
+
+def settle(elements, graph, removed_links, dead_nodes):
+    """Elements gone, and kept pieces of those shortened, after a cut."""
+    removed_links = set(removed_links)
     # Pieces of segments whose ends both died go with them.
     for link in graph.links:
         if graph.find(link[1]) == graph.find(link[2]) and graph.find(link[1]) in dead_nodes:
             removed_links.add(id(link))
 
-    # Elements wholly or partly removed
     pieces = defaultdict(list)
     for link in graph.links:
         pieces[id(link[0])].append(link)
@@ -551,24 +580,134 @@ def prune_net(wiring, record, technology, keep_above, cut_stubs=False):
             gone.add(id(element))
         elif len(left) < len(own):
             shortened[id(element)] = left
+    return gone, shortened
 
-    # Checks of the result
-    remaining = [element for element in elements if id(element) not in gone]
-    for pin in lost:
-        for layer, rects in pin_shapes(pin).items():
-            for element in remaining:
-                shapes = element.shapes.get(layer, [])
-                if id(element) in shortened:
-                    shapes = [rect for link in shortened[id(element)] for rect in piece_shapes(element, link)]
-                if any(overlaps(shape, rect) for shape in shapes for rect in rects):
-                    # A wire that runs on over the pin, as a tie's trunk
-                    # does, is routed again whole where it keeps to the
-                    # free layers.
-                    if not any(held(item, technology, keep_above) for item in elements):
-                        return {id(item) for item in elements}, {}, 0
-                    raise DefError(f"net {wiring.name}: a kept {element.kind} on {layer} still touches lost pin "
-                                   f"{pin_label(pin)}, its branch closes a loop or passes on")
-    return gone, shortened, len(stubs)
+
+# ----------------------------------------------------------------
+# Cut at the pin end
+# ----------------------------------------------------------------
+class CutRefused(Exception):
+    pass
+
+
+def union_area(rects):
+    xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
+        covered = 0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def small_landings(elements, gone, shortened, min_area):
+    """Kept metal next to a cut whose area falls under the layer's minimum."""
+    kept = defaultdict(list)
+    cut = defaultdict(list)
+    for element in elements:
+        if id(element) in shortened:
+            kept[element.layer] += [rect for link in shortened[id(element)] for rect in piece_shapes(element, link)]
+            cut[element.layer] += element.shapes[element.layer]
+            continue
+        for layer, rects in element.shapes.items():
+            (cut if id(element) in gone else kept)[layer] += rects
+    faults = []
+    for layer, removed in cut.items():
+        rects = kept.get(layer, [])
+        groups = list(range(len(rects)))
+
+        def find(index):
+            while groups[index] != index:
+                groups[index] = groups[groups[index]]
+                index = groups[index]
+            return index
+
+        for first in range(len(rects)):
+            for second in range(first + 1, len(rects)):
+                if overlaps(rects[first], rects[second]):
+                    groups[find(first)] = find(second)
+        members = defaultdict(list)
+        for index, rect in enumerate(rects):
+            members[find(index)].append(rect)
+        for shapes in members.values():
+            touching = [rect for rect in removed if any(overlaps(shape, rect) for shape in shapes)]
+            if not touching:
+                continue
+            area = union_area(shapes)
+            if area < min_area.get(layer, 0) and area < union_area(shapes + touching):
+                faults.append((layer, area))
+    return faults
+
+
+def cut_pin_ends(graph, adjacent, record, lost_contacts, anchors, technology, keep_above, min_area):
+    """Links and nodes of the pin access of each lost pin.
+
+    The via at the pin goes, then the wire of the lowest layer up to a
+    junction or up to a via to a higher layer, and that via with any
+    stacked on it, so that no bare enclosure stays behind. Where this
+    leaves a landing under the minimum area, only the vias at the pin and
+    wire over the pin go.
+    """
+    lost = record["lost"]
+    removed_links = set()
+    dead_nodes = set()
+
+    def touches_lost(links):
+        return any(overlaps(shape, rect) for _, link in links for shape in piece_shapes(link[0], link)
+                   for pin in lost for rect in pin_shapes(pin).get(link[0].layer, []))
+
+    def walk(starts, take_wire):
+        taken = set()
+        dead = set()
+        work = [(node, "pin") for node in starts]
+        while work:
+            node, mode = work.pop()
+            if node in anchors or node in dead:
+                continue
+            links = [(other, link) for other, link in adjacent[node]
+                     if id(link) not in removed_links and id(link) not in taken]
+            if len({other for other, _ in links}) != 1:
+                continue
+            other = links[0][0]
+            if any(held(link[0], technology, keep_above) for _, link in links):
+                continue
+            if all(link[0].kind == "via" for _, link in links):
+                if technology.level[other[0]] < technology.level[node[0]]:
+                    continue
+                following = "stack" if mode in ("wire", "stack") else "top"
+            else:
+                if mode == "stack" or (not take_wire and not touches_lost(links)):
+                    continue
+                following = "wire"
+            taken.update(id(link) for _, link in links)
+            dead.add(node)
+            work.append((other, following))
+        return taken, dead
+
+    elements = graph.elements
+    for pin, found in zip(lost, lost_contacts):
+        faults = []
+        for take_wire in (True, False):
+            taken, dead = walk(found, take_wire)
+            gone, shortened = settle(elements, graph, removed_links | taken, dead_nodes | dead)
+            faults = small_landings(elements, gone, shortened, min_area)
+            if not faults:
+                removed_links |= taken
+                dead_nodes |= dead
+                break
+        if faults:
+            layer, area = faults[0]
+            raise CutRefused(f"at lost pin {pin_label(pin)} the cut leaves {area / technology.units ** 2:.6f} um2 "
+                             f"on {layer}, under the minimum area of {min_area[layer] / technology.units ** 2:.6f}")
+    return removed_links, dead_nodes
 
 
 def piece_shapes(element, link):
@@ -701,6 +840,41 @@ def count_text(counts, level):
     return "; ".join(parts) if parts else "nothing"
 
 
+def minimum_areas(paths, technology):
+    """Minimum area of each routing layer in database units squared."""
+    areas = {}
+    for path in paths:
+        try:
+            with open(path) as handle:
+                lef = handle.read()
+        except OSError as error:
+            fail(f"cannot read {path}: {error}")
+        for match in re.finditer(r"^LAYER (\S+)\s*\n(.*?)^END \1\b", lef, re.M | re.S):
+            area = re.search(r"^\s*AREA ([\d.]+) ;", match.group(2), re.M)
+            if match.group(1) in technology.width and area:
+                areas.setdefault(match.group(1), float(area.group(1)) * technology.units ** 2)
+    return areas
+
+
+def check_stubs(text, records, technology, rules):
+    """No wire of a net may touch a pin that the net has lost."""
+    nets_start = re.search(r"^NETS \d+ ;\n", text, re.M).end()
+    nets_end = text.find("\nEND NETS\n")
+    starts = {plain(match.group(1)): (match.group(1), match.start(1) - 2)
+              for match in re.compile(r"^ *- (\S+)", re.M).finditer(text, nets_start, nets_end)}
+    for net, record in records.items():
+        if not record["lost"]:
+            continue
+        name, start = starts[net]
+        for element in NetWiring(name, text, start, technology, rules).elements():
+            for layer, shapes in element_shapes(element, technology).items():
+                for pin in record["lost"]:
+                    for rect in pin_shapes(pin).get(layer, []):
+                        if any(overlaps(shape, rect) for shape in shapes):
+                            raise DefError(f"net {name}: its {element.kind} on {layer} at {element.points[0][:2]} "
+                                           f"touches lost pin {pin_label(pin)}, which is on {pin['now']} now")
+
+
 def plain(name):
     """Net name without the DEF escapes, which the edit may leave out."""
     return name.replace("\\", "")
@@ -724,7 +898,12 @@ def main():
     parser.add_argument("--keep-above", help="routing layer above which the changed nets' wiring is held")
     parser.add_argument("--cut-stubs", action="store_true",
                         help="cut dead branches whole, also where they reach above --keep-above")
+    parser.add_argument("--cut-at-pin", action="store_true",
+                        help="cut dead branches at the lost pin and keep the rest as a stub on the driver")
+    parser.add_argument("--lef", nargs="+", default=[], help="technology LEF, for the minimum areas of --cut-at-pin")
     args = parser.parse_args()
+    if args.cut_at_pin and (args.cut_stubs or not args.keep_above or not args.lef):
+        fail("--cut-at-pin takes --keep-above and --lef, and not --cut-stubs")
 
     try:
         with open(args.lost) as handle:
@@ -742,6 +921,14 @@ def main():
             fail(f"{args.keep_above} is no routing layer")
         keep_above = technology.level[args.keep_above]
 
+    min_area = None
+    if args.cut_at_pin:
+        min_area = minimum_areas(args.lef, technology)
+        missing = [layer for layer in technology.width
+                   if technology.level[layer] <= keep_above and layer not in min_area]
+        if missing:
+            fail(f"the LEF gives no minimum area for {', '.join(missing)}")
+
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not units or int(units.group(1)) != technology.units:
         fail(f"{args.edited} is not in {technology.units} units per micron")
@@ -758,6 +945,7 @@ def main():
     removed_all = []
     pruned = 0
     fixed_all = 0
+    refused = []
     current = None
     try:
         records = {plain(name): record for name, record in data["nets"].items()}
@@ -784,7 +972,22 @@ def main():
                     if (pin["inst"], pin["pin"]) in wiring.pins:
                         raise DefError(f"net {name} still holds lost pin {pin_label(pin)}")
             if record and record["lost"]:
-                gone, shortened, stubs = prune_net(wiring, record, technology, keep_above, args.cut_stubs)
+                cut_whole = args.cut_stubs or args.cut_at_pin
+                gone, shortened, stubs = prune_net(wiring, record, technology, keep_above, cut_whole)
+                # A dead branch on the free layers alone still goes whole, as a stub
+                # there would only load its driver.
+                if args.cut_at_pin and any(held(element, technology, keep_above) for element in elements
+                                           if id(element) in gone or id(element) in shortened):
+                    try:
+                        gone, shortened, stubs = prune_net(wiring, record, technology, keep_above, False, min_area)
+                    except CutRefused as reason:
+                        report.append(f"{name}: not cut at its pin end, {reason}; its dead branch goes whole")
+                        refused.append(name)
+                    else:
+                        if any(held(element, technology, keep_above) for element in elements
+                               if id(element) in gone or id(element) in shortened):
+                            raise DefError(f"net {name}: the cut at its pin end reaches above {args.keep_above}")
+                        report.append(f"{name}: cut at its pin end, the rest held as a dead stub")
                 removed = [(element, "gone") for element in elements if id(element) in gone]
                 removed += [(element, "shortened") for element in elements if id(element) in shortened]
                 removed_all += removed
@@ -814,11 +1017,18 @@ def main():
         pieces.append(entry)
         cursor = end
     pieces.append(text[cursor:])
+    pruned_text = "".join(pieces)
+    try:
+        check_stubs(pruned_text, records, technology, rules)
+    except DefError as error:
+        fail(str(error))
     with open(args.out, "w") as handle:
-        handle.write("".join(pieces))
+        handle.write(pruned_text)
 
     summary = count_text(layer_counts(removed_all, technology), technology.level)
     total = f"{pruned} nets pruned, removed {summary}; {fixed_all} elements held"
+    if args.cut_at_pin:
+        total += f"; {len(refused)} nets not cut at their pin ends"
     with open(args.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
         handle.write(f"total: {total}\n")
