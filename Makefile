@@ -518,7 +518,8 @@ ci: ci-function eco-function unit unit-bad audit-selftest check-floorplan-bad re
 # Full sign-off from a clean build
 # ----------------------------------------------------------------
 # Release 1.4 from the sources, then release 1.5, its metal-only change,
-# each signed off at both grades. The own checks run on release 1.5.
+# each signed off at both grades. The own checks and the equivalence of
+# the patched netlist with the patched RTL run on release 1.5.
 # METAL_RECORD=--record renews the change's rows of runs/signoff.csv.
 METAL_CONFIGS := signoff/$(TOP)_metal_950.toml signoff/$(TOP)_metal.toml
 METAL_RECORD  ?=
@@ -536,7 +537,8 @@ signoff: handoff
 	  name=$$(basename $$config .toml); \
 	  $(SIGNOFF) run $$config -j 8 $(METAL_RECORD) --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
 	done; \
-	$(MAKE) --no-print-directory eco-metal-checks eco-metal-own eco-metal-ends || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory eco-metal-checks eco-metal-own eco-metal-ends eco-metal-leaves eco-metal-equiv \
+	  || failed="$$failed own-checks"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 include tools/checks.mk

@@ -157,7 +157,7 @@ SPARE_KINDS   := $(call SPARE_SETTING,spare_kinds) $(call SPARE_SETTING,spare_cl
 METAL_FLOP    := DFFHQNx1
 METAL_CELLS   := $(addsuffix $(SPARE_FLAVOUR),$(SPARE_KINDS) $(METAL_FLOP))
 
-.PHONY: eco-metal-ends eco-function eco-patch-pending eco-metal-pending eco-source eco-fault-patch eco-metal-own eco-metal-synth eco-metal-reference eco-metal-plan eco-metal-plan-bad eco-metal \
+.PHONY: eco-metal-leaves eco-metal-ends eco-function eco-patch-pending eco-metal-pending eco-source eco-fault-patch eco-metal-own eco-metal-synth eco-metal-reference eco-metal-plan eco-metal-plan-bad eco-metal \
         eco-metal-handoff eco-metal-checks eco-metal-equiv
 
 eco-patch-pending:
@@ -250,9 +250,18 @@ $(METAL_PNR) $(METAL_PNR)/logs:
 	@mkdir -p $@
 endif
 
-$(METAL_PNR)/eco_plan.hash: $(METAL_SYNTH)/$(TOP).v FORCE | $(METAL_PNR) eco-metal-pending
+# Arrival, slack and slew of every net of the base at SS and 950 MHz,
+# which decide the nets that a side path may start from and the load that
+# their drivers take.
+$(METAL_PNR)/net_timing.tsv: $(BASE_PNR)/10_finish.odb $(BASE_PNR)/$(TOP).spef $(FLOW)/net_timing.tcl | $(METAL_PNR)
+	env PNR_DIR=$(abspath $(BASE_PNR)) NET_SDC=$(SDC_FILE) NET_OUT=$(abspath $@) \
+	  CLK_PERIOD_PS=$(PERIOD_950) CROSSING_PS=$(PERIOD_950) \
+	  $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(METAL_PNR)/net_timing.log $(FLOW)/net_timing.tcl > /dev/null \
+	  || { tail -20 $(METAL_PNR)/net_timing.log; exit 1; }
+
+$(METAL_PNR)/eco_plan.hash: $(METAL_SYNTH)/$(TOP).v $(METAL_PNR)/net_timing.tsv FORCE | $(METAL_PNR) eco-metal-pending
 	@$(PYTHON) $(FLOW)/stamp.py $@ $(METAL_BASE_FILES) $(METAL_SYNTH)/$(TOP).v eco/eco_metal.py eco/eco_netlist.py \
-	  $(LIB_LISTS)
+	  $(LIB_LISTS) $(METAL_PNR)/net_timing.tsv
 
 $(METAL_PNR)/eco_plan.tcl: $(METAL_PNR)/eco_plan.hash
 	$(PYTHON) eco/eco_metal.py --patched $(METAL_SYNTH)/$(TOP).v --routed $(BASE_PNR)/$(TOP).v \
@@ -260,7 +269,7 @@ $(METAL_PNR)/eco_plan.tcl: $(METAL_PNR)/eco_plan.hash
 	  --chains-out $(METAL_PNR)/scan_order.json --liberty $(LIB_DIR)/liberty_ss.txt \
 	  --liberty $(LIB_DIR)/macro_liberty.txt --cells $(LIB_DIR)/cells.tsv --inserted 'scan_out*' \
 	  --spare-prefix $(SPARE_PREFIX) --flavour $(SPARE_FLAVOUR) --flop-kind $(METAL_FLOP):SDFHx1 \
-	  --max-fanout $(METAL_MAX_FANOUT) --tcl $@ --report $(METAL_PNR)/eco_plan.json
+	  --net-timing $(METAL_PNR)/net_timing.tsv --max-fanout $(METAL_MAX_FANOUT) --tcl $@ --report $(METAL_PNR)/eco_plan.json
 
 eco-metal-plan: $(METAL_PNR)/eco_plan.tcl
 
@@ -271,7 +280,7 @@ eco-metal-plan-bad: $(METAL_PNR)/eco_plan.tcl
 	  --chains-out $(METAL_PNR)/bad/scan_order.json --liberty $(LIB_DIR)/liberty_ss.txt \
 	  --liberty $(LIB_DIR)/macro_liberty.txt --cells $(LIB_DIR)/cells.tsv --inserted 'scan_out*' \
 	  --spare-prefix $(SPARE_PREFIX) --flavour $(SPARE_FLAVOUR) --flop-kind $(METAL_FLOP):SDFHx1 \
-	  --max-fanout $(METAL_MAX_FANOUT) --patterns 2 \
+	  --net-timing $(METAL_PNR)/net_timing.tsv --max-fanout $(METAL_MAX_FANOUT) --patterns 2 \
 	  --tcl $(METAL_PNR)/bad/eco_plan.tcl --report $(METAL_PNR)/bad/eco_plan.json > $(METAL_PNR)/eco_plan_bad.log 2>&1; then \
 	  echo "eco_metal passed an edit chosen on two patterns"; exit 1; fi; \
 	grep -q "differs from the patched synthesis" $(METAL_PNR)/eco_plan_bad.log \
@@ -389,3 +398,26 @@ eco-metal-ends: $(METAL_ENDS)/pins.txt $(METAL_PNR)/10_finish.odb
 	$(PYTHON) scripts/eco_ends.py --plan $(METAL_PNR)/eco_plan.json --rst $(METAL_ENDS)/ends.rst \
 	  $(foreach label,func_950 func_850 shift,--slack $(label):base=$(METAL_ENDS)/$(label)_base.tsv \
 	    --slack $(label):change=$(METAL_ENDS)/$(label)_change.tsv)
+
+# ----------------------------------------------------------------
+# Clock leaf nets of the change at TT
+# ----------------------------------------------------------------
+# The slew at each leaf net's sinks on the base and on the change, at the
+# corner where the sign-off bounds clock slew, and the leaves that the
+# change loads.
+METAL_LEAVES := $(METAL_DIR)/leaves
+
+# metal_leaves(label, pnr dir)
+define metal_leaves
+	env PNR_DIR=$(abspath $(2)) LEAF_LIB_LIST=liberty_tt.txt LEAF_SDC=$(SDC_FILE) \
+	  LEAF_OUT=$(abspath $(METAL_LEAVES)/$(1).tsv) CLK_PERIOD_PS=$(PERIOD_950) CROSSING_PS=$(PERIOD_950) \
+	  $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(METAL_LEAVES)/$(1).log $(FLOW)/clock_leaves.tcl > /dev/null \
+	  || { tail -20 $(METAL_LEAVES)/$(1).log; exit 1; }
+endef
+
+eco-metal-leaves: $(METAL_PNR)/10_finish.odb
+	@mkdir -p $(METAL_LEAVES)
+	$(call metal_leaves,base,$(BASE_PNR))
+	$(call metal_leaves,change,$(METAL_PNR))
+	$(PYTHON) scripts/leaf_slew.py --base $(METAL_LEAVES)/base.tsv --change $(METAL_LEAVES)/change.tsv \
+	  --rst $(METAL_LEAVES)/leaves.rst

@@ -654,7 +654,8 @@ def cut_pin_ends(graph, adjacent, record, lost_contacts, anchors, technology, ke
     junction or up to a via to a higher layer, and that via with any
     stacked on it, so that no bare enclosure stays behind. Where this
     leaves a landing under the minimum area, only the vias at the pin and
-    wire over the pin go.
+    wire over the pin go, and where a stack on the pin still leaves one,
+    only the lowest via of the stack.
     """
     lost = record["lost"]
     removed_links = set()
@@ -664,7 +665,7 @@ def cut_pin_ends(graph, adjacent, record, lost_contacts, anchors, technology, ke
         return any(overlaps(shape, rect) for _, link in links for shape in piece_shapes(link[0], link)
                    for pin in lost for rect in pin_shapes(pin).get(link[0].layer, []))
 
-    def walk(starts, take_wire):
+    def walk(starts, take_wire, climb=True):
         taken = set()
         dead = set()
         work = [(node, "pin") for node in starts]
@@ -682,6 +683,8 @@ def cut_pin_ends(graph, adjacent, record, lost_contacts, anchors, technology, ke
             if all(link[0].kind == "via" for _, link in links):
                 if technology.level[other[0]] < technology.level[node[0]]:
                     continue
+                if not climb and mode != "pin":
+                    continue
                 following = "stack" if mode in ("wire", "stack") else "top"
             else:
                 if mode == "stack" or (not take_wire and not touches_lost(links)):
@@ -695,8 +698,8 @@ def cut_pin_ends(graph, adjacent, record, lost_contacts, anchors, technology, ke
     elements = graph.elements
     for pin, found in zip(lost, lost_contacts):
         faults = []
-        for take_wire in (True, False):
-            taken, dead = walk(found, take_wire)
+        for take_wire, climb in ((True, True), (False, True), (False, False)):
+            taken, dead = walk(found, take_wire, climb)
             gone, shortened = settle(elements, graph, removed_links | taken, dead_nodes | dead)
             faults = small_landings(elements, gone, shortened, min_area)
             if not faults:

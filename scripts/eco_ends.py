@@ -11,15 +11,29 @@ import sys
 
 def pins(plan):
     """Every changed input, new flops under their spares' names, and the
-    scan inputs of the new flops."""
+    scan inputs of the new flops. A join behind an old path adds two
+    rows: the worst path through its old input and through its side input."""
     spare_of = {entry["cell"]: entry["spare"] for entry in plan["spares"]}
     found = []
     for end in plan["attach"]:
         name, pin = end["end"].rsplit("/", 1)
-        found.append((f"{spare_of.get(name, name)}/{pin}", end["end"], end["cells"], end["depth"],
-                      end["allowed_depth"]))
+        label = f"{spare_of.get(name, name)}/{pin}"
+        joined = end.get("join_cells")
+        found.append((label, "", end["end"], str(end["cells"]), f"{joined} + {end.get('side_depth')}"
+                      if joined is not None else "-"))
+        if joined is None:
+            continue
+        cells = [entry for entry in plan["spares"] if entry["from"] == f"{end['patch']} join of {end['end']}"]
+        inner = {net for entry in cells for cell_pin, net in entry["nets"].items() if cell_pin == "Y"}
+        for entry in cells:
+            for cell_pin, net in sorted(entry["nets"].items()):
+                if cell_pin == "Y" or net in inner:
+                    continue
+                role = "old path" if net == end["old_net"] else "side path"
+                found.append((label, f"{entry['spare']}/{cell_pin}", f"  {role} through {entry['spare']}/{cell_pin}",
+                              "", ""))
     for link in plan["links"]:
-        found.append((f"{link['spare']}/SI", f"{link['flop']} scan input", 0, 0, 0))
+        found.append((f"{link['spare']}/SI", "", f"{link['flop']} scan input", "0", "-"))
     return found
 
 
@@ -27,8 +41,8 @@ def read_slack(path):
     slack = {}
     with open(path) as handle:
         for line in handle:
-            name, corner, kind, value = line.rstrip("\n").split("\t")
-            slack[(name, corner, kind)] = value
+            *names, corner, kind, value = line.rstrip("\n").split("\t")
+            slack[("\t".join(names), corner, kind)] = value
     return slack
 
 
@@ -45,7 +59,7 @@ def main():
     ends = pins(plan)
     if args.pins:
         with open(args.pins, "w") as handle:
-            handle.write("\n".join(name for name, *_ in ends) + "\n")
+            handle.write("\n".join(f"{name}\t{through}".rstrip("\t") for name, through, *_ in ends) + "\n")
         return 0
 
     tables = {}
@@ -55,17 +69,18 @@ def main():
     labels = sorted({label.split(":")[0] for label in tables})
     rows = []
     missing = 0
-    for name, end, cells, depth, allowed in ends:
-        row = [name.replace("\\", ""), str(cells), f"{depth}/{allowed}" if allowed else "-"]
+    for name, through, end, cells, depth in ends:
+        row = [end.replace("\\", ""), cells, depth]
+        key = f"{name}\t{through}".rstrip("\t")
         for label in labels:
             for corner, kind in (("slow", "max"), ("fast", "min")):
-                before = tables.get(f"{label}:base", {}).get((name, corner, kind))
-                after = tables.get(f"{label}:change", {}).get((name, corner, kind))
+                before = tables.get(f"{label}:base", {}).get((key, corner, kind))
+                after = tables.get(f"{label}:change", {}).get((key, corner, kind))
                 if after is None:
                     missing += 1
                 row.append(f"{after or '?'} ({before or '?'})")
         rows.append(row)
-    header = ["Endpoint", "Cells", "Depth"] + [f"{label} {name}" for label in labels for name in ("setup", "hold")]
+    header = ["Endpoint", "Cells", "Join + side"] + [f"{label} {name}" for label in labels for name in ("setup", "hold")]
     widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
