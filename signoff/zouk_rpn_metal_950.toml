@@ -22,7 +22,7 @@ gds   = "build/eco/metal/layout/zouk_rpn.gds"
 [frozen]
 start  = "build/pnr/10_finish.def"
 keep   = ["base_layers", "pins", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 
 # The patched testbench must fail on the register file of release 1.4.
 [[fault]]
