@@ -157,7 +157,7 @@ SPARE_KINDS   := $(call SPARE_SETTING,spare_kinds) $(call SPARE_SETTING,spare_cl
 METAL_FLOP    := DFFHQNx1
 METAL_CELLS   := $(addsuffix $(SPARE_FLAVOUR),$(SPARE_KINDS) $(METAL_FLOP))
 
-.PHONY: eco-metal-leaves eco-metal-ends eco-function eco-patch-pending eco-metal-pending eco-source eco-fault-patch eco-metal-own eco-metal-synth eco-metal-reference eco-metal-plan eco-metal-plan-bad eco-metal \
+.PHONY: eco-metal-masks eco-metal-leaves eco-metal-ends eco-function eco-patch-pending eco-metal-pending eco-source eco-fault-patch eco-metal-own eco-metal-synth eco-metal-reference eco-metal-plan eco-metal-plan-bad eco-metal \
         eco-metal-handoff eco-metal-checks eco-metal-equiv
 
 eco-patch-pending:
@@ -421,3 +421,12 @@ eco-metal-leaves: $(METAL_PNR)/10_finish.odb
 	$(call metal_leaves,change,$(METAL_PNR))
 	$(PYTHON) scripts/leaf_slew.py --base $(METAL_LEAVES)/base.tsv --change $(METAL_LEAVES)/change.tsv \
 	  --rst $(METAL_LEAVES)/leaves.rst
+
+# ----------------------------------------------------------------
+# Masks of the change
+# ----------------------------------------------------------------
+# Shapes of the signal nets removed and added on each layer against the
+# base, which name the masks that the change needs.
+eco-metal-masks: $(METAL_PNR)/10_finish.odb
+	$(PYTHON) scripts/mask_compare.py --technology $(METAL_PNR)/eco_metal_lost.json \
+	  --base $(BASE_PNR)/10_finish.def --change $(METAL_PNR)/10_finish.def --rst $(METAL_DIR)/masks.rst
