@@ -284,10 +284,42 @@ are listed in the next table.
    * - L-3
      - Three cells were allowed at 152 ps. Priced with each added cell's own delay and the 5% derate, three cells cost about 165 to 195 ps and fail setup at the APB bridge's endpoints at 950 MHz.
      - medium
-     - Each added cell is priced at about 55 ps. A changed path is at most two cells deep at a bridge endpoint and three at a register's, and the patched database's timing at SS confirms it.
-     - the depth of each changed input in the edit's report, the slack of the changed endpoints before and after (``make eco-metal-ends``) and the sign-off of release 1.5 at both grades
+     - Each added cell is priced at about 55 ps. A join puts at most two cells on an existing path at a bridge endpoint and three at a register's, counted between the old path's last gate and the register, and the patched database's timing at SS confirms it. Side paths from registers are bounded by their own slack.
+     - the join cells of each changed input in the edit's report, the slack of the changed endpoints and of each join's old and side path before and after (``make eco-metal-ends``) and the sign-off of release 1.5 at both grades
    * - L-4
      - Were the specification to describe release 1.5 alone, release 1.4, still built and signed off from the sources, would contradict it, and a testbench written from it would fail release 1.4.
      - low
      - The specification and interface keep release 1.4's values and give release 1.5's differences in sections of their own. The patch gives the copy's testbench and model the release 1.5 behaviour.
      - the sign-off of release 1.4 with the sources' testbench and of release 1.5 with the patched testbench
+
+Found in the first layouts of the change
+----------------------------------------
+
+The first two layouts of the change (runs r27 and r28) and a release run
+of them showed the faults in the next table, which change how L-3 is read.
+Run r29 is the release run of the layout that fixes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-3a
+     - Two-cell patches met the count and failed worst. Joined at an input of the AOI21 ahead of the register, they hung legs on the read multiplexer's NOR4xp25 drivers, and read data bit 4 went from +338.9 to -86.1 ps at 950 MHz, while a 29-cell cone lost only 210 ps.
+     - high
+     - Each changed input joins its old path at the register, behind the last gate, with one or two spares nearest the register. The count bounds the cells of the join, and the side paths from registers, which take only nets with slack and drive to spare, are bounded by their slack at SS.
+     - the join and side path of each input in ``make eco-metal-ends``, and setup at SS in the sign-off of release 1.5 at both grades (run r29)
+   * - L-5
+     - x1 spares and a reused scan flip-flop's output drove legs up to 139.6 um, so 13 data pins passed 0.32 ns at SS and 16 clock pins passed 60 ps at TT.
+     - high
+     - A net whose legs would take its driver past 75% of the slew limit at SS takes a spare BUFx4 beside the driver. A new flip-flop stands within 20 um of the chain flip-flop whose leaf clock it takes, and its scan input comes through a spare hold buffer where the chain's net also drives logic.
+     - the data and clock slew limits in the sign-off of release 1.5 at both grades, and the leaf nets at TT in ``make eco-metal-leaves`` (run r29)
+   * - L-6
+     - Dead wires taken off whole changed M5 to M7 and V4 to V6, and a cut at M4 left a landing under the minimum area.
+     - medium
+     - A dead branch that climbs above M4 is cut at its pin end, or at its lowest via where more would shrink a landing, and the rest stays on the driver as a stub.
+     - the frozen table of release 1.5, which holds M5 to M9 and V4 to V8, and DRC in its sign-off (run r29)

@@ -289,15 +289,27 @@ spare flip-flop into a scan chain also changes ``scan_chains.json`` and the
 chain's length and polarity.
 
 Release 1.5, the level done interrupts (interface, section 7.1), is such a
-change and is not yet signed off (runs r27 and r28). It adds
-``IRQ_STATUS[9:5]`` and ``IRQ_ENABLE[5]`` and moves ``ID`` to revision 2,
-with no new port. Its abstract equals release 1.4's in pins, pin order,
-outline and obstructions, so the parent's floorplan and routing stay. Masks
-M1 to M7 and V1 to V6 change, and M8, M9, V7 and V8 do not. Six spare
-flip-flops join scan chains 1 and 2 (counted from 0), which then hold
-1,126 and 1,122 flip-flops, so ``scan_chains.json`` changes. In run r28
-the timing models moved by up to 128 ps on ``clk`` arcs and by under 7 ps
-elsewhere, which the release must bring back before it is taken.
+change, signed off at both grades (run r29). It adds ``IRQ_STATUS[9:5]``
+and ``IRQ_ENABLE[5]`` and moves ``ID`` to revision 2, with no new port. Its
+abstract equals release 1.4's in pins, pin order, outline and obstructions,
+so the parent's floorplan and routing stay. Masks M1 to M4 and V1 to V3
+change, and M5 to M9 and V4 to V8 do not. Six spare flip-flops join scan
+chains 1 and 2 (counted from 0), which then hold 1,125 and 1,123
+flip-flops, so ``scan_chains.json`` changes. The fast timing model is
+within 5 ps of release 1.4's on every arc. The slow model differs by more
+on the arcs in the next table, which the parent takes with the change.
+
+=====================================  ============  ========================================================
+Arc of the slow model                  Release 1.5   Cause
+=====================================  ============  ========================================================
+``clk`` ``minimum_period``             +16.9 ps      The block's worst register path in the flow's timing
+                                                     is now read data bit 5, which the change slows
+``prop_tdata[1]`` from ``clk``,        +10.9 ps      Coupling of its output net to new wires of the
+rising edge                                          change that run beside it
+=====================================  ============  ========================================================
+
+The ``apb_prdata`` and ``irq`` arcs move by 3.3 ps at most, because the
+change lies behind their output registers.
 
 9. Estimates
 ============

@@ -392,9 +392,10 @@ Release  ``ID``      Change
                      for metal-only changes, signed off at 950 and 850 MHz.
                      Pins, pin order, outline, obstructions and ``ID`` are
                      those of release 1.3.
-1.5      0x5a52012N  Level done interrupts (section 7.1). A metal-only change
-                     of release 1.4: base layers, pins, pin order, outline,
-                     obstructions and abstract are those of release 1.4.
+1.5      0x5a52012N  Level done interrupts (section 7.1), signed off at 950
+                     and 850 MHz. A metal-only change of release 1.4: base
+                     layers, pins, pin order, outline, obstructions and
+                     abstract are those of release 1.4.
 =======  ==========  ===========================================================
 
 The rest of this document gives release 1.4. Release 1.5 differs from it

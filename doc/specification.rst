@@ -709,25 +709,53 @@ kind, its ties are removed and its new connections made. No routed cell is
 removed or moved. A cell that falls out stays in place with its inputs
 connected.
 
-Synthesis rebuilds decodes that the layout already has under other names,
-so a copied cone can be long. Before a cone is copied, a search rebuilds
-each changed input from the routed nets whose leaves lie in the input's
-support, the outputs of the new flip-flops and the small cones of the
-synthesis that the layout lacks. It tries chains of NAND2, NOR2 and INV
-with an AOI22 or OAI22 (one input tied where a three-input gate serves)
-and keeps the cheapest circuit that stays within the depth of section
-14.4 from any routed net. Paths that start at a new flip-flop are new and
-do not count in that depth. A circuit found on two sets of 16,384 patterns
-is tried on 65,536 more, simulated on the cones of the nets it uses, and
-the patterns on which it fails join the search until it holds. Buses of up
-to 12 bits count through every value in half of the patterns, so that each
-address decode is met. The edited netlist is then compared with the
-patched synthesis on a fourth set of 16,384 patterns.
+A changed input of a routed register keeps its old path up to the last
+gate in front of the register, and joins it there with one side net: an
+XOR2 of the old net and the side net where the change flips the bit on
+patterns of its own, or else an OR or AND of both, built from an INV and a
+NAND2 or a NOR2 and an INV. The join takes the spares nearest the register,
+so that the old path gains one or two cells and a short leg. The side net
+comes from registers. A search builds it from the routed nets whose leaves
+lie in the input's support, the outputs of the new flip-flops and the small
+cones of the synthesis that the layout lacks. It tries chains of NAND2,
+NOR2 and INV with an AOI22 or OAI22 (one input tied where a three-input
+gate serves), up to seven cells and four deep. A routed net joins the
+search only where a leg may hang on it: a register's or a port's net, or a
+gate's net whose paths keep 150 ps of setup slack at SS and 950 MHz, whose
+value is settled by 450 ps and whose driver can take a spare buffer's
+input (``flow/net_timing.tcl`` on the base, section 14.4). The side nets of
+the other joins then count as known nets, and an input that still finds no
+side net takes an OR of one term for each new flip-flop in its support,
+each term searched where the other new flip-flops are low. A circuit found
+on two sets of 16,384 patterns is tried on 262,144 more, simulated on the
+cones of the nets it uses, and the patterns on which it fails join the
+search until it holds. Buses of up to 12 bits count through every value in
+half of the patterns, so that each address decode is met. The input of a
+new flip-flop is a new path, built the same way or copied from the cone of
+the synthesis, and is bounded by its own slack. The edited netlist is then
+compared with the patched synthesis on a fourth set of 16,384 patterns.
+
+A leg loads its net's driver. The driver of every net that gains legs must
+keep its output transition at SS under 75% of the slew limit (240 ps of
+320), from its transition on the base and its Liberty tables, with M4's
+0.19 fF/um for the legs and the new pins. A net whose legs pass that load
+takes a spare BUFx4 beside its driver, and its legs hang on the buffer.
+At an input transition of 80 ps an x1 spare reaches 240 ps at about 20 fF,
+about 100 um of leg on M2 to M4 less its loads' pins, and a reused xp25
+driver (NOR4xp25, NAND4xp25) at 3.8 to 6.3 fF, which its own load leaves
+little of, so that every leg on such a net takes the buffer. The xp33
+cells are off the approved list.
 
 A new flip-flop takes the gated clock net whose enable equals its load
 condition, or a spare clock gate on the leaf net of its domain, and it is
 linked into a scan chain next to a flip-flop on the same clock net
-(section 13.4). The chain order written with the hand-off follows it.
+(section 13.4). On a free-running leaf net the spare flip-flop and its
+chain neighbour are chosen together: the spare stands within 20 um of the
+chain flip-flop whose leaf clock, scan enable and scan path it takes, so
+its clock leg is short. A scan net that also drives logic reaches the new
+flip-flop's scan input through a spare HB1xp67, so that the new leg leaves
+that net's functional loads alone. The chain order written with the
+hand-off follows it.
 
 Only the changed nets are routed. The router moves neighbouring wires and
 clock trunks when it reroutes a net, so the routing runs in a scratch
@@ -735,7 +763,11 @@ session read from the DEF, in which every held net is made special with its
 shapes as special wires. A net that loses a pin keeps its wires less the
 dead branch of that pin (``flow/prune_def.py``), cut back to the first
 point that still reaches another pin or branches, and a net that gains a
-pin keeps its wires and gets a new branch. The changed nets' wiring above
+pin keeps its wires and gets a new branch. A dead branch that climbs above
+M4 is cut at its pin end instead: the via at the pin and the lowest wire
+up to a junction or a via go, or only the pin's lowest via where more would
+leave a landing under the minimum area, and the rest stays on the driver as
+a dead stub, whose shapes keep their area. The changed nets' wiring above
 M4 is held as it is, and the new wires keep to M2 to M4, so that M5 to M9
 and V4 to V8 stay unchanged. The wiring of the changed nets is spliced into
 the patched DEF, from which the finished database and the hand-off views
@@ -986,86 +1018,98 @@ on it.
 
 ``make eco-metal-handoff`` runs the metal-only ECO of section 12.5 with
 the patch on the routed database of release 1.4, into ``build/eco/metal``.
-The cut points are the ones that the layout offers: each level's ``RESULT``
-write enable, the write decodes of ``IRQ_STATUS`` and ``IRQ_ENABLE``, the
-write data, the read multiplexer's outputs ahead of read data bits 4 to 9
-and the OR ahead of the ``irq`` register.
+Each changed input of a routed register (read data bits 4 to 9 and
+``irq_q``) is joined at the register, behind the last gate of its old
+path: the read multiplexer's output ahead of each read data bit and the OR
+ahead of ``irq_q`` stay as they are, and one side net from registers (a
+new flip-flop or an old status bit, with a read or write decode) enters
+there. The new flip-flops' inputs are new paths from each level's
+``RESULT`` write enable, the write decodes of ``IRQ_STATUS`` and
+``IRQ_ENABLE`` and the write data.
 
 The status and enable bits of release 1.4 are clocked by free-running leaf
 nets, with their load condition in the data path, so the six new
-flip-flops are too (design review, L-1). Each is linked into a scan chain
-next to a flip-flop on its own leaf net. The free-running leaf nets that can
-take one more load clock flip-flops of chains 1 and 2 only (counted from 0),
-and a new flip-flop takes a chain flip-flop near its spare before an unused
-chain, so chain 1 takes five and chain 2 one. The chains hold 1,120 to
-1,126 flip-flops, within 5% of each other (run r28).
+flip-flops are too (design review, L-1). Each stands within 20 um of the
+chain flip-flop whose leaf net, scan enable and scan path it takes, with
+clock legs of 0.3 to 4.4 um. Five of them take their scan input through a
+spare HB1xp67, because their chain neighbour's output also drives logic,
+and the sixth from a scan net that drives the scan path alone. Chain 1
+takes four and chain 2 two (counted from 0), so the chains hold 1,120 to
+1,125 flip-flops, within 5% of each other.
 
-The edit of run r28 uses 92 spares: 39 NOR2x1, 20 NAND2x1, 14 INVx2, 8
-AOI22x1, 5 OAI22x1 and the 6 SDFHx1. It adds, removes, moves and resizes no
-cell, and reroutes 214 nets. The next table gives the patch of each changed
-input, with its cells and its depth in cells from a routed net (paths from
-new flip-flops alone not counted) against the depth that section 14.4
-allows.
+The edit uses 119 spares: 32 NAND2x1, 27 NOR2x1, 25 INVx2, 11 AOI22x1,
+2 OAI22x1, 1 XOR2x1, 10 BUFx4, 5 HB1xp67 and the 6 SDFHx1. It adds,
+removes, moves and resizes no cell, and reroutes 217 nets. The next table
+gives each changed input's join, with the cells on its old path and on its
+side path.
 
-===============================  =====================================  =====  =====
-Changed input                    Patch                                  Cells  Depth
-===============================  =====================================  =====  =====
-``irq_q``                        cone of the synthesis: OR of the old   9      2/3
-                                 term with the level done term
-``level_done_enable_q``          cone of the synthesis                  6      5/4
-``level_done_q[0]`` to ``[2]``   cone of the synthesis                  8, 9   4/4
-``level_done_q[3]``              search, from the write decode          4      4/4
-``level_done_q[4]``              cone of the synthesis                  10     5/4
-``response_read_data_q[4]``      search, at an input of the gate ahead  2      2/3
-``response_read_data_q[5]``      cone of the synthesis                  29     10/3
-``response_read_data_q[6..9]``   search                                 2      2/3
-===============================  =====================================  =====  =====
+===============================  ==============================  ========  ==========
+Changed input                    Join                            Old path  Side path
+===============================  ==============================  ========  ==========
+``irq_q``                        INV and NAND2 (OR)              2         5
+``response_read_data_q[4]``      XOR2 (``ID`` bit 4 cleared)     1         3
+``response_read_data_q[5]``      INV and NAND2 (OR)              2         12
+``response_read_data_q[6..9]``   INV and NAND2 (OR)              2         5 each
+``level_done_q[0..4]``           new path, cone of the synthesis \-        12 or 13
+``level_done_enable_q``          new path, cone of the synthesis \-        11
+===============================  ==============================  ========  ==========
 
-Read data bit 5 takes the new bit of ``IRQ_STATUS``, the new bit of
-``IRQ_ENABLE`` and bit 5 of ``ID``, whose decodes the layout does not
-carry, so its cone rebuilds them from the address. The search found no
-circuit of up to seven cells within the allowed depth.
+Read data bit 5 takes bit 5 of ``ID``, the new bit of ``IRQ_STATUS`` and
+that of ``IRQ_ENABLE``, whose decodes the layout does not carry. Its side
+net is the NOR of bit 4's side net (the read of ``ID``) and an OR of one
+term for each of ``level_done_q[0]`` and ``level_done_enable_q``. Nine
+nets take a spare BUFx4 beside their driver (section 12.5): two xp25
+gates of the read decode, another gate of the decode and a register whose
+legs pass their load, three new flip-flops whose legs to the read data
+joins run up to 143 um, and two spare gates. A tenth BUFx4 comes with a
+cone of the synthesis.
 
 A net that loses a pin keeps its wires less the dead branch (section
-12.5). Four nets lose their only load on a wire that climbs above M4: the
-old ``irq`` input and three scan nets that a new flip-flop now follows.
-Their dead wires are taken off whole, on M5 to M7 too, because a stub cut
-at M4 left its landing under the minimum area (run r27). So M1 to M7 and
-V1 to V6 change, with wires only taken off above M4, and M8, M9, V7 and V8
-are unchanged and held by the frozen table.
+12.5). Six nets lose a pin on a branch that climbs above M4, the old
+``irq`` input and the old inputs of three read data bits among them. Each
+is cut at its pin end, and the rest of its wire stays on its driver as a
+dead stub, so M1 to M4 and V1 to V3 change and M5 to M9 and V4 to V8 are
+unchanged and held by the frozen table.
 
 14.4 Timing
 -----------
 
-Each added cell costs about 55 ps at SS with its leg and the 5% derate,
-so a changed path may gain at most three cells at an endpoint of the
-registers and interrupt (200 ps of slack at 950 MHz) and two at the APB
-bridge's (152 ps). The input of a new flip-flop is a new path from the same
-decodes and may take four. ``eco/eco_metal.py`` reports the depth of each
-changed input against these, and ``make eco-metal-ends`` times every
-changed endpoint on the base and on the change at both grades. The next
-table gives setup at SS for run r28, with release 1.4 in brackets.
+An added cell on an existing path costs about 55 ps at SS with its leg and
+the 5% derate, so the join may put at most three cells on the old path at
+an endpoint of the registers and interrupt (200 ps of slack at 950 MHz)
+and two at the APB bridge's (152 ps). The count covers the cells between
+the old path's last gate and the register. A side path from registers is
+bounded by its own slack at SS, as the timer gives it, and so is the input
+of a new flip-flop. A leg on a weak driver costs more than a cell: in the
+first layouts of the change (runs r27 and r28), joined at an input of the
+AOI21 ahead of the register, a NOR4xp25 of the read multiplexer that drove
+a leg to a spare took about 90 ps more than with its old load, and read
+data bits 4 to 9 lost 220 to 420 ps. ``make eco-metal-ends`` times every
+changed endpoint on the base and on the change at both grades, and for
+each join the worst path through its old input and through its side input.
+The next table gives setup at SS for run r29, with release 1.4 in brackets.
 
-=================================  ================  ================
-Endpoint                           950 MHz (ps)      850 MHz (ps)
-=================================  ================  ================
-``irq_q``                          +349.9 (+548.0)   +473.9 (+672.0)
-New flip-flops, worst              +66.7             +190.7
-``response_read_data_q[4]``        -86.1 (+338.9)    +37.9 (+462.9)
-``response_read_data_q[5]``        -10.4 (+200.0)    +113.6 (+324.0)
-``response_read_data_q[6]``        -39.6 (+228.5)    +84.4 (+352.5)
-``response_read_data_q[7]``        +47.5 (+271.7)    +171.5 (+395.7)
-``response_read_data_q[8]``        -83.1 (+221.0)    +40.9 (+345.0)
-``response_read_data_q[9]``        -25.6 (+210.8)    +98.4 (+334.8)
-=================================  ================  ================
+=================================  ================  ================  ============
+Endpoint                           950 MHz (ps)      850 MHz (ps)      Side, 950
+=================================  ================  ================  ============
+``irq_q``                          +460.6 (+548.0)   +584.6 (+672.0)   +460.6
+New flip-flops, worst              +192.8            +316.8            \-
+``response_read_data_q[4]``        +166.3 (+338.9)   +290.3 (+462.9)   +394.0
+``response_read_data_q[5]``        +25.1 (+200.0)    +149.1 (+324.0)   +275.8
+``response_read_data_q[6]``        +67.5 (+228.5)    +191.5 (+352.5)   +446.6
+``response_read_data_q[7]``        +148.9 (+271.7)   +272.9 (+395.7)   +344.9
+``response_read_data_q[8]``        +47.9 (+221.0)    +171.9 (+345.0)   +401.6
+``response_read_data_q[9]``        +72.9 (+210.8)    +196.9 (+334.8)   +398.4
+=================================  ================  ================  ============
 
-The read data bits lose 220 to 420 ps, far more than their two cells
-should cost, so release 1.5 misses setup at 950 MHz on five of them. The
-sign-off's worst path (run r28, read data bit 8, -46.9 ps) shows why. Its
-patch sits at an input of the AOI21 in front of the register: a spare
-OAI22 and NAND2 cost 107 ps, and the reused net's driver, a NOR4xp25 of
-the read multiplexer, now drives 4.9 fF through the leg to the spare and
-takes 121 ps with a slew of 249 ps, about 90 ps more than with its old
-load. A metal-only change cannot upsize that driver, and no spare buffer
-was tried in front of the leg. Hold at FF holds on
-every changed endpoint in both modes (+22 ps worst, a new flip-flop).
+Every changed endpoint meets setup at both grades, and each side path
+leaves 275 ps or more. The old paths lose 87 to 175 ps, more than their one
+or two cells' 55 ps each. The worst, read data bit 5, shows why: its old
+path's last gate, an AOI21xp5, now drives 7.6 fF through the leg to the
+join's INV about 10 um away and takes 85 ps, the INV and NAND2 take 83 ps,
+and the hold buffer ahead of the register's input and the register's setup
+grow with the slower slew. Hold at FF holds on every changed endpoint in
+both modes (+20.4 ps worst, a new flip-flop's input), and on the scan path
+from ``level_done_q[3]``, which takes a scan net alone and no hold cell,
+to its chain neighbour (+7.6 ps, the block's worst hold in the flow's
+timing).

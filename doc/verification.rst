@@ -499,3 +499,14 @@ reset in the cycle of a level's end or of a clear is not run. The sign-off
 of the change at 950 MHz (run r27) passed its mutants check on the copy, 2
 of 2 items with no survivor, and its fault check, on which the patched
 testbench fails on the register file of release 1.4.
+
+On release 1.5's netlist and database (run r29) the scan shift passed
+through all eight chains, 1,120 to 1,125 flip-flops with the six new ones
+linked in, and the four-state simulation passed from five starts. The view
+check compared 1,140 figures at each grade, none more than 5 ps apart, and
+``make eco-metal-equiv`` proved the routed netlist equal to the patched RTL
+in its three chained proofs. The edit's own check compared the edited
+netlist with the patched synthesis on 16,384 patterns that the plan did not
+use, with no input differing. The timing of the changed endpoints and the
+leaf nets that the change loads are reports, not checks: the sign-off's
+timing, slew and clock checks judge them.

@@ -38,6 +38,7 @@ r25    ebab2e7   metal-only ECO trial (l)  +52 (c)    0      +11 (c)    0       
 r26    ebab2e7   make signoff, release     +52 (c)    0      +11 (c)    0         0            50732  6782    ``r21_spares.rst``
 r27    33900d3   metal-only ECO, 950 (m)   -46 (c)    \-     +11 (c)    0         0            50732  6782    ``r27_level_done.rst``
 r28    9aa03d2   metal-only ECO, both (n)  -47 (c)    \-     +11 (c)    0         0            50732  6782    ``r27_level_done.rst``
+r29    aab74fe   make signoff, 1.5 (o)     +52 (c)    0      +7 (c)     0         0            50732  6782    ``r29_level_done.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own
@@ -91,3 +92,6 @@ a timing report. The RTL changes laid out for release 1.3 were not taken
 only: setup, clock slew and data slew failed. The 850 MHz run was stopped.
 (n) The same change with shorter clock legs, signed off at both grades:
 slew and clock slew failed at both, setup at 950 MHz.
+(o) Release 1.4 and release 1.5's change, re-made at its joins, each
+signed off at both grades from a clean checkout, with the change's figures
+recorded.

@@ -14,7 +14,7 @@ alone.
 
 ![Layout of release 1.4 (run r24): macros by function, spare cells marked, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
 
-## Release 1.5 (not signed off)
+## Release 1.5
 
 Release 1.5 adds an interrupt as each level's NMS ends, so that software
 can read that level's `NMS_CYCLES` and `RESULT` before the next frame's
@@ -24,43 +24,63 @@ in `ID` (0x5a520126). The interface's section 7.1 and the specification's
 section 14 give the differences from release 1.4. The change is made in
 metal and vias alone on release 1.4's routed database, on its spare cells:
 the patch `eco/level_done.patch` is applied to a copy of the sources, and
-`make eco-metal-handoff` joins 92 spares to the layout, the six scan
-flip-flops on free-running leaf nets among them. No cell is added, removed,
-moved or resized, and the abstract equals release 1.4's. Masks M1 to M7 and
-V1 to V6 change, above M4 only by dead wires taken off, and M8, M9, V7 and
-V8 stay as they are.
+`make eco-metal-handoff` joins 119 spares to the layout. Each changed
+register input keeps its old path and joins it at the register with one or
+two spares and a side path from registers. Legs that would load a driver
+past its share of the slew limit hang on a spare buffer, and the six new
+scan flip-flops stand within 4.4 um of the chain flip-flop whose leaf clock
+they take. No cell is added, removed, moved or resized, and the abstract
+equals release 1.4's. Masks M1 to M4 and V1 to V3 change, and M5 to M9 and
+V4 to V8 are held unchanged by the frozen table.
 
-The change is not signed off and not released. At 950 MHz five read data
-bits miss setup by 10 to 86 ps after their patches (run r28 from commit
-9aa03d2, flow timing), and run r27's sign-off (commit 33900d3) failed
-setup, clock slew and data slew:
+Release 1.5 is tag `v1.5`. `make signoff` from a clean checkout of commit
+aab74fe, beside the locked limits (run r29, 135 minutes), built release
+1.4, signed it off, applied the change and signed it off at both grades:
 
-    SIGNOFF FAIL zouk_rpn_metal_950 (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS zouk_rpn_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zouk_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zouk_rpn_metal_950: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS zouk_rpn_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-Run r28 (commit 9aa03d2) shortened the new flip-flops' clock legs and
-signed the change off at both grades; setup passes at 850 MHz, while the
-data and clock slew limits fail at both:
+The own checks passed on release 1.5's netlist and database in the same
+run: the cell audit, the scan shift through all eight chains (1,120 to
+1,125 flip-flops), the four-state simulation from five starts, the view
+check at both grades (none of 1,140 figures over 5 ps), `make
+clock-balance`, `make hold-report`, the changed endpoints' slack (`make
+eco-metal-ends`), the leaf nets at TT (`make eco-metal-leaves`) and `make
+release-compare`, whose abstract is equal. `make eco-metal-equiv` proved
+the routed netlist equal to the patched RTL. The fast timing model is within
+5 ps of release 1.4's on every arc, and the slow model differs by 16.9 ps on
+`clk`'s minimum period and by 10.9 ps on `prop_tdata[1]` (the integration
+notes' section 8 gives the causes). Run r29 recorded the change's figures in
+`runs/signoff.csv`, and `runs/r29_level_done.rst` gives the edit, the
+masks and the timing, with the first two layouts (runs r27 and r28), which
+failed. The commits after aab74fe add documents and `make eco-metal-masks`
+only, and change no file that the layout reads. CI (`.ci/run`) passed on
+commit 41ddddd in a fresh clone with an empty HOME, in 1,041 s. The targets
+and the measured results of the change are given in the next table, beside
+release 1.4's.
 
-    SIGNOFF FAIL zouk_rpn_metal_950 (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, record
-    SIGNOFF FAIL zouk_rpn_metal (not signed off): 28 passed; failed: clocks, electrical; not applicable: antenna, rebuilt, levels, record
+| Target | Required | 1.5, 950 MHz (r29) | 1.5, 850 MHz (r29) | 1.4, 950 MHz (r24) | 1.4, 850 MHz (r24) |
+|---|---|---|---|---|---|
+| clk, setup at SS | 35 ps uncertainty, 5% OCV, aim +10 ps | +52.4 ps at 1.052 ns | +176.4 ps at 1.176 ns | +52.5 ps | +176.5 ps |
+| Changed endpoints, setup at SS, flow | positive | +25.1 ps, read data bit 5 | +149.1 ps | \- | \- |
+| Hold at FF, both modes | 8 ps uncertainty | +7.1 ps, a new flip-flop's scan path | +7.1 ps | +11.1 ps | +11.1 ps |
+| Data slew at SS | at most 0.32 ns | 0.287 ns, 0 pins over | 0.287 ns, 0 pins over | met | met |
+| Clock slew at TT | at most 60 ps | 32.5 ps, 0 pins over | 32.5 ps, 0 pins over | met | met |
+| Scan shift | 100 MHz, 8 chains within 5% | chains of 1,120 to 1,125, 6 spares on them | same layout | 1,120 and 1,121 | same layout |
+| Static IR drop | at most 2% per rail | 1.02% VDD, 1.06% VSS | 0.91% VDD, 0.95% VSS | 1.02%, 1.06% | 0.91%, 0.95% |
+| Power at the workload | (recorded) | 83.9 mW, clock 2.9 mW, leakage 1.44 mW | 79.9 mW, clock 2.6 mW | 83.9 mW | 79.9 mW |
+| Cells added, removed, moved, resized | none | none, 217 nets rerouted | same layout | \- | \- |
+| Masks changed | M5 to M9, V4 to V8 held | M1 to M4, V1 to V3 | same layout | \- | \- |
+| Placed instances | about 50,000 | 50,732, of them 119 spares in use | same layout | 50,732 | same layout |
+| DRC, LVS | clean | pass | pass | pass | pass |
 
-Frozen passed in both runs (no cell added, removed, moved or resized, 214
-nets rerouted, M8, M9, V7 and V8 held), as did equivalence, RTL, mutants,
-the unpatched register file as a fault of the patched bench, gate
-simulation, DRC and LVS. Hold is +11.1 ps at FF and power 83.9 mW at 950
-MHz, as in release 1.4. CI passed on commit 9aa03d2 in a fresh clone with
-an empty HOME, in 997 s, the patched copy's bench, coverage, mutants and
-unit benches included.
+The hand-off of release 1.5 is built into `build/eco/metal/layout` with the
+files of release 1.4's hand-off below. Its netlist, SPEF, GDS, timing models
+and `scan_chains.json` change, and its abstract does not.
 
-The patched testbench passed on the patched copy and failed on release
-1.4's register file. The scan shift, four-state simulation, view check,
-clock balance, hold classes and release comparison passed on r28's
-database (abstract equal, timing models up to 128 ps apart on `clk` arcs),
-and `make eco-metal-equiv` proved r28's netlist equal to the patched RTL. `runs/r27_level_done.rst` records both runs, the failures
-included. `make signoff` now builds release 1.4, signs it off, applies the
-change and signs it off at both grades, with the own checks on the change;
-it was not run from a clean checkout for release 1.5. Release 1.4 below is
-the block's signed-off release.
+![Layout of release 1.5 (run r29): the spares that the change uses marked apart from the free ones](runs/zouk_rpn_level_done.png)
 
 ## Release 1.4
 
@@ -170,14 +190,14 @@ are kept in `releases/` for `make release-compare`.
 
 ## Open and unchecked
 
-Release 1.5 stands open: its sign-off fails at both grades on data and
-clock slew, and at 950 MHz on setup of read data bits 4, 5, 6, 8 and 9
-(run r28). Its timing models move by up to 128 ps on `clk` arcs. Read data bit 5
-takes a cone of 29 cells, 10 deep, and the new flip-flops
-`level_done_enable_q` and `level_done_q[4]` go one cell past their depth
-(design review, L-3). The metal-only plan takes
-10 to 12 minutes. These and the rest are not checked, or rest on
-estimates:
+Release 1.5 is signed off at both grades, with these left as they are
+(`runs/r29_level_done.rst`, section 6): hold at FF is +7.1 ps, against
++11.1 ps in release 1.4, on the scan path from a new flip-flop to its chain
+neighbour, which takes no hold cell; the old paths of the changed endpoints
+lose 87 to 175 ps for one or two cells; spares are chosen nearest the middle
+of their pins, not by each cell's worst leg; two arcs of the slow model move
+by more than 5 ps; and the metal-only plan takes about 15 minutes. These and
+the rest are not checked, or rest on estimates:
 
 - The SRAM macros have typical-only Liberty with a 10% derate, and their
   power is a flat 4 mW each, so timing through them, the power figure and
