@@ -483,7 +483,7 @@ release-compare-bad: | $(P)
 # ----------------------------------------------------------------
 # The abstract must equal the last release's, and every difference of
 # the timing models is listed by port.
-LAST_RELEASE  := 1.4
+LAST_RELEASE  := 1.5
 RELEASE_VIEWS := $(addprefix build/releases/$(LAST_RELEASE)/,$(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib)
 RELEASE_OUT   := $(HANDOFF)/release_compare
 
@@ -511,34 +511,23 @@ ci-function:
 ci-equiv: place
 	$(MAKE) equiv EQUIV_NETLIST=$(P)/6_spares.v EQUIV_NAME=placed FRONTEND=
 
-ci: ci-function eco-function unit unit-bad audit-selftest check-floorplan-bad release-compare-bad place check-spares-bad audit \
+ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare-bad place check-spares-bad audit \
     ci-equiv early
 
 # ----------------------------------------------------------------
 # Full sign-off from a clean build
 # ----------------------------------------------------------------
-# Release 1.4 from the sources, then release 1.5, its metal-only change,
-# each signed off at both grades. The own checks and the equivalence of
-# the patched netlist with the patched RTL run on release 1.5.
-# METAL_RECORD=--record renews the change's rows of runs/signoff.csv.
-METAL_CONFIGS := signoff/$(TOP)_metal_950.toml signoff/$(TOP)_metal.toml
-METAL_RECORD  ?=
-
-# Every configuration and check runs, and the target fails at the end if
-# any of them failed.
+# Both grades of the release from the sources, then the own checks on its
+# netlist and database. Every configuration and check runs, and the
+# target fails at the end if any of them failed.
 signoff: handoff
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  $(SIGNOFF) run $$config -j 8 --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
 	done; \
-	$(MAKE) --no-print-directory eco-metal-handoff eco-metal-reference || exit 1; \
-	for config in $(METAL_CONFIGS); do \
-	  name=$$(basename $$config .toml); \
-	  $(SIGNOFF) run $$config -j 8 $(METAL_RECORD) --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
-	done; \
-	$(MAKE) --no-print-directory eco-metal-checks eco-metal-own eco-metal-ends eco-metal-leaves eco-metal-equiv \
-	  || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory scan-shift four-state || failed="$$failed netlist-checks"; \
+	$(MAKE) --no-print-directory view-check clock-balance hold-report release-compare || failed="$$failed layout-checks"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 include tools/checks.mk

@@ -137,8 +137,8 @@ eco-checks: eco-handoff
 # The patch is applied to a copy of the sources, and the copy is
 # synthesized with only the spare kinds allowed, so that each new term
 # comes out in cells that a cluster holds.
-# The pending change: release 1.5's level done interrupts
-ECO_PATCH     ?= eco/level_done.patch
+# The trial change of release 1.6: revision 3 and one new register bit
+ECO_PATCH     ?= eco/revision_trial.patch
 ECO_SRC       ?= $(ECO_DIR)/src
 ECO_TREES     := rtl tb model tests sim
 ECO_RTL       := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
@@ -366,7 +366,7 @@ eco-metal-own: eco-metal-handoff
 ECO_UNIT_DIR := $(ECO_DIR)/unit
 
 eco-function: $(ECO_SRC)/applied
-	$(SIGNOFF) run signoff/$(TOP)_metal_950.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/$(TOP)_metal.ci
+	$(SIGNOFF) run signoff/$(TOP)_trial_950.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/$(TOP)_trial.ci
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(abspath tools/unit.mk) unit UNIT_DIR=$(abspath $(ECO_UNIT_DIR))
 
 # ----------------------------------------------------------------

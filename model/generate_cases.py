@@ -12,12 +12,13 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from zouk_rpn_model import (  # noqa: E402
-    IRQ_COUNT, IRQ_FRAME_DONE, IRQ_KEEP, IRQ_SEQUENCE, LANE_COUNTS, Model,
+    ENABLE_LEVELS, IRQ_COUNT, IRQ_EVENTS, IRQ_FRAME_DONE, IRQ_KEEP, IRQ_LEVELS,
+    IRQ_SEQUENCE, LANE_COUNTS, Model,
     NUM_LEVELS, OFF_ANCHOR0, OFF_GRID, OFF_LEVEL_SIZE, OFF_NMS_CYCLES,
     OFF_RESULT, OFF_SELECT, REG_CTRL, REG_DISCARD_COUNT, REG_FRAME_COUNT,
     REG_ID, REG_IMAGE, REG_IRQ_ENABLE, REG_IRQ_STATUS, REG_NMS_MAX_EXCESS,
-    REG_STATUS, READ_ONLY, access_error, frame_beats, id_value, level_register,
-    pack_anchor, pass_beats,
+    REG_STATUS, READ_ONLY, access_error, frame_beats, id_value, level_done_bit,
+    level_register, pack_anchor, pass_beats,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -40,6 +41,8 @@ OP_MODE = 9
 OP_IRQ = 10
 OP_SLVERR = 11
 OP_READ_ONLY = 12
+OP_JOIN = 13
+OP_ALIGN = 14
 OP_END = 15
 
 # Hooks run by the testbench itself
@@ -51,6 +54,8 @@ HOOK_PRESET_APB = 5
 HOOK_CLK_RESET_MIN = 6
 HOOK_PRESET_MIN = 7
 HOOK_BOTH_RESET_MIN = 8
+HOOK_LEVEL_SERVICE = 9
+HOOK_LEVEL_RACE = 10
 
 STATUS_IDLE = 0x1
 STATUS_SEEKING = 0x4
@@ -103,8 +108,14 @@ class Case:
     def wait_output(self):
         self._op(OP_WAIT_OUTPUT, len(self.model.proposals))
 
-    def hook(self, number, background_writes=0):
-        self._op(OP_HOOK, number | background_writes << 16)
+    def hook(self, number, background_writes=0, argument=0):
+        self._op(OP_HOOK, number | background_writes << 16 | argument << 32)
+
+    def join(self):
+        self._op(OP_JOIN, 0)
+
+    def align(self):
+        self._op(OP_ALIGN, 0)
 
     def idle(self, cycles):
         self._op(OP_IDLE, cycles)
@@ -131,7 +142,7 @@ class Case:
         for level in range(NUM_LEVELS):
             self.check(level_register(level, OFF_RESULT), 0x3FFFF)
         self.check(REG_FRAME_COUNT)
-        self.check(REG_IRQ_STATUS, 0x1F)
+        self.check(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
 
     # configuration
     def configure(self, levels, image, run=True):
@@ -415,10 +426,113 @@ def case_caps():
     case.irq_check()
     case.write(REG_IRQ_STATUS, 0x1F)
     case.irq_check()
-    case.check(REG_IRQ_STATUS, 0x1F)
+    case.check(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
     case.write(REG_NMS_MAX_EXCESS, 0)
     case.check(REG_NMS_MAX_EXCESS, 0xFFFF, 0x8000)
+
+    level_done_enables(case)
+    level_done_service(case, quiet_levels(), [realistic_frame(rng, quiet_levels(), IMAGE, objects=8)
+                                              for _ in range(2)], quiet=True)
+    pairs = close_levels(1)
+    level_done_service(case, pairs, [close_frame(rng, pairs) for _ in range(2)], quiet=False)
+    level_events_alone(case)
+    level_done_race(case, close_levels(16), RACE_FRAMES)
     return case
+
+
+# ----------------------------------------------------------------
+# Level done interrupts
+# ----------------------------------------------------------------
+
+RACE_FRAMES = 10
+
+
+def quiet_levels():
+    """Levels whose NMS ends long before the next level's, with no cap."""
+    return [level_setting(240, 10, 8 << level, 16 << level, 20, min_side=4, iou=128)
+            for level in range(NUM_LEVELS)]
+
+
+def close_levels(last_size):
+    """Level 3 keeps 128 boxes, so level 4's NMS waits for it and ends right after."""
+    levels = [level_setting(2, 2, 16, 16, 1, min_side=0, iou=255) for _ in range(3)]
+    levels.append(level_setting(128, 16, 16, 12, 128, min_side=0, iou=255))
+    levels.append(level_setting(last_size, 4, 64, 24, last_size, min_side=0, iou=255))
+    return levels
+
+
+def close_frame(rng, levels):
+    return [random_records(rng, setting["size"], (-100, 100), delta=20) for setting in levels]
+
+
+def level_done_enables(case):
+    """IRQ_ENABLE[5] alone takes the level done bits onto irq."""
+    assert case.model.irq_status == IRQ_LEVELS
+    case.write(REG_IRQ_ENABLE, IRQ_EVENTS)
+    case.irq_check()
+    case.write(REG_IRQ_ENABLE, ENABLE_LEVELS)
+    case.irq_check()
+    for level in range(NUM_LEVELS):
+        case.write(REG_IRQ_STATUS, level_done_bit(level))
+        case.check(REG_IRQ_STATUS, 0xFFFFFFFF)
+        case.irq_check()
+
+
+def level_done_service(case, levels, frames, quiet):
+    """The testbench reads and clears each level done bit on irq and counts them."""
+    case.reconfigure(levels, IMAGE)
+    case.write(REG_IRQ_ENABLE, ENABLE_LEVELS)
+    case.write(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
+    pairs = 0 if quiet else len(frames)
+    case.hook(HOOK_LEVEL_SERVICE, argument=len(frames) | int(quiet) << 8 | pairs << 16)
+    for records in frames:
+        case.frame(records)
+        case.wait_output()
+        result = case.model.frames[-1]["results"]
+        assert not case.model.frames[-1]["aborted"]
+        assert all(r.cap_dropped == 0 and r.candidates for r in result)
+        if quiet:
+            case.write(REG_IRQ_STATUS, IRQ_EVENTS)
+        else:
+            assert len(result[3].kept) == 128 and len(result[4].kept) == 1
+    case.join()
+
+    # The hook clears every level done bit that it reads.
+    case.model.irq_status &= ~IRQ_LEVELS
+    case.nms_checks(strict=True)
+    case.results_check()
+
+
+def level_events_alone(case):
+    """The event bits stay off irq with IRQ_ENABLE[5] alone."""
+    assert case.model.irq_status == IRQ_FRAME_DONE
+    case.irq_check()
+    case.write(REG_IRQ_ENABLE, IRQ_FRAME_DONE)
+    case.irq_check()
+    case.write(REG_IRQ_ENABLE, IRQ_FRAME_DONE | ENABLE_LEVELS)
+    case.irq_check()
+    case.write(REG_IRQ_STATUS, IRQ_FRAME_DONE)
+    case.irq_check()
+
+
+def level_done_race(case, levels, frames):
+    """IRQ_STATUS cleared in the cycles around level 4's done event, the same frame each time."""
+    case.reconfigure(levels, IMAGE)
+    case.write(REG_IRQ_ENABLE, ENABLE_LEVELS)
+    case.write(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
+    records = close_frame(case.rng, levels)
+    case.hook(HOOK_LEVEL_RACE, argument=frames)
+    for _ in range(frames):
+        case.align()
+        case.frame(records)
+        case.wait_output()
+    case.join()
+    result = case.model.frames[-1]["results"]
+    assert len(result[3].kept) == 128 and len(result[4].kept) == 16
+    case.write(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
+    case.check(REG_IRQ_STATUS, 0xFFFFFFFF)
+    case.nms_checks(strict=True)
+    case.results_check()
 
 
 def case_minside():
@@ -538,11 +652,35 @@ def case_config():
     case.write(REG_IMAGE, 0x0123_0456, 0x1)
     case.write(REG_IMAGE, 0x0789_0ABC, 0x4)
     case.check(REG_IMAGE, 0x07FF07FF)
+
+    # interrupt bits that no field names read 0, and clears honour the strobes
+    case.write(REG_IRQ_ENABLE, 0xFFFFFFFF)
+    case.check(REG_IRQ_ENABLE, 0xFFFFFFFF)
+    case.write(REG_IRQ_ENABLE, 0xFFFFFFC0)
+    case.check(REG_IRQ_ENABLE, 0xFFFFFFFF)
+    assert case.model.irq_status & IRQ_LEVELS == IRQ_LEVELS
+    case.check(REG_IRQ_STATUS, 0xFFFFFFFF)
+    case.write(REG_IRQ_STATUS, 0xFFFFFC00)
+    case.check(REG_IRQ_STATUS, 0xFFFFFFFF)
+    case.write(REG_IRQ_STATUS, level_done_bit(3) | level_done_bit(4), 0x1)
+    case.check(REG_IRQ_STATUS, 0xFFFFFFFF)
+    case.write(REG_IRQ_STATUS, IRQ_LEVELS, 0x2)
+    case.check(REG_IRQ_STATUS, 0xFFFFFFFF)
+    case.write(REG_IRQ_STATUS, IRQ_LEVELS, 0xD)
+    case.check(REG_IRQ_STATUS, 0xFFFFFFFF)
+    case.write(REG_IRQ_STATUS, 0xFFFFFFFF)
+    case.check(REG_IRQ_STATUS, 0xFFFFFFFF)
     return case
 
 
 def error_frame(rng, levels):
     return [random_records(rng, setting["size"], (-60, 80)) for setting in levels]
+
+
+def abort_settle(case):
+    """Cycles for the NMS of the levels that the last aborted frames completed."""
+    aborted = [frame for frame in case.model.frames[-2:] if frame["aborted"]]
+    return sum(result.budget[min(LANE_COUNTS)] for frame in aborted for result in frame["results"])
 
 
 def case_errors():
@@ -564,22 +702,23 @@ def case_errors():
         return positions
 
     def after_abort():
-        case.idle(300)
+        case.idle(300 + abort_settle(case))
         case.wait_output()
         case.read_only(REG_STATUS)
         case.read_only(REG_DISCARD_COUNT)
         case.check(REG_STATUS, STATUS_IDLE | STATUS_SEEKING, STATUS_IDLE | STATUS_SEEKING)
         case.check(REG_DISCARD_COUNT, 0xFFFF)
-        case.check(REG_IRQ_STATUS, 0x1F)
+        case.check(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
         case.irq_check()
         case.write(REG_IRQ_STATUS, 0x1F)
         case.irq_check()
+        case.write(REG_IRQ_STATUS, IRQ_LEVELS)
 
     # normal frame
     case.frame(error_frame(rng, levels))
     case.wait_output()
     case.results_check()
-    case.write(REG_IRQ_STATUS, 0x1F)
+    case.write(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
 
     # sequence: a level 2 beat inside level 1 pass 1
     frame = error_frame(rng, levels)
@@ -639,9 +778,9 @@ def case_errors():
     case.frame(error_frame(rng, levels))
     case.wait_output()
     case.check(REG_DISCARD_COUNT, 0xFFFF)
-    case.check(REG_IRQ_STATUS, 0x1F)
+    case.check(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
     case.irq_check()
-    case.write(REG_IRQ_STATUS, 0x1F)
+    case.write(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
 
     # wrong level on the last beat of the frame
     frame = error_frame(rng, levels)
@@ -693,9 +832,9 @@ def case_multierror():
         case.check(REG_IRQ_STATUS, ALL_IRQ)
 
     def after_abort(expected_errors):
-        case.idle(300)
+        case.idle(300 + abort_settle(case))
         case.wait_output()
-        assert case.model.irq_status == IRQ_FRAME_DONE | expected_errors, hex(case.model.irq_status)
+        assert case.model.irq_status & IRQ_EVENTS == IRQ_FRAME_DONE | expected_errors, hex(case.model.irq_status)
         case.check(REG_STATUS, STATUS_IDLE | STATUS_SEEKING, STATUS_IDLE | STATUS_SEEKING)
         case.check(REG_DISCARD_COUNT, 0xFFFF)
         case.results_check()
@@ -707,6 +846,7 @@ def case_multierror():
         case.irq_check()
         case.write(REG_IRQ_STATUS, IRQ_FRAME_DONE)
         case.irq_check()
+        case.write(REG_IRQ_STATUS, IRQ_LEVELS)
 
     # sequence and keep: a level 2 beat with a partial keep inside level 1 pass 1
     beats, at = beats_and_offsets()
@@ -780,9 +920,9 @@ def case_multierror():
     case.check(REG_DISCARD_COUNT, 0xFFFF)
     case.results_check()
     case.irq_check()
-    assert case.model.irq_status == IRQ_FRAME_DONE | IRQ_SEQUENCE | IRQ_COUNT
+    assert case.model.irq_status == IRQ_FRAME_DONE | IRQ_SEQUENCE | IRQ_COUNT | IRQ_LEVELS
     assert case.model.frame_count == frames + 2 and not case.model.frames[-1]["aborted"]
-    case.write(REG_IRQ_STATUS, ALL_IRQ)
+    case.write(REG_IRQ_STATUS, ALL_IRQ | IRQ_LEVELS)
     case.irq_check()
 
     # a frame start with last while seeking: a frame of one beat, aborted
@@ -802,7 +942,7 @@ def case_multierror():
     case.check(REG_DISCARD_COUNT, 0xFFFF)
     case.results_check()
     case.irq_check()
-    assert case.model.irq_status == IRQ_FRAME_DONE
+    assert case.model.irq_status == IRQ_FRAME_DONE | IRQ_LEVELS
     return case
 
 
@@ -857,12 +997,14 @@ def case_minreset():
     case = Case("minreset", 1111)
     levels = standard_levels(scale=0.1, topk=(120, 80, 60, 40, 20))
     start(case, levels)
+    case.write(REG_IRQ_ENABLE, ENABLE_LEVELS)
     rng = case.rng
     case.frame(realistic_frame(rng, levels, IMAGE, objects=8))
     case.wait_output()
     case.results_check()
+    case.irq_check()
 
-    # rst_n alone
+    # rst_n alone, with the level done bits and irq set
     beats = frame_beats(realistic_frame(rng, levels, IMAGE, objects=8))
     case.beats(beats[:40])
     case.hook(HOOK_CLK_RESET_MIN)
@@ -870,7 +1012,14 @@ def case_minreset():
     case.beats(beats[40:])
     case.idle(200)
     case.hook(HOOK_DISCARD)
+    case.check(REG_IRQ_STATUS, 0xFFFFFFFF)
+    case.check(REG_IRQ_ENABLE, 0xFFFFFFFF)
+    case.irq_check()
     start(case, levels)
+    case.write(REG_IRQ_ENABLE, ENABLE_LEVELS)
+    case.frame(realistic_frame(rng, levels, IMAGE, objects=8))
+    case.wait_output()
+    case.irq_check()
 
     # presetn alone while a frame streams
     case.hook(HOOK_PRESET_MIN)
@@ -878,6 +1027,7 @@ def case_minreset():
     case.wait_output()
     case.results_check()
     case.check(REG_IRQ_ENABLE)
+    case.irq_check()
 
     # both together
     beats = frame_beats(realistic_frame(rng, levels, IMAGE, objects=8))
@@ -887,6 +1037,8 @@ def case_minreset():
     case.beats(beats[50:])
     case.idle(200)
     case.hook(HOOK_DISCARD)
+    case.check(REG_IRQ_STATUS, 0xFFFFFFFF)
+    case.irq_check()
     start(case, levels)
     case.frame(realistic_frame(rng, levels, IMAGE, objects=8))
     case.wait_output()

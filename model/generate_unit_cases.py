@@ -12,11 +12,12 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from zouk_rpn_model import (  # noqa: E402
-    IRQ_CAP, IRQ_COUNT, IRQ_FRAME_DONE, IRQ_KEEP, IRQ_SEQUENCE, LANE_COUNTS,
-    LevelConfig, Model, NUM_LEVELS, OFF_ANCHOR0, OFF_GRID, OFF_LEVEL_SIZE,
+    ENABLE_LEVELS, IRQ_CAP, IRQ_COUNT, IRQ_EVENTS, IRQ_FRAME_DONE, IRQ_KEEP,
+    IRQ_LEVELS, IRQ_SEQUENCE, LANE_COUNTS, LevelConfig, Model, NUM_LEVELS,
+    OFF_ANCHOR0, OFF_GRID, OFF_LEVEL_SIZE, OFF_NMS_CYCLES, OFF_RESULT,
     OFF_SELECT, READ_ONLY, REG_CTRL, REG_FRAME_COUNT, REG_ID, REG_IMAGE,
     REG_IRQ_ENABLE, REG_IRQ_STATUS, REG_NMS_MAX_EXCESS, REG_STATUS, WRITABLE,
-    access_error, ceil_div, id_value, level_register, run_level,
+    access_error, ceil_div, id_value, level_done_bit, level_register, run_level,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -124,8 +125,13 @@ REGISTER_LAYOUT = (
     ("irq", 105, 1),
     ("check_error", 106, 1),
     ("error", 107, 1),
-    ("case_number", 112, 15),
-    ("present", 127, 1),
+    ("level_done", 108, 1),
+    ("level_number", 109, 3),
+    ("level_cycles", 112, 32),
+    ("level_kept", 144, 8),
+    ("level_capped", 152, 10),
+    ("case_number", 162, 15),
+    ("present", 191, 1),
 )
 
 
@@ -136,6 +142,7 @@ class RegisterCycles:
         self.model = Model()
         self.max_excess = EXCESS_FLOOR
         self.irq = 0
+        self.level_registers = {}
 
     def read(self, address):
         if address == REG_ID:
@@ -144,9 +151,11 @@ class RegisterCycles:
             return STATUS_TIED
         if address == REG_NMS_MAX_EXCESS:
             return self.max_excess
+        if address in self.level_registers:
+            return self.level_registers[address]
         return self.model.read(address)
 
-    def cycle(self, request=None, events=0, excess=None):
+    def cycle(self, request=None, events=0, excess=None, level=None):
         """Returns the read data, 0 for a write, and the error of a request, taken before the edge."""
         response = None
         irq_next = self.model.irq
@@ -166,6 +175,13 @@ class RegisterCycles:
         self.model.irq_status |= events
         if events & IRQ_FRAME_DONE:
             self.model.frame_count += 1
+
+        # A level's NMS end writes its NMS_CYCLES and RESULT and sets its done bit.
+        if level is not None:
+            number, cycles, kept, capped = level
+            self.model.irq_status |= level_done_bit(number)
+            self.level_registers[level_register(number, OFF_NMS_CYCLES)] = cycles
+            self.level_registers[level_register(number, OFF_RESULT)] = kept | capped << 8
         if excess_written:
             self.max_excess = EXCESS_FLOOR
         elif excess is not None and signed16(excess) > signed16(self.max_excess):
@@ -180,7 +196,7 @@ class RegisterBench:
         self.vectors = Vectors(REGISTER_LAYOUT)
         self.registers = RegisterCycles()
 
-    def cycle(self, request=None, events=0, excess=None):
+    def cycle(self, request=None, events=0, excess=None, level=None):
         index = self.vectors.add(check_irq=1, irq=self.registers.irq)
         row = self.vectors.rows[index]
         if request is not None:
@@ -190,22 +206,30 @@ class RegisterBench:
         row["events"] = events
         if excess is not None:
             row.update(excess_valid=1, excess=excess & 0xFFFF)
-        response = self.registers.cycle(request, events, excess)
+        if level is not None:
+            level = self.level_values(level)
+            row.update(level_done=1, level_number=level[0], level_cycles=level[1], level_kept=level[2],
+                       level_capped=level[3])
+        response = self.registers.cycle(request, events, excess, level)
         if response is not None:
             read_data, error = response
             self.vectors.expect(index + 1, check_error=1, error=int(error))
             if not request[1]:
                 self.vectors.expect(index + 1, check_read=1, read_data=read_data)
 
+    def level_values(self, number):
+        """NMS_CYCLES, kept and capped counts of a level's end, drawn at random."""
+        return (number, self.rng.getrandbits(32), self.rng.getrandbits(8), self.rng.getrandbits(10))
+
     def idle(self, cycles):
         for _ in range(cycles):
             self.cycle()
 
-    def write(self, address, data, strobe=0xF, events=0, excess=None):
-        self.cycle((address, True, data, strobe), events, excess)
+    def write(self, address, data, strobe=0xF, events=0, excess=None, level=None):
+        self.cycle((address, True, data, strobe), events, excess, level)
 
-    def read(self, address, events=0, excess=None):
-        self.cycle((address, False, 0, 0), events, excess)
+    def read(self, address, events=0, excess=None, level=None):
+        self.cycle((address, False, 0, 0), events, excess, level)
 
     def check(self, address):
         self.idle(2)
@@ -279,6 +303,8 @@ class RegisterBench:
         self.check(REG_IRQ_STATUS)
         self.write(REG_IRQ_ENABLE, 0x1F)
 
+        self.level_done()
+
         # NMS_MAX_EXCESS holds 3, an update to 7 comes at c + offset and a
         # write at c. Offset 0 is the race of interface section 6.
         for strobe in (0xF, 0x0):
@@ -322,6 +348,118 @@ class RegisterBench:
         self.check(REG_IRQ_STATUS)
         self.check(REG_NMS_MAX_EXCESS)
         return vectors
+
+    def level_done(self):
+        """Level done bits 5 to 9 of IRQ_STATUS and their enable, IRQ_ENABLE[5]."""
+        vectors = self.vectors
+
+        vectors.begin("level done alone sets its bit, NMS_CYCLES and RESULT")
+        self.write(REG_IRQ_ENABLE, ENABLE_LEVELS)
+        for level in range(NUM_LEVELS):
+            self.idle(3)
+            self.cycle(level=level)
+            self.idle(3)
+            self.check(REG_IRQ_STATUS)
+            self.check(level_register(level, OFF_NMS_CYCLES))
+            self.check(level_register(level, OFF_RESULT))
+            self.write(REG_IRQ_STATUS, level_done_bit(level))
+            self.check(REG_IRQ_STATUS)
+
+        # One level done bit set or clear, a clear of it at cycle c and its
+        # level's end at c + offset. Offset 0 is the race of interface section 6.
+        for level in range(NUM_LEVELS):
+            bit = level_done_bit(level)
+            for preset in (True, False):
+                for offset in (-2, -1, 0, 1, 2):
+                    vectors.begin("clear and level %d done, offset %+d, bit %s before" % (
+                        level, offset, "set" if preset else "clear"))
+                    self.write(REG_IRQ_STATUS, IRQ_LEVELS)
+                    self.idle(2)
+                    if preset:
+                        self.cycle(level=level)
+                    self.idle(3)
+                    for step in range(-2, 3):
+                        done = level if step == offset else None
+                        if step == 0:
+                            self.write(REG_IRQ_STATUS, bit, level=done)
+                        else:
+                            self.cycle(level=done)
+                    self.check(REG_IRQ_STATUS)
+                    self.idle(2)
+
+        vectors.begin("clear of every bit and one level done in the same cycle")
+        for level in range(NUM_LEVELS):
+            self.idle(1)
+            self.cycle(events=IRQ_EVENTS)
+            for other in range(NUM_LEVELS):
+                self.cycle(level=other)
+            self.idle(2)
+            self.write(REG_IRQ_STATUS, 0xFFFFFFFF, level=level)
+            self.check(REG_IRQ_STATUS)
+        self.write(REG_IRQ_STATUS, 0xFFFFFFFF)
+
+        vectors.begin("level done with the other events in the same cycle")
+        for level in range(NUM_LEVELS):
+            for events in (IRQ_EVENTS, IRQ_FRAME_DONE, IRQ_CAP, IRQ_SEQUENCE | IRQ_KEEP):
+                self.cycle(events=events, level=level)
+                self.idle(2)
+                self.check(REG_IRQ_STATUS)
+                self.write(REG_IRQ_STATUS, 0x3FF)
+                self.idle(2)
+
+        vectors.begin("level done with IRQ_ENABLE writes and IRQ_STATUS reads in the same cycle")
+        for level in range(NUM_LEVELS):
+            self.write(REG_IRQ_ENABLE, 0, level=level)
+            self.read(REG_IRQ_STATUS, level=(level + 1) % NUM_LEVELS)
+            self.write(REG_IRQ_ENABLE, ENABLE_LEVELS, level=level)
+            self.read(REG_IRQ_ENABLE)
+            self.idle(3)
+            self.check(REG_IRQ_STATUS)
+            self.write(REG_IRQ_STATUS, IRQ_LEVELS)
+            self.idle(3)
+
+        vectors.begin("level done clears with byte strobes")
+        for strobe, data in ((0x1, 0x3E0), (0x2, 0x3E0), (0x1, 0x300), (0x2, 0x0E0), (0xE, 0x3E0),
+                             (0x0, 0x3E0), (0xD, 0x3E0), (0x3, 0x3E0)):
+            for level in range(NUM_LEVELS):
+                self.cycle(level=level)
+            self.idle(2)
+            self.write(REG_IRQ_STATUS, data, strobe=strobe)
+            self.check(REG_IRQ_STATUS)
+        self.write(REG_IRQ_STATUS, IRQ_LEVELS)
+
+        vectors.begin("interrupt enables of the level done bits and of the events")
+        self.write(REG_IRQ_ENABLE, 0xFFFFFFFF)
+        self.check(REG_IRQ_ENABLE)
+        self.write(REG_IRQ_ENABLE, 0xFFFFFFC0)
+        self.check(REG_IRQ_ENABLE)
+        self.write(REG_IRQ_ENABLE, IRQ_EVENTS)
+        self.cycle(level=2)
+        self.idle(4)
+        self.write(REG_IRQ_ENABLE, ENABLE_LEVELS)
+        self.idle(4)
+        self.write(REG_IRQ_STATUS, level_done_bit(2))
+        self.cycle(events=IRQ_EVENTS)
+        self.idle(4)
+        self.write(REG_IRQ_ENABLE, ENABLE_LEVELS | IRQ_CAP)
+        self.idle(4)
+        self.write(REG_IRQ_STATUS, 0x3FF, level=4)
+        self.idle(4)
+        self.write(REG_IRQ_ENABLE, IRQ_CAP)
+        self.idle(4)
+        self.write(REG_IRQ_STATUS, 0x3FF)
+        self.check(REG_IRQ_STATUS)
+
+        vectors.begin("reset clears the level done bits and their enable")
+        self.write(REG_IRQ_ENABLE, ENABLE_LEVELS)
+        for level in range(NUM_LEVELS):
+            self.cycle(level=level)
+        self.idle(3)
+        self.reset()
+        self.idle(2)
+        for address in (REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_ID):
+            self.check(address)
+        self.write(REG_IRQ_ENABLE, 0x1F)
 
     def access_errors(self):
         """Writes of read-only registers end with an error and change nothing."""
@@ -382,6 +520,9 @@ class RegisterBench:
             excess = None
             if rng.random() < 0.3:
                 excess = rng.randint(-40, 12) & 0xFFFF
+            level = None
+            if rng.random() < 0.06:
+                level = rng.randrange(NUM_LEVELS)
             request = None
             if wait == 0:
                 wait = rng.randint(0, 5)
@@ -392,12 +533,15 @@ class RegisterBench:
                     request = (REG_IRQ_ENABLE, True, rng.getrandbits(32), 0xF)
                 elif choice < 0.55:
                     request = (REG_NMS_MAX_EXCESS, True, rng.getrandbits(32), rng.getrandbits(4))
+                elif choice < 0.62:
+                    level_offset = rng.choice((OFF_NMS_CYCLES, OFF_RESULT))
+                    request = (level_register(rng.randrange(NUM_LEVELS), level_offset), False, 0, 0)
                 else:
                     request = (rng.choice((REG_IRQ_STATUS, REG_IRQ_STATUS, REG_NMS_MAX_EXCESS, REG_IRQ_ENABLE)),
                                False, 0, 0)
             else:
                 wait -= 1
-            self.cycle(request, events, excess)
+            self.cycle(request, events, excess, level)
 
 
 # ----------------------------------------------------------------
@@ -844,7 +988,7 @@ def main():
 
     registers = RegisterBench(seed=21).build()
     folder = os.path.join(arguments.out, "config_registers")
-    write_table(folder, "vectors.hex", registers.words(), 128,
+    write_table(folder, "vectors.hex", registers.words(), 192,
                 ["config_registers: %d cycles, NMS_LANES %d" % (len(registers.rows), REGISTER_LANES)]
                 + layout_legend(REGISTER_LAYOUT) + case_legend(registers))
     print("config_registers  %6d cycles %3d cases" % (len(registers.rows), len(registers.cases)))

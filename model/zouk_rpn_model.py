@@ -46,11 +46,21 @@ IRQ_SEQUENCE = 1 << 1
 IRQ_COUNT = 1 << 2
 IRQ_KEEP = 1 << 3
 IRQ_CAP = 1 << 4
+IRQ_EVENTS = 0x1F
+
+# Level done bits 5 to 9 of IRQ_STATUS share the enable bit 5.
+IRQ_LEVELS = 0x3E0
+ENABLE_LEVELS = 1 << 5
+
+
+def level_done_bit(level):
+    return 1 << (5 + level)
+
 
 # Writable bits of each read-write register
 WRITABLE = {
     REG_CTRL: 0x00000001,
-    REG_IRQ_ENABLE: 0x0000001F,
+    REG_IRQ_ENABLE: 0x0000003F,
     REG_IMAGE: 0x07FF07FF,
 }
 for _level in range(NUM_LEVELS):
@@ -66,8 +76,8 @@ def level_register(level, offset):
     return LEVEL_BASE + LEVEL_STEP * level + offset
 
 
-# Revision in ID[7:4], 1 from release 1.1
-REVISION = 1
+# Revision in ID[7:4], 1 from release 1.1 and 2 from release 1.5
+REVISION = 2
 
 
 def id_value(lanes):
@@ -399,7 +409,10 @@ class Model:
 
     @property
     def irq(self):
-        return int(self.irq_status & self.registers.get(REG_IRQ_ENABLE, 0) != 0)
+        enable = self.registers.get(REG_IRQ_ENABLE, 0)
+        events = self.irq_status & enable & IRQ_EVENTS
+        levels = self.irq_status & IRQ_LEVELS if enable & ENABLE_LEVELS else 0
+        return int(events != 0 or levels != 0)
 
     # frame bookkeeping
     def _start_frame(self):
@@ -426,6 +439,7 @@ class Model:
         frame["kept"] += len(result.kept)
         frame["results"].append(result)
         self.results[level] = result
+        self.irq_status |= level_done_bit(level)
         if result.cap_dropped:
             self.irq_status |= IRQ_CAP
 

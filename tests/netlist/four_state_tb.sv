@@ -13,7 +13,7 @@ module four_state_tb;
   localparam int  IDLE_CLK       = 300;
   localparam int  REPORTED       = 8;
 
-  localparam logic [31:0] ID_VALUE = 32'h5a52_0116;
+  localparam logic [31:0] ID_VALUE = 32'h5a52_0126;
 
   // ----------------------------------------------------------------
   // Design in functional mode

@@ -1,13 +1,13 @@
 # ------------------------------------------------------------------
-# zouk_rpn_metal_950.toml
-# Sign-off of the level done change at 950 MHz
+# zouk_rpn_trial_950.toml
+# Sign-off of the metal-only trial at 950 MHz
 # ------------------------------------------------------------------
 
 include = "signoff/zouk_rpn_950.limits.toml"
 design  = "build/eco/src/design.json"
 
 # The patched copy of the sources, its synthesis with the release's
-# library, and the layout of the change on release 1.4's database
+# library, and the layout of the change on the release's database
 [files]
 synth = "build/eco/metal/reference/zouk_rpn.v"
 def   = "build/eco/metal/layout/zouk_rpn.def"
@@ -17,14 +17,14 @@ gds   = "build/eco/metal/layout/zouk_rpn.gds"
 # Metal-only change
 # ------------------------------------------------------------------
 
-# Every cell, tap and filler, the pins and the outline stay as in release
-# 1.4, and so do the layers that the change leaves as they were.
+# Every cell, tap and filler, the pins and the outline stay as released,
+# and so do the layers that the change leaves as they were.
 [frozen]
 start  = "build/pnr/10_finish.def"
 keep   = ["base_layers", "pins", "outline"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 
-# The patched testbench must fail on the register file of release 1.4.
+# The patched testbench must fail on the register file of the release.
 [[fault]]
 patch = "eco/faults/unpatched_registers.patch"
 fails = "bench"
