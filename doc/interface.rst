@@ -141,11 +141,13 @@ bits and end beat, and the beat is discarded. A frame start that breaks a
 check while the block seeks one likewise begins a frame that is aborted at
 once, and the beat is discarded.
 
-Levels of the aborted frame that were complete keep running through NMS and
-write their ``NMS_CYCLES`` and ``RESULT``, but none of their proposals are
-sent. This holds for an error on the last beat of the frame as well. The
-aborted frame ends on the proposal stream with one end beat whose ``empty`` and
-``aborted`` bits are set (section 3.2). Like any other last beat, it sets the
+Levels of the aborted frame that were complete keep running through NMS,
+write their ``NMS_CYCLES`` and ``RESULT`` and set their level done bits, but
+none of their proposals are sent. This holds for an error on the last beat
+of the frame as well. The level in progress at the abort and the later
+levels do not run NMS and set no level done bit. The aborted frame ends on
+the proposal stream with one end beat whose ``empty`` and ``aborted`` bits
+are set (section 3.2). Like any other last beat, it sets the
 frame done bit and counts in ``FRAME_COUNT`` (section 4.2). After an abort the
 histogram is zeroed again before the next frame's first beat is taken.
 
@@ -225,13 +227,14 @@ The global registers are in the next table. Reset values apply after
 =======  ==================  ======  ==========  =========================================================
 Offset   Name                Access  Reset       Fields
 =======  ==================  ======  ==========  =========================================================
-0x000    ``ID``              RO      0x5a5201RN  [31:16] 0x5a52, [15:8] version 1, [7:4] revision R,
+0x000    ``ID``              RO      0x5a52012N  [31:16] 0x5a52, [15:8] version 1, [7:4] revision 2,
                                                  [3:0] ``NMS_LANES``
 0x004    ``CTRL``            RW      0           [0] ``RUN``
 0x008    ``STATUS``          RO      \-          [0] ``IDLE``, [1] ``ZEROING``, [2] ``SEEKING``
 0x00c    ``IRQ_STATUS``      RW1C    0           [0] frame done, [1] sequence, [2] count, [3] keep,
-                                                 [4] cap reached
-0x010    ``IRQ_ENABLE``      RW      0           Same bits as ``IRQ_STATUS``
+                                                 [4] cap reached, [9:5] level 0 to 4 done
+0x010    ``IRQ_ENABLE``      RW      0           [4:0] same bits as ``IRQ_STATUS[4:0]``,
+                                                 [5] all five level done bits
 0x014    ``IMAGE``           RW      0           [10:0] ``XMAX``, [26:16] ``YMAX``
 0x018    ``FRAME_COUNT``     RO      0           [31:0] frames ended on the proposal stream, end beats included
 0x01c    ``DISCARD_COUNT``   RO      0           [15:0] beats discarded, saturating
@@ -239,9 +242,8 @@ Offset   Name                Access  Reset       Fields
                                                  whatever its strobes, sets it back to 0x8000
 =======  ==================  ======  ==========  =========================================================
 
-The revision R in ``ID[7:4]`` is 0 in release 1.0 and 1 from release 1.1,
-so release 1.1 with six lanes reads 0x5a520116. Reads return 0 in bits that
-no field names.
+With six lanes ``ID`` reads 0x5a520126. The revision of earlier releases
+is given in section 7. Reads return 0 in bits that no field names.
 
 Each level l (0 to 4) has eight registers at 0x100 + 0x20 x l, in the next
 table. The writable ones reset to 0.
@@ -267,9 +269,21 @@ as 512, and 0 keeps no candidate. ``NMS_CYCLES`` and ``RESULT`` are written
 when the level's NMS ends. The frame done bit is set by every beat that
 leaves with ``prop_tlast``, the end beat of an empty or aborted frame
 included, and the cap bit whenever a cap drops a candidate. The error bits are
-set as section 2.4 describes. ``irq`` is the OR of the bits that are set in
-both ``IRQ_STATUS`` and ``IRQ_ENABLE``, registered, so it rises one cycle
-after the status bit.
+set as section 2.4 describes.
+
+The done bit of level l, ``IRQ_STATUS[5 + l]``, is set in the cycle in
+which the level's NMS ends, the cycle that writes its ``NMS_CYCLES`` and
+``RESULT``, so that software can read both before the next frame's same
+level writes them again. It is set once in every frame in which that
+level's NMS ends. Level 4's NMS can end a few cycles after level 3's, so
+both bits can be set before software reads either, and each bit tells which
+``RESULT`` is new. A clear honours the byte strobes as every write does, so
+bits 8 and 9 are cleared only with ``apb_pstrb[1]`` set and bits 5 to 7
+only with ``apb_pstrb[0]``.
+
+``irq`` is the registered OR of the bits of ``IRQ_STATUS[4:0]`` that are
+set in ``IRQ_ENABLE[4:0]`` and, while ``IRQ_ENABLE[5]`` is 1, of the bits of
+``IRQ_STATUS[9:5]``, so it rises one cycle after the status bit.
 
 4.3 Configuration changes
 -------------------------
@@ -383,7 +397,7 @@ Release  ``ID``      Change
                      an ECO on the layout of release 1.0.
 1.2      0x5a52011N  New layout of the release 1.1 function, with the same
                      pins, pin order, outline and obstructions. ``ID`` is
-                     unchanged (0x5a520116 with six lanes).
+                     unchanged.
 1.3      0x5a52011N  950 MHz grade of the same function, in a new layout
                      that is also signed off at 850 MHz. Pins, pin order,
                      outline, obstructions and ``ID`` are those of release
@@ -392,48 +406,27 @@ Release  ``ID``      Change
                      for metal-only changes, signed off at 950 and 850 MHz.
                      Pins, pin order, outline, obstructions and ``ID`` are
                      those of release 1.3.
-1.5      0x5a52012N  Level done interrupts (section 7.1), signed off at 950
-                     and 850 MHz. A metal-only change of release 1.4: base
-                     layers, pins, pin order, outline, obstructions and
-                     abstract are those of release 1.4.
+1.5      0x5a52012N  Level done interrupts (section 4.2), signed off at 950
+                     and 850 MHz. A metal-only change of release 1.4 that
+                     keeps its base layers, pins, pin order, outline,
+                     obstructions and abstract.
 =======  ==========  ===========================================================
 
-The rest of this document gives release 1.4. Release 1.5 differs from it
+The rest of this document gives release 1.5. Release 1.4 differs from it
 only as section 7.1 says.
 
-7.1 Release 1.5
----------------
+7.1 Differences of release 1.4
+------------------------------
 
-Release 1.5 sets an interrupt status bit as each level's NMS ends, so that
-software can read that level's ``NMS_CYCLES`` and ``RESULT`` before the
-next frame's same level writes them again. The registers that differ from
-release 1.4 are given in the next table. Every other register, field,
-reset value and port is as in release 1.4, and bits 0 to 4 of
-``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their meaning.
+Release 1.4 is still in the field. It has no level done interrupts and
+differs from release 1.5 only as the next table shows. Software can tell
+the two apart by ``ID[7:4]``.
 
-=========================  ======  =====  ==================================================================
-Register and field         Access  Reset  Release 1.5
-=========================  ======  =====  ==================================================================
-``ID``                     RO      \-     0x5a52012N, revision 2 in ``ID[7:4]`` (0x5a520126 with six lanes)
-``IRQ_STATUS[9:5]``        RW1C    0      Level 0 to 4 done. Bit 5 + l is set in the cycle in which level
-                                          l's NMS ends, the cycle that writes its ``NMS_CYCLES`` and
-                                          ``RESULT``. An event in the cycle of a clear wins, as for bits
-                                          0 to 4. Bits 8 and 9 are cleared by a write with
-                                          ``apb_pstrb[1]`` set, bits 5 to 7 with ``apb_pstrb[0]``.
-``IRQ_ENABLE[5]``          RW     0      Enables the five level done bits onto ``irq`` together
-``IRQ_ENABLE[9:6]``        RO     0      Reserved, read 0
-``irq``                    \-     0      Also set one cycle after a level done bit while
-                                          ``IRQ_ENABLE[5]`` is 1
-=========================  ======  =====  ==================================================================
-
-A level's bit is set once in every frame in which that level's NMS ends.
-Level 4's NMS can end a few cycles after level 3's, so both bits can be set
-before software reads either, and each bit tells which ``RESULT`` is new.
-In an aborted frame the levels that were complete before the erroneous
-beat keep running through NMS and set their bits (section 2.4). The level
-in progress and the later levels do not run NMS and set no bit.
-
-``rst_n`` alone clears the level done bits, ``IRQ_ENABLE[5]`` and ``irq``,
-as it clears bits 0 to 4. ``presetn`` alone leaves them and ``irq`` as they
-are. An access to ``IRQ_STATUS`` or ``IRQ_ENABLE`` in the first cycle after
-either reset ends is handled normally.
+=========================  ===============================================================
+Register, field or port    Release 1.4
+=========================  ===============================================================
+``ID``                     Revision 1 in ``ID[7:4]``, so ``ID`` reads 0x5a520116 with six lanes
+``IRQ_STATUS[9:5]``        Reserved, read 0
+``IRQ_ENABLE[5]``          Reserved, read 0
+``irq``                    Registered OR of ``IRQ_STATUS[4:0] & IRQ_ENABLE[4:0]`` only
+=========================  ===============================================================

@@ -948,12 +948,13 @@ Release 1.5 adds an interrupt as each level's NMS ends, so that software
 can read that level's ``NMS_CYCLES`` and ``RESULT`` before the next frame's
 same level writes them again. Frames follow each other without a gap, so
 the frame done bit alone comes too late for level 0 when the host is slow.
-The change is made in metal and vias alone on the routed database of
+The change was made in metal and vias alone on the routed database of
 release 1.4 (section 12.5), so the base layers, pins, outline and abstract
-stay those of release 1.4. The sources keep the function of release 1.4,
-which is still built and signed off from them, and the change is the patch
-``eco/level_done.patch``, which make applies to a copy of the sources
-(section 14.2).
+are those of release 1.4. This section records how release 1.5 was made.
+While release 1.4 was still built and signed off from the sources, the
+change was a patch that make applied to a copy of them (section 14.2).
+Release 1.5's function is in the sources from release 1.6 on, and the
+interface document gives its registers as part of the design.
 
 14.1 Register changes
 ---------------------
@@ -969,10 +970,10 @@ Register and field         Access  Reset  Release 1.5
                                           l's NMS ends, the cycle that writes its ``NMS_CYCLES`` and
                                           ``RESULT``. A write of one clears it, and an event in the cycle
                                           of a clear wins.
-``IRQ_ENABLE[5]``          RW     0      Enables all five level done bits onto ``irq``
-``IRQ_ENABLE[9:6]``        RO     0      Reserved, read 0, writes ignored
-``ID[7:4]``                RO     2      Revision 2, so ``ID`` reads 0x5a520126 with six lanes
-``irq``                    \-     0      Registered OR of ``IRQ_STATUS[4:0] & IRQ_ENABLE[4:0]`` and of
+``IRQ_ENABLE[5]``          RW      0      Enables all five level done bits onto ``irq``
+``IRQ_ENABLE[9:6]``        RO      0      Reserved, read 0, writes ignored
+``ID[7:4]``                RO      2      Revision 2, so ``ID`` reads 0x5a520126 with six lanes
+``irq``                    \-      0      Registered OR of ``IRQ_STATUS[4:0] & IRQ_ENABLE[4:0]`` and of
                                           ``IRQ_STATUS[9:5]`` (any bit) with ``IRQ_ENABLE[5]``, one cycle
                                           after the status bit
 =========================  ======  =====  ==================================================================
@@ -997,28 +998,30 @@ as every other one.
 14.2 Patch and testbench
 ------------------------
 
-The patch ``eco/level_done.patch`` changes the register file, the
+The patch ``eco/level_done.patch`` changed the register file, the
 testbench, the unit testbench of the register file, the model and the
-case generators. ``make eco-source`` applies it to a copy of the sources in
-``build/eco/src`` and writes the copy's cases and unit vectors with its
-own generators. The sources and their testbench stay those of release 1.4.
-The patched testbench checks, besides all that the testbench of release
-1.4 checks, each level's bit once per frame in a cycle with no other
-event, two level ends a few cycles apart, a clear in the cycle of an event,
-``irq`` with and without ``IRQ_ENABLE[5]``, the reserved bits, ``ID``, the
-byte strobes of a clear, each reset alone in mid-traffic with the new bits
+case generators. ``make eco-source`` applied it to a copy of the sources in
+``build/eco/src`` and wrote the copy's cases and unit vectors with its
+own generators, while the sources and their testbench stayed those of
+release 1.4. The patched testbench checked, besides all that the
+testbench of release 1.4 checks, each level's bit once per frame in a cycle
+with no other event, two level ends a few cycles apart, a clear in the
+cycle of an event, ``irq`` with and without ``IRQ_ENABLE[5]``, the reserved
+bits, ``ID``, the byte strobes of a clear, each reset alone in mid-traffic with the new bits
 set followed by an access to both registers in the first cycle after it,
-and the bits of aborted frames. The sign-off of release 1.5 plants the
+and the bits of aborted frames. The sign-off of release 1.5 planted the
 register file of release 1.4 in the copy (``eco/faults/unpatched_registers.patch``,
-written by ``make eco-fault-patch``), and the patched testbench must fail
-on it.
+written by ``make eco-fault-patch``), and the patched testbench had to fail
+on it. The patch, its fault and the change's sign-off configurations stand in
+commit f4681e3 (release 1.5's documents) and were removed after it. From release 1.6 on the change is part of the
+sources, with their testbench, model and cases.
 
 14.3 Layout change
 ------------------
 
-``make eco-metal-handoff`` runs the metal-only ECO of section 12.5 with
-the patch on the routed database of release 1.4, into ``build/eco/metal``.
-Each changed input of a routed register (read data bits 4 to 9 and
+Release 1.5 was made by the metal-only ECO of section 12.5
+(``make eco-metal-handoff``), with the patch on the routed database of
+release 1.4, into ``build/eco/metal``. Each changed input of a routed register (read data bits 4 to 9 and
 ``irq_q``) is joined at the register, behind the last gate of its old
 path: the read multiplexer's output ahead of each read data bit and the OR
 ahead of ``irq_q`` stay as they are, and one side net from registers (a
@@ -1043,16 +1046,16 @@ removes, moves and resizes no cell, and reroutes 217 nets. The next table
 gives each changed input's join, with the cells on its old path and on its
 side path.
 
-===============================  ==============================  ========  ==========
-Changed input                    Join                            Old path  Side path
-===============================  ==============================  ========  ==========
-``irq_q``                        INV and NAND2 (OR)              2         5
-``response_read_data_q[4]``      XOR2 (``ID`` bit 4 cleared)     1         3
-``response_read_data_q[5]``      INV and NAND2 (OR)              2         12
-``response_read_data_q[6..9]``   INV and NAND2 (OR)              2         5 each
-``level_done_q[0..4]``           new path, cone of the synthesis \-        12 or 13
-``level_done_enable_q``          new path, cone of the synthesis \-        11
-===============================  ==============================  ========  ==========
+===============================  ================================  ========  ==========
+Changed input                    Join                              Old path  Side path
+===============================  ================================  ========  ==========
+``irq_q``                        INV and NAND2 (OR)                2         5
+``response_read_data_q[4]``      XOR2 (``ID`` bit 4 cleared)       1         3
+``response_read_data_q[5]``      INV and NAND2 (OR)                2         12
+``response_read_data_q[6..9]``   INV and NAND2 (OR)                2         5 each
+``level_done_q[0..4]``           new path, cone of the synthesis   \-        12 or 13
+``level_done_enable_q``          new path, cone of the synthesis   \-        11
+===============================  ================================  ========  ==========
 
 Read data bit 5 takes bit 5 of ``ID``, the new bit of ``IRQ_STATUS`` and
 that of ``IRQ_ENABLE``, whose decodes the layout does not carry. Its side
