@@ -81,7 +81,7 @@ export QT_QPA_PLATFORM = offscreen
 
 .PHONY: floorplan grid place cts route finish views gds image handoff early hold-report hold-shift view-check pin-table \
         signoff-layout check-floorplan check-floorplan-bad check-spares-bad outline clean-pnr FORCE \
-        ci ci-function ci-equiv signoff clock-report clock-balance release-compare release-compare-bad setup-paths control-slack vt-share
+        power-breakdown ci ci-function ci-equiv signoff clock-report clock-balance release-compare release-compare-bad setup-paths control-slack vt-share
 
 # ----------------------------------------------------------------
 # Stage runner
@@ -529,6 +529,22 @@ signoff: handoff
 	$(MAKE) --no-print-directory scan-shift four-state || failed="$$failed netlist-checks"; \
 	$(MAKE) --no-print-directory view-check clock-balance hold-report release-compare || failed="$$failed layout-checks"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+# ----------------------------------------------------------------
+# Power by part
+# ----------------------------------------------------------------
+# The sign-off's per-instance power of each grade divided into the parts
+# that the specification's power table gives.
+MACRO_MW := $(shell sed -n 's/^"*fake[^ =]*"* *= *\([0-9.]*\).*/\1/p' signoff/$(TOP).limits.toml | sort -u)
+
+$(SIGNOFF_OUT)/power_%.rst: scripts/power_breakdown.py FORCE
+	@test "$(words $(MACRO_MW))" = 1 || { echo "power: the limits give macro figures '$(MACRO_MW)', one value expected"; exit 1; }
+	name=$(TOP)$(subst _850,,_$*); \
+	$(PYTHON) scripts/power_breakdown.py --instances $(SIGNOFF_OUT)/$$name/power/instances.tsv \
+	  --report $(SIGNOFF_OUT)/$$name/report.json --macro-mw $(MACRO_MW) \
+	  --title "Power at the workload, $* MHz grade" --rst $@
+
+power-breakdown: $(GRADES:%=$(SIGNOFF_OUT)/power_%.rst)
 
 include tools/checks.mk
 include tools/unit.mk
