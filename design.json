@@ -21,6 +21,7 @@
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_1p_64x256.sv",
     "rtl/clock_gate.sv",
+    "rtl/tie_cell.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv"
   ],

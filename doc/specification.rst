@@ -214,6 +214,7 @@ Module                 Qty   Function
 ``config_registers``   1     Register file, status, counters and interrupt
 ``sram_*``             3     One wrapper per macro type
 ``clock_gate``         \-    Integrated clock gate, test enable on ``scan_en``
+``tie_cell``           4     Library tie cell of a given value, one per revision bit
 ``sync_cell``          \-    Two-stage synchronizer
 ``reset_sync``         2     Three-stage reset synchronizer with test bypass
 =====================  ====  ================================================================

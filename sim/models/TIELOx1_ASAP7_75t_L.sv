@@ -1,0 +1,12 @@
+// ----------------------------------------------------------------
+// TIELOx1_ASAP7_75t_L.sv
+// Behavioural model of the library low tie cell
+// ----------------------------------------------------------------
+
+module TIELOx1_ASAP7_75t_L (
+  output logic  L
+);
+
+  assign L = 1'b0;
+
+endmodule

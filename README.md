@@ -249,7 +249,7 @@ the rest are not checked, or rest on estimates:
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file |
-| `sim/models/` | Behavioural models of the three SRAM macros and the clock gate |
+| `sim/models/` | Behavioural models of the three SRAM macros, the clock gate and the tie cells |
 | `tb/`, `model/`, `tests/cases/` | Testbench, reference model and generated test cases |
 | `tb/unit/`, `tests/unit/` | Unit testbenches and their generated tables |
 | `tests/netlist/` | Scan shift and four-state simulations of the final netlist |
