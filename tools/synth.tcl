@@ -63,6 +63,22 @@ read_rtl -top $top [read_list [setting SYNTH_RTL_LIST]]
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
 
 # ----------------------------------------------------------------
+# Metal-only change points
+# ----------------------------------------------------------------
+
+# The revision tie cells are kept apart from the tool's own ties, and their
+# nets are kept out of constant folding, so that a metal-only change can move
+# a revision bit to a tie cell of the other value. The register file's read
+# selects are kept by their attribute in the RTL.
+set revision_cells [get_cells u_registers.u_revision*.u_cell]
+set revision_nets  [get_nets u_registers.revision*]
+if {[llength $revision_cells] != 4 || [llength $revision_nets] != 4} {
+    error "synth.tcl: expected 4 revision tie cells and nets, found [llength $revision_cells] and [llength $revision_nets]"
+}
+set_dont_touch $revision_cells
+set_dont_touch $revision_nets
+
+# ----------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------
 

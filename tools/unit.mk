@@ -22,7 +22,8 @@ UNIT_SEED      ?= 1
 UNIT_OPTIONS := --timescale 1ns/1ps --threads 1 --build-threads 2 --seed $(UNIT_SEED)
 
 UNIT_SOURCES_config_registers := rtl/zouk_rpn_pkg.sv sim/models/ICGx1_ASAP7_75t_L.sv rtl/clock_gate.sv \
-                                 rtl/config_registers.sv
+                                 sim/models/TIEHIx1_ASAP7_75t_L.sv sim/models/TIELOx1_ASAP7_75t_L.sv \
+                                 rtl/tie_cell.sv rtl/config_registers.sv
 UNIT_SOURCES_score_histogram  := sim/models/ICGx1_ASAP7_75t_L.sv rtl/clock_gate.sv \
                                  sim/models/fakeregfile_128x64.v rtl/sram_2p_128x64.sv rtl/score_histogram.sv
 UNIT_SOURCES_nms_engine       := rtl/zouk_rpn_pkg.sv sim/models/ICGx1_ASAP7_75t_L.sv rtl/clock_gate.sv \
