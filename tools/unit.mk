@@ -5,7 +5,7 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))tools.mk
 
-.PHONY: unit unit-bad unit-force
+.PHONY: unit unit-bad unit-force sram-gate-bad sram-duty
 
 # ----------------------------------------------------------------
 # Inputs
@@ -176,6 +176,65 @@ $(UNIT_FAULT_RESULTS): $(UNIT_DIR)/bad/%/result: unit-force
 	  fi; \
 	fi > $@; cat $@
 
-unit-bad: $(UNIT_FAULT_RESULTS)
+# ----------------------------------------------------------------
+# SRAM clock gate check
+# ----------------------------------------------------------------
+
+# The wrapper bench runs twice. With the gate enabled in the access's
+# cycle it must pass, and with the enable one cycle late (+late) the
+# wrapper's access check must stop it with its message.
+SRAM_GATE_DIR     := $(UNIT_DIR)/sram_gate
+SRAM_GATE_SOURCES := sim/models/ICGx1_ASAP7_75t_L.sv rtl/clock_gate.sv sim/models/fakeram_256x64.v \
+                     rtl/sram_1p_256x64.sv tb/unit/sram_gate_tb.sv
+SRAM_GATE_MESSAGE := chip_enable high while clock_enable is low
+
+$(SRAM_GATE_DIR)/result: unit-force
+	@rm -rf $(@D) && mkdir -p $(@D)/on_time $(@D)/late
+	@printf '%s\n' $(SRAM_GATE_SOURCES) > $(@D)/files.f
+	@{ $(call unit_sim,sram_gate,$(@D)/files.f,,$(@D)/on_time); \
+	  if grep -q "$(SRAM_GATE_MESSAGE)" $(@D)/on_time/sim.log; then \
+	    verdict="FAIL, access check fired, see $(@D)/on_time/sim.log"; fi; \
+	  echo "sram_gate_on_time: $$verdict"; \
+	  $(call unit_sim,sram_gate,$(@D)/files.f,+late,$(@D)/late); \
+	  if [ $$status -eq 0 ] || [ $$status -eq 124 ] || [ "$$last" = "UNIT PASS sram_gate" ]; then \
+	    echo "sram_gate_late: FAIL, the late enable was not caught ($$verdict)"; \
+	  elif ! grep -q "$(SRAM_GATE_MESSAGE)" $(@D)/late/sim.log; then \
+	    echo "sram_gate_late: FAIL, failed without '$(SRAM_GATE_MESSAGE)', see $(@D)/late/sim.log"; \
+	  else \
+	    echo "sram_gate_late: caught in $$took, $$(grep -m1 -F '$(SRAM_GATE_MESSAGE)' $(@D)/late/sim.log)"; \
+	  fi; } > $@; cat $@
+
+sram-gate-bad: $(SRAM_GATE_DIR)/result
+	@if grep -q '^[^ ]*: FAIL' $^; then echo "sram-gate-bad: FAIL"; exit 1; fi
+	@echo "sram-gate-bad: PASS, on-time enable passes and late enable is caught"
+
+unit-bad: $(UNIT_FAULT_RESULTS) $(SRAM_GATE_DIR)/result
 	@if grep -q '^[^ ]*: FAIL' $^; then echo "unit-bad: FAIL, a planted fault was not caught"; exit 1; fi
 	@echo "unit-bad: PASS, all $(words $^) planted faults caught"
+
+# ----------------------------------------------------------------
+# SRAM clock duty
+# ----------------------------------------------------------------
+
+# The top testbench runs one test with a monitor bound into every SRAM
+# wrapper, and the script tables the duty of each gate enable and access.
+SRAM_DUTY_DIR   ?= build/sram_duty
+SRAM_DUTY_TEST  ?= +test=workload +seed=1
+SRAM_DUTY_CELLS := $(SRAM_DUTY_DIR)/cells/asap7_cells.v
+
+$(SRAM_DUTY_CELLS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/cell_models.py --out $@
+
+sram-duty: $(SRAM_DUTY_CELLS)
+	@$(PYTHON) -c 'import json; design = json.load(open("design.json")); \
+	  print("\n".join(design["files"] + design["bench"]["files"]))' > $(SRAM_DUTY_DIR)/design.f
+	@printf '%s\n' $(SRAM_DUTY_CELLS) $(sort $(wildcard sim/models/*.v)) sim/sram_duty.sv \
+	  > $(SRAM_DUTY_DIR)/files.f
+	@cat $(SRAM_DUTY_DIR)/design.f >> $(SRAM_DUTY_DIR)/files.f
+	@timeout $(UNIT_TIMEOUT_S) $(SIM_CMD) sim --timescale 1ns/1ps --threads 1 --build-threads 2 -nospecify \
+	  -f $(SRAM_DUTY_DIR)/files.f --top zouk_rpn_tb $(SRAM_DUTY_TEST) +period_ns=1.176 \
+	  > $(SRAM_DUTY_DIR)/sim.log 2>&1 \
+	  || { tail -n 20 $(SRAM_DUTY_DIR)/sim.log; echo "sram-duty: FAIL, the run failed"; exit 1; }
+	@grep -q '^BENCH PASS' $(SRAM_DUTY_DIR)/sim.log || { echo "sram-duty: FAIL, no BENCH PASS"; exit 1; }
+	@$(PYTHON) scripts/sram_duty.py $(SRAM_DUTY_DIR)/sim.log --rst $(SRAM_DUTY_DIR)/duty.rst
