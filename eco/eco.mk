@@ -430,3 +430,22 @@ eco-metal-leaves: $(METAL_PNR)/10_finish.odb
 eco-metal-masks: $(METAL_PNR)/10_finish.odb
 	$(PYTHON) scripts/mask_compare.py --technology $(METAL_PNR)/eco_metal_lost.json \
 	  --base $(BASE_PNR)/10_finish.def --change $(METAL_PNR)/10_finish.def --rst $(METAL_DIR)/masks.rst
+
+# ----------------------------------------------------------------
+# Metal-only trial
+# ----------------------------------------------------------------
+# The trial patch on the release's routed database, signed off at both
+# grades with the change's own checks. It is not released, so make
+# signoff leaves it out.
+TRIAL_CONFIGS := signoff/$(TOP)_trial_950.toml signoff/$(TOP)_trial.toml
+
+.PHONY: trial
+trial: eco-metal-handoff eco-metal-reference
+	@failed=""; \
+	for config in $(TRIAL_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  $(SIGNOFF) run $$config -j 8 --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
+	done; \
+	$(MAKE) --no-print-directory eco-metal-checks eco-metal-equiv eco-metal-ends eco-metal-masks eco-metal-leaves \
+	  || failed="$$failed own-checks"; \
+	test -z "$$failed" || { echo "trial: failed:$$failed"; exit 1; }
