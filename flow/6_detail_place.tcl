@@ -17,6 +17,25 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
+
+# The revision's tie cells keep their names and nets, so that a metal-only
+# change can set another revision by moving a bit's loads to another tie.
+set revision_ties {}
+foreach inst [$block getInsts] {
+  if {[string match $revision_tie_pattern [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    lappend revision_ties $inst
+  }
+}
+if {[llength $revision_ties] != $revision_tie_count} {
+  error "found [llength $revision_ties] revision tie cells, $revision_tie_count expected"
+}
+
 repair_tie_fanout -separation 2 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
 repair_tie_fanout -separation 2 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
 
@@ -27,6 +46,16 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 connect_supplies
+
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match $revision_tie_pattern [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
+    incr kept
+  }
+}
+if {$kept != $revision_tie_count} {
+  error "tie repair left $kept of the $revision_tie_count revision tie cells"
+}
 
 # ----------------------------------------------------------------
 # Checks

@@ -214,10 +214,13 @@ detailed_placement
 connect_supplies
 
 # ----------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ----------------------------------------------------------------
-# The tree builder puts SRAMs on a macro tree of their own, clocked far
-# ahead of the registers. Their pins come off before the tree.
+# Every macro clock pin hangs on a clock gate of its own in the SRAM
+# wrapper. The tree builder would put the gates on a macro tree clocked
+# far ahead of the registers, and copy them, so their clock pins come off
+# before the tree. Each gate then takes the last place of its SRAM clock
+# chain, beside the macro pin.
 set sram_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -228,8 +231,17 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getName] ni $macro_clock_pins || $net eq "NULL"} {
       continue
     }
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "macro clock pin $pin_name is not driven by a clock gate"
+    }
+    if {[llength [$net getITerms]] != 2} {
+      error "the clock gate of $pin_name drives other pins as well"
+    }
+    set gate [$driver getInst]
     lassign [$iterm getAvgXY] - x y
-    # The buffer stands sram_buffer_inset away from the macro's edge, off
+    # The gate stands sram_buffer_inset away from the macro's edge, off
     # the ends of the rows that stop at the halo, whose rails are fed from
     # one side only.
     set box [[$iterm getInst] getBBox]
@@ -237,15 +249,17 @@ foreach inst [$block getInsts] {
     set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
       [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
     switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-      0 { set x [expr {[$box xMin] - $inset}] }
+      0 { set x [expr {[$box xMin] - $inset - [[$gate getMaster] getWidth]}] }
       1 { set x [expr {[$box xMax] + $inset}] }
       2 { set y [expr {[$box yMin] - $inset}] }
       3 { set y [expr {[$box yMax] + $inset}] }
     }
-    lappend sram_pins [list $iterm $net $x $y]
-    $iterm disconnect
+    lappend sram_pins [list $iterm $gate $x $y]
+    [$gate findITerm CLK] disconnect
+    $net setSigType CLOCK
   }
 }
+puts "sram clock gates: [llength $sram_pins] taken off the tree"
 
 # ----------------------------------------------------------------
 # Tree
@@ -309,20 +323,20 @@ puts "anchor slice gates: $lifted moved one level up the tree"
 # and their inputs have setup to spare. Each SRAM is clocked
 # sram_clock_lead ahead of the registers' mean latency, so that its
 # inputs need few hold buffers and its read data leaves earlier.
-# Hung on the register tree, their buffers loaded one root branch and
+# Hung on the register tree, their chains loaded one root branch and
 # made it 10 ps late, so they get a branch of their own: one buffer
-# beside the root buffer, and from it a chain of two to five buffers to
-# each SRAM pin. Every chain starts with a root buffer cell beside the
-# branch buffer and ends beside the pin, so that the branch's own net
-# stays short and carries the same load whatever the chains become.
-# Each chain takes the length and the cell of its later stages that come
-# nearest to the lead.
+# beside the root buffer, and from it a chain of one to four buffers and
+# the SRAM's clock gate to each SRAM pin. Every chain starts with a root
+# buffer cell beside the branch buffer and ends with the gate beside the
+# pin, so that the branch's own net stays short and carries the same load
+# whatever the chains become. Each chain takes the length, the cell of its
+# middle stages and the gate's drive that come nearest to the lead.
 #
 # The branch buffer hangs behind the root buffer. A second one hangs on
 # the clock pin's net beside it and serves only the chains that cannot
 # reach the lead behind the root buffer, such as those to the kept area
 # macro and the far proposal bank, 130 to 140 um away. Moving every chain
-# there made the near ones five buffers long, and their buffers above
+# there made the near ones five stages long, and their buffers above
 # the histogram macro took the static drop to 2.0%.
 set root_net [clock_root_net clk]
 set root_driver [driver_of $root_net]
@@ -345,12 +359,14 @@ foreach {trunk source} [list root $root_net pin [[$block findBTerm clk] getNet]]
   dict set sram_trunks $trunk [list $buffer $net]
 }
 
-proc build_sram_chain {index iterm x y trunk length cell} {
+# A chain of length stages: length - 1 buffers from the branch toward the
+# pin, then the gate at the pin.
+proc build_sram_chain {index gate x y trunk length cell gate_cell} {
   global block db sram_trunks sram_origins
   set chain {}
   set input [lindex [dict get $sram_trunks $trunk] 1]
   lassign [dict get $sram_origins $trunk] origin_x origin_y
-  for {set stage 1} {$stage <= $length} {incr stage} {
+  for {set stage 1} {$stage < $length} {incr stage} {
     set share [expr {double($stage - 1) / ($length - 1)}]
     set stage_x [expr {round($origin_x + ($x - $origin_x) * $share)}]
     set stage_y [expr {round($origin_y + ($y - $origin_y) * $share)}]
@@ -363,12 +379,15 @@ proc build_sram_chain {index iterm x y trunk length cell} {
     lappend chain $buffer
     set input $output
   }
-  $iterm connect $input
+  $gate swapMaster [$db findMaster $gate_cell]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $input
   return $chain
 }
 
-proc remove_sram_chain {iterm chain} {
-  $iterm disconnect
+proc remove_sram_chain {gate chain} {
+  [$gate findITerm CLK] disconnect
   foreach buffer $chain {
     set output [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
@@ -389,11 +408,11 @@ set_propagated_clock [all_clocks]
 derate_macros
 set register_pins [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]
 
-proc sram_trial {index trunk length cell} {
+proc sram_trial {index trunk length cell gate_cell} {
   global sram_pins sram_chains register_pins sram_clock_lead
-  lassign [lindex $sram_pins $index] iterm net x y
-  remove_sram_chain $iterm [dict get $sram_chains $index]
-  dict set sram_chains $index [build_sram_chain $index $iterm $x $y $trunk $length $cell]
+  lassign [lindex $sram_pins $index] iterm gate x y
+  remove_sram_chain $gate [dict get $sram_chains $index]
+  dict set sram_chains $index [build_sram_chain $index $gate $x $y $trunk $length $cell $gate_cell]
   estimate_parasitics -placement
   set pin [sta::db_to_sta_pin $iterm]
   set target [expr {[clock_mean_arrival $register_pins arrival_max_rise] - $sram_clock_lead}]
@@ -405,8 +424,9 @@ proc sram_trial {index trunk length cell} {
 set sram_chains {}
 set index 0
 foreach entry $sram_pins {
-  lassign $entry iterm net x y
-  dict set sram_chains $index [build_sram_chain $index $iterm $x $y root 3 [lindex $sram_clock_buffers 1]]
+  lassign $entry iterm gate x y
+  dict set sram_chains $index [build_sram_chain $index $gate $x $y root 3 [lindex $sram_clock_buffers 1] \
+    [lindex $sram_clock_gates 0]]
   incr index
 }
 for {set pass 0} {$pass < 2} {incr pass} {
@@ -418,29 +438,41 @@ for {set pass 0} {$pass < 2} {incr pass} {
       }
       foreach length {2 3 4 5} {
         foreach cell $sram_clock_buffers {
-          lassign [sram_trial $index $trunk $length $cell] error early_lead
-          set fits [expr {$error <= $sram_lead_tolerance}]
-          if {$best eq {}} {
-            set better 1
-          } else {
-            lassign $best - - - best_error best_lead best_fits
-            set better [expr {$fits && !$best_fits || $fits && $best_fits && $early_lead > $best_lead \
-              || !$fits && !$best_fits && $error < $best_error}]
+          # A chain of two has no middle stage, so its cell is not tried.
+          if {$length == 2 && $cell ne [lindex $sram_clock_buffers 0]} {
+            continue
           }
-          if {$better} {
-            set best [list $trunk $length $cell $error $early_lead $fits]
+          foreach gate_cell $sram_clock_gates {
+            lassign [sram_trial $index $trunk $length $cell $gate_cell] error early_lead
+            set fits [expr {$error <= $sram_lead_tolerance}]
+            if {$best eq {}} {
+              set better 1
+            } else {
+              lassign $best - - - - best_error best_lead best_fits
+              set better [expr {$fits && !$best_fits || $fits && $best_fits && $early_lead > $best_lead \
+                || !$fits && !$best_fits && $error < $best_error}]
+            }
+            if {$better} {
+              set best [list $trunk $length $cell $gate_cell $error $early_lead $fits]
+            }
           }
         }
       }
     }
-    lassign $best trunk length cell error early_lead
-    sram_trial $index $trunk $length $cell
+    lassign $best trunk length cell gate_cell error early_lead
+    sram_trial $index $trunk $length $cell $gate_cell
     if {$pass == 1} {
       set iterm [lindex $sram_pins $index 0]
-      puts [format "sram clock %s: %s branch, %d buffers of %s, %.1f ps from target, early lead %.1f ps" \
-        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $trunk $length $cell $error $early_lead]
+      puts [format "sram clock %s: %s branch, %d buffers of %s and %s, %.1f ps from target, early lead %.1f ps" \
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $trunk [expr {$length - 1}] $cell $gate_cell \
+        $error $early_lead]
     }
   }
+}
+
+# The gates stay as chosen through repair and the later stages.
+foreach entry $sram_pins {
+  [lindex $entry 1] setDoNotTouch 1
 }
 
 # A branch buffer that no chain took goes.
@@ -526,10 +558,11 @@ proc sinks_behind {net} {
 }
 
 set clock_mean [clock_mean_arrival [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] arrival_max_rise]
+set sram_gates [lmap entry $sram_pins {lindex $entry 1}]
 set balance [open $pnr_dir/7_cts.balance.rpt w]
 puts $balance [format "%-48s %9s %12s %10s" instance registers "latency ps" "vs clk ps"]
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [is_spare $inst]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [is_spare $inst] || $inst in $sram_gates} {
     continue
   }
   set sinks [sinks_behind [[output_iterm $inst] getNet]]

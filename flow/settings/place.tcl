@@ -24,3 +24,10 @@ set place_density          0.62
 set place_pad_left         0
 set place_pad_right        0
 set corner_channel_density 0.5
+
+# ----------------------------------------------------------------
+# Revision
+# ----------------------------------------------------------------
+# Tie cells of the four revision bits of ID, kept through tie repair
+set revision_tie_pattern   *u_revision*.u_cell
+set revision_tie_count     4
