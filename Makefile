@@ -81,7 +81,7 @@ export QT_QPA_PLATFORM = offscreen
 
 .PHONY: floorplan grid place cts route finish views gds image handoff early hold-report hold-shift view-check pin-table \
         signoff-layout check-floorplan check-floorplan-bad check-spares-bad outline clean-pnr FORCE \
-        power-breakdown ci ci-function ci-equiv signoff clock-report clock-balance release-compare release-compare-bad setup-paths control-slack vt-share
+        gate-enables power-breakdown ci ci-function ci-equiv signoff clock-report clock-balance release-compare release-compare-bad setup-paths control-slack vt-share
 
 # ----------------------------------------------------------------
 # Stage runner
@@ -520,15 +520,32 @@ ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare
 # Both grades of the release from the sources, then the own checks on its
 # netlist and database. Every configuration and check runs, and the
 # target fails at the end if any of them failed.
+# RECORD=--record renews the release's rows of runs/signoff.csv.
+RECORD ?=
+
 signoff: handoff
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  $(SIGNOFF) run $$config -j 8 --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
+	  $(SIGNOFF) run $$config -j 8 $(RECORD) --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift four-state || failed="$$failed netlist-checks"; \
 	$(MAKE) --no-print-directory view-check clock-balance hold-report release-compare || failed="$$failed layout-checks"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+# ----------------------------------------------------------------
+# SRAM clock gate enables
+# ----------------------------------------------------------------
+# Setup at SS and hold at FF of each SRAM clock gate's enable, at each
+# grade, on extracted wires
+$(P)/gate_enables_%.rpt: $(P)/10_finish.odb $(FLOW)/gate_enables.tcl
+	CLK_PERIOD_PS=$(PERIOD_$*) CROSSING_PS=$(PERIOD_$*) GATE_SDC=$(SDC_FILE) GATE_SPEF=$(TOP).spef \
+	GATE_OUT=$(abspath $@) $(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(P)/logs/gate_enables_$*.log \
+	  $(FLOW)/gate_enables.tcl > /dev/null || { tail -5 $(P)/logs/gate_enables_$*.log; exit 1; }
+	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/gate_enables_$*.log
+	@cat $@
+
+gate-enables: $(GRADES:%=$(P)/gate_enables_%.rpt)
 
 # ----------------------------------------------------------------
 # Power by part

@@ -97,6 +97,11 @@ foreach inst [$block getInsts] {
       && [lindex [dict get $domains $source] 0] ne $domain} {
     set first_stage 1
   }
+  # A synchronizer of a reset state takes its D through the test bypass
+  # mux, so its first stage goes by name as well.
+  if {[string match $scan_sync_first_stage $name]} {
+    set first_stage 1
+  }
 
   lassign [$inst getLocation] x y
   puts $flop_list [join [list $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $domain $first_stage] "\t"]

@@ -276,47 +276,6 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -max_skew $cts_max_skew -balance_levels {*}$::env(CTS_TOOL_ARGS)
 
 # ----------------------------------------------------------------
-# Anchor slice gates
-# ----------------------------------------------------------------
-# The anchor slice registers take anc_tdata straight from the pins, whose
-# minimum input delay counts from the registers' mean clock arrival. The
-# derated tree below the root then stands against each of them at the
-# fast corner, which cost two hold cells on most data bits. Each gate of
-# the slice, copies included, moves from its leaf net to the net that
-# drives its leaf buffer, so that it takes the place of one buffer level.
-set lifted 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [is_spare $inst]} {
-    continue
-  }
-  set matched 0
-  foreach pattern $port_clock_gates {
-    if {[string match $pattern [$inst getName]]} {
-      set matched 1
-    }
-  }
-  if {!$matched} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set leaf [$clock_pin getNet]
-  set leaf_buffer [[driver_of $leaf] getInst]
-  if {![is_buffer $leaf_buffer]} {
-    error "clock gate [$inst getName] is not behind a leaf buffer"
-  }
-  $clock_pin disconnect
-  $clock_pin connect [[$leaf_buffer findITerm A] getNet]
-  incr lifted
-
-  # A leaf buffer left with no load goes.
-  if {[llength [$leaf getITerms]] == 1} {
-    odb::dbInst_destroy $leaf_buffer
-    odb::dbNet_destroy $leaf
-  }
-}
-puts "anchor slice gates: $lifted moved one level up the tree"
-
-# ----------------------------------------------------------------
 # SRAM clock branch
 # ----------------------------------------------------------------
 # The SRAMs hold their inputs for 50 ps, against a few for a register,
@@ -360,14 +319,21 @@ foreach {trunk source} [list root $root_net pin [[$block findBTerm clk] getNet]]
 }
 
 # A chain of length stages: length - 1 buffers from the branch toward the
-# pin, then the gate at the pin.
+# pin, then the gate at the pin. Ten first stages stacked beside the
+# branch buffer, east of a histogram register file, took the static drop
+# to 2.1%.
 proc build_sram_chain {index gate x y trunk length cell gate_cell} {
   global block db sram_trunks sram_origins
   set chain {}
   set input [lindex [dict get $sram_trunks $trunk] 1]
   lassign [dict get $sram_origins $trunk] origin_x origin_y
+  # The first stages stand sram_first_stage_offset out from the branch
+  # buffer toward their pins, so that they do not stack beside it.
+  set reach [expr {hypot($x - $origin_x, $y - $origin_y)}]
+  set offset [ord::microns_to_dbu $::sram_first_stage_offset]
+  set start [expr {$reach > 0 ? min(0.5, $offset / $reach) : 0.0}]
   for {set stage 1} {$stage < $length} {incr stage} {
-    set share [expr {double($stage - 1) / ($length - 1)}]
+    set share [expr {$start + (1.0 - $start) * ($stage - 1) / ($length - 1)}]
     set stage_x [expr {round($origin_x + ($x - $origin_x) * $share)}]
     set stage_y [expr {round($origin_y + ($y - $origin_y) * $share)}]
     set master [expr {$stage == 1 ? $::cts_root_buffer : $cell}]
@@ -463,7 +429,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     sram_trial $index $trunk $length $cell $gate_cell
     if {$pass == 1} {
       set iterm [lindex $sram_pins $index 0]
-      puts [format "sram clock %s: %s branch, %d buffers of %s and %s, %.1f ps from target, early lead %.1f ps" \
+      puts [format "sram clock %s: %s branch, buffers %d of %s and %s, %.1f ps from target, early lead %.1f ps" \
         [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $trunk [expr {$length - 1}] $cell $gate_cell \
         $error $early_lead]
     }

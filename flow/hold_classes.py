@@ -171,6 +171,13 @@ def classify(design, start, end):
     return "functional, one clock"
 
 
+def sram_key(start, end):
+    """Macro, pin bus and the launching register group of an SRAM input."""
+    macro, pin = instance_of(end)
+    group = re.sub(r"\[\d+\]", "[]", instance_of(start)[0])
+    return macro, re.sub(r"\[\d+\]$", "", pin), re.sub(r"\$_\w+$", "", group)
+
+
 def read_paths(path):
     paths = {}
     with open(path) as handle:
@@ -202,6 +209,7 @@ def main():
 
     endpoints = collections.defaultdict(set)
     hold_cells = collections.Counter()
+    sram = collections.Counter()
     masters = collections.Counter(design.master(name) for name in design.hold)
     for name in sorted(design.hold):
         found = None
@@ -215,6 +223,8 @@ def main():
         else:
             label = classify(design, *found)
             endpoints[label].add(found[1])
+            if label == "SRAM input":
+                sram[sram_key(*found)] += 1
         hold_cells[label] += 1
 
     lines = [f"{'class':40s} {'endpoints':>10s} {'hold cells':>11s}"]
@@ -223,6 +233,10 @@ def main():
     lines.append(f"{'total':40s} {sum(len(v) for v in endpoints.values()):10d} {len(design.hold):11d}")
     lines.append("")
     lines.append("hold cells by master: " + ", ".join(f"{m} {n}" for m, n in sorted(masters.items())))
+    lines.append("")
+    lines.append(f"{'SRAM input hold cells':76s} {'pin':8s} {'cells':>6s}  launched by")
+    for (macro, pin, start), count in sorted(sram.items()):
+        lines.append(f"{macro:76s} {pin:8s} {count:6d}  {start}")
     text = "\n".join(lines)
     print(text)
     if args.out:

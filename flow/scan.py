@@ -112,6 +112,18 @@ def order_chain(members, launch_first):
                     break
         if chain[-1] in stages:
             sys.exit("scan: a chain can only end on a synchronizer's first stage")
+
+    # nor hand over to the lock-up latch from one, since the latch stands
+    # on the other clock
+    if "LOCKUP" in chain:
+        at = chain.index("LOCKUP")
+        if at > 0 and chain[at - 1] in stages:
+            for index in range(at - 2, -1, -1):
+                if chain[index] not in stages:
+                    chain[index], chain[at - 1] = chain[at - 1], chain[index]
+                    break
+        if at > 0 and chain[at - 1] in stages:
+            sys.exit("scan: a chain can only reach its lock-up latch from a synchronizer's first stage")
     return chain
 
 

@@ -29,33 +29,3 @@ zouk_rpn_950,setup_slack_ns,0.05245
 zouk_rpn_950,synth_cells,44682
 zouk_rpn_950,timed_endpoints,39446
 zouk_rpn_950,wire_length_um,289716
-zouk_rpn_metal,bench_nms_excess_cycles,0
-zouk_rpn_metal,bench_pass_stall_cycles,0
-zouk_rpn_metal,cell_area_um2,6781.81
-zouk_rpn_metal,core_area_um2,33732.3
-zouk_rpn_metal,die_area_um2,33732.3
-zouk_rpn_metal,excepted_endpoints,270
-zouk_rpn_metal,exceptions,12
-zouk_rpn_metal,hold_slack_ns,0.007128
-zouk_rpn_metal,max_delays_ns,1.176
-zouk_rpn_metal,period_ns,1.176
-zouk_rpn_metal,power_mw,79.8808
-zouk_rpn_metal,setup_slack_ns,0.176449
-zouk_rpn_metal,synth_cells,44599
-zouk_rpn_metal,timed_endpoints,39470
-zouk_rpn_metal,wire_length_um,293506
-zouk_rpn_metal_950,bench_nms_excess_cycles,0
-zouk_rpn_metal_950,bench_pass_stall_cycles,0
-zouk_rpn_metal_950,cell_area_um2,6781.81
-zouk_rpn_metal_950,core_area_um2,33732.3
-zouk_rpn_metal_950,die_area_um2,33732.3
-zouk_rpn_metal_950,excepted_endpoints,270
-zouk_rpn_metal_950,exceptions,12
-zouk_rpn_metal_950,hold_slack_ns,0.007128
-zouk_rpn_metal_950,max_delays_ns,1.052
-zouk_rpn_metal_950,period_ns,1.052
-zouk_rpn_metal_950,power_mw,83.9104
-zouk_rpn_metal_950,setup_slack_ns,0.052449
-zouk_rpn_metal_950,synth_cells,44599
-zouk_rpn_metal_950,timed_endpoints,39470
-zouk_rpn_metal_950,wire_length_um,293506

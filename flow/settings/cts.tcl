@@ -19,11 +19,11 @@ set sram_lead_tolerance       5.0
 set sram_lead_routed_limit   10.0
 set sram_clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_buffer_inset        6.0
+set sram_first_stage_offset  8.0
 # The kit's ICGx4 and ICGx5 take about 55 ps into a 25 fF macro clock pin
 # at SS, against about 140 ps for an ICGx1.
 set sram_clock_gates         {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set clock_branch_limit       5.0
-set port_clock_gates         {*u_anchor_slice*}
 
 # ----------------------------------------------------------------
 # Port buffers

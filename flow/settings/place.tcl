@@ -16,6 +16,7 @@ set scan_output_inverter   INVx1_ASAP7_75t_R
 set scan_launch_first      pclk
 set scan_async_ports       {rst_n presetn}
 set scan_flop_twins        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
+set scan_sync_first_stage  *_sync.stage1_q*
 
 # ----------------------------------------------------------------
 # Placement
