@@ -530,7 +530,8 @@ signoff: handoff
 	  $(SIGNOFF) run $$config -j 8 $(RECORD) --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift four-state || failed="$$failed netlist-checks"; \
-	$(MAKE) --no-print-directory view-check clock-balance hold-report release-compare || failed="$$failed layout-checks"; \
+	$(MAKE) --no-print-directory view-check clock-balance hold-report gate-enables release-compare || failed="$$failed layout-checks"; \
+	$(MAKE) --no-print-directory power-breakdown || failed="$$failed power-breakdown"; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------
