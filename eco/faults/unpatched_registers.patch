@@ -19,7 +19,7 @@ written by make eco-fault-patch
    logic [4:0]   irq_status_q;
    logic [4:0]   irq_enable_q;
    logic [4:0]   level_done_q;
-@@ -218,17 +217,14 @@
+@@ -220,17 +219,14 @@
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        run_q               <= 1'b0;
@@ -39,7 +39,7 @@ written by make eco-fault-patch
        if (irq_enable_write) begin
          irq_enable_q        <= request_write_data[4:0];
          level_done_enable_q <= request_write_data[5];
-@@ -534,7 +530,7 @@
+@@ -536,7 +532,7 @@
    // AND-OR of every register's select and value
    always_comb begin
      read_value = ({32{read_select_id}}             & id_value)
