@@ -243,6 +243,10 @@ eco-metal-reference: $(METAL_REFERENCE)/$(TOP).v
 METAL_NEW_LAYERS ?= M2-M4
 METAL_KEEP_ABOVE  = $(lastword $(subst -, ,$(METAL_NEW_LAYERS)))
 METAL_MAX_FANOUT := $(shell sed -n 's/^set_max_fanout  *\([0-9]*\).*/\1/p' $(SDC_FILE))
+# Nets that the register file keeps for metal-only changes: read selects
+# and write decodes
+METAL_JOIN_NETS := u_registers.read_select_* u_registers.g_level*.read_select_* u_registers.*_write \
+                   u_registers.*_write_high u_registers.g_level*.level_write
 METAL_BASE_FILES = $(addprefix $(BASE_PNR)/,10_finish.def $(TOP).v spares.json scan_order.json scan_order.tcl)
 
 ifneq ($(abspath $(P)),$(abspath $(METAL_PNR)))
@@ -269,7 +273,8 @@ $(METAL_PNR)/eco_plan.tcl: $(METAL_PNR)/eco_plan.hash
 	  --chains-out $(METAL_PNR)/scan_order.json --liberty $(LIB_DIR)/liberty_ss.txt \
 	  --liberty $(LIB_DIR)/macro_liberty.txt --cells $(LIB_DIR)/cells.tsv --inserted 'scan_out*' \
 	  --spare-prefix $(SPARE_PREFIX) --flavour $(SPARE_FLAVOUR) --flop-kind $(METAL_FLOP):SDFHx1 \
-	  --net-timing $(METAL_PNR)/net_timing.tsv --max-fanout $(METAL_MAX_FANOUT) --tcl $@ --report $(METAL_PNR)/eco_plan.json
+	  --net-timing $(METAL_PNR)/net_timing.tsv --max-fanout $(METAL_MAX_FANOUT) $(METAL_JOIN_NETS:%=--join-net '%') \
+  --tcl $@ --report $(METAL_PNR)/eco_plan.json
 
 eco-metal-plan: $(METAL_PNR)/eco_plan.tcl
 
@@ -280,7 +285,7 @@ eco-metal-plan-bad: $(METAL_PNR)/eco_plan.tcl
 	  --chains-out $(METAL_PNR)/bad/scan_order.json --liberty $(LIB_DIR)/liberty_ss.txt \
 	  --liberty $(LIB_DIR)/macro_liberty.txt --cells $(LIB_DIR)/cells.tsv --inserted 'scan_out*' \
 	  --spare-prefix $(SPARE_PREFIX) --flavour $(SPARE_FLAVOUR) --flop-kind $(METAL_FLOP):SDFHx1 \
-	  --net-timing $(METAL_PNR)/net_timing.tsv --max-fanout $(METAL_MAX_FANOUT) --patterns 2 \
+	  --net-timing $(METAL_PNR)/net_timing.tsv --max-fanout $(METAL_MAX_FANOUT) $(METAL_JOIN_NETS:%=--join-net '%') --patterns 2 \
 	  --tcl $(METAL_PNR)/bad/eco_plan.tcl --report $(METAL_PNR)/bad/eco_plan.json > $(METAL_PNR)/eco_plan_bad.log 2>&1; then \
 	  echo "eco_metal passed an edit chosen on two patterns"; exit 1; fi; \
 	grep -q "differs from the patched synthesis" $(METAL_PNR)/eco_plan_bad.log \
@@ -436,7 +441,7 @@ eco-metal-masks: $(METAL_PNR)/10_finish.odb
 # ----------------------------------------------------------------
 # The trial patch on the release's routed database, signed off at both
 # grades with the change's own checks. It is not released, so make
-# signoff leaves it out.
+# signoff leaves it out. RECORD=--record renews its rows of runs/signoff.csv.
 TRIAL_CONFIGS := signoff/$(TOP)_trial_950.toml signoff/$(TOP)_trial.toml
 
 .PHONY: trial
@@ -444,7 +449,7 @@ trial: eco-metal-handoff eco-metal-reference
 	@failed=""; \
 	for config in $(TRIAL_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  $(SIGNOFF) run $$config -j 8 --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
+	  $(SIGNOFF) run $$config -j 8 $(RECORD) --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
 	done; \
 	$(MAKE) --no-print-directory eco-metal-checks eco-metal-equiv eco-metal-ends eco-metal-masks eco-metal-leaves \
 	  || failed="$$failed own-checks"; \
