@@ -323,3 +323,39 @@ Run r29 is the release run of the layout that fixes them.
      - medium
      - A dead branch that climbs above M4 is cut at its pin end, or at its lowest via where more would shrink a landing, and the rest stays on the driver as a stub.
      - the frozen table of release 1.5, which holds M5 to M9 and V4 to V8, and DRC in its sign-off (run r29)
+
+SRAM clock gating on new base layers
+------------------------------------
+
+Section 13 of the plan, added for release 1.6, was read once against the
+requirements and the rest of the plan, in ordinary operation, at limits
+and mode changes, and against the budgets. Each finding is fixed in the
+plan, and the next table gives the run or test that covers it. The power
+arithmetic, the enable hold at FF, the unchanged drop and every macro
+access of the histogram, the candidate sides, the keep loop and the merge
+were recomputed or worked through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The gate's delay was put at 25 ps with about 30 ps of enable setup. Into a macro clock pin (25 fF) at SS an ICGx4 takes 54 to 59 ps and an ICGx1 about 140 ps, each with 45 to 54 ps of enable setup, so the gate's clock leads the registers by about 105 ps, its enable is due about 862 ps after the launching edge at 950 MHz, and an enable made in logic loses about 50 ps while the SRAM lead is set with the wrong gate delay.
+     - high
+     - Each gate is an ICGx4 or ICGx5 at the end of its SRAM clock chain, chosen with the chain on the kit's figures. Every gate enable comes from flip-flops, at most one gate away, and the specification gives each enable's source and slack.
+     - the enable slack at both grades (``make gate-enables``, worst +510.8 ps at 950 MHz on the layout of run r32), setup in the sign-off at both grades, and ``make clock-balance`` on the SRAM leads with the gates in the chains (run r32)
+   * - G-2
+     - 30% below 79.9 mW is 55.93 mW, so a goal of 56.0 mW passes a 29.9% cut. The 3.7 mW estimate assumed enables equal to the accesses, while gating the kept memories on the NMS phase adds about 2 mW and leaves 0.7 mW at 850 MHz.
+     - medium
+     - The goal at 850 MHz is 55.9 mW. The specification computes the estimate from the chosen enables, and the kept-memory reads take the registered enable ``memory_enable_q``.
+     - ``power_mw`` against both goals in the sign-off at both grades (run r32), the duty of each enable (``make sram-duty``), and the testbench's checks that no access comes with its gate closed and that the exact gates open only with an access
+   * - G-3
+     - A metal-only trial that only moves the revision from 2 to 3 changes a constant. Timing launches nothing from a tie cell, so the trial could not fail on the read path's room, the risk that release 1.5 met.
+     - medium
+     - The trial also adds ``CTRL[1]``, a read-write bit, joined at the kept ``read_select_ctrl`` and written through the ``CTRL`` write decode, and is signed off at both grades.
+     - the trial's sign-off at both grades and its changed endpoints' slack at 950 MHz (``make trial``, run r33)

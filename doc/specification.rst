@@ -288,14 +288,16 @@ copied gates. The SRAM clock pins have branches of their own (section
 The anchor slice takes ``anc_tdata`` straight from the pins, and the
 minimum input delay of 0 counts from the registers' mean clock arrival. At
 the fast corner the whole derated tree below the root stands against each
-slice register, with no common path to credit, so most data bits took two
-hold cells. The slice's clock gates and their copies therefore hang one
-level up the tree, on the net that drives their leaf buffers, and each
-takes the place of one buffer level. Their registers are clocked about 6 ps
-earlier at FF and 14 ps at SS. That takes the port input hold cells from
-412 to about 200 (221 in the layout of release 1.4), and adds about as many
-on the paths out of the slice, whose registers now launch early (run record
-r21 to r26, section 2).
+slice register, with no common path to credit, so most data bits take two
+hold cells. Releases 1.4 and 1.5 therefore hung the slice's clock gates one
+level up the tree, which moved about 200 hold cells from the port inputs to
+the paths out of the slice (run record r21 to r26, section 2). Release 1.6
+leaves the gates on their leaves. On its first layouts the lifted gates and
+their copies put 29 loads on one clock net, over the fanout limit of 24,
+an uncopied gate clocked one slice register 61 ps ahead of the port
+registers' mean, over the port skew limit, and the paths out of the slice
+took about 240 of the 400 to 560 functional hold cells (runs r30 and r31). The port
+inputs take the cells instead (section 15.4).
 
 A row that stops at a macro's halo takes its supply from one side only.
 Every buffer of the clock tree therefore stands at least 6 um off a
@@ -533,6 +535,10 @@ choice behind the root buffer comes within 5 ps. With every chain on it
 the near chains grew to five BUFx12 above the histogram macro (run r22).
 In release 1.4 four chains take the clock pin's branch, every chain comes
 within 5 ps, and the routed leads lie within 42.2 and 56.6 ps.
+
+From release 1.6 each chain ends in the SRAM's clock gate in place of its
+last buffer, and its first stage stands 8 um out from the branch buffer
+toward the pin (section 15.3).
 
 The chains are chosen on placement estimates, and routing moves their
 arrivals by up to 7 ps (histogram 0's read clock came to 43.1 ps on trial
@@ -920,27 +926,29 @@ A change of one to three cells needs about 50 to 150 ps of setup slack at
 its endpoint at 950 MHz, and a new short path may need a spare hold cell at
 FF. ``make control-slack`` gives the slack of every endpoint of the control
 units on the routed layout, at SS on extracted wires. The next table gives
-it for release 1.4 (run r24).
+it for release 1.6 (the layout of run r32), with the worst figure of
+release 1.4 (run r24) in brackets.
 
-=============================================  =========  ==========  ===========  ============  ============
-Unit                                           Endpoints  Worst (ps)  Below 50 ps  Below 100 ps  Below 150 ps
-=============================================  =========  ==========  ===========  ============  ============
-Configuration and status registers, interrupt  1982       200.0       0            0             0
-APB bridge                                     326        152.4       0            0             0
-NMS control                                    3297       54.2        0            11            20
-Merge control and proposal store               2564       62.0        0            49            279
-=============================================  =========  ==========  ===========  ============  ============
+=============================================  =========  ===============  ===========  ============  ============
+Unit                                           Endpoints  Worst (ps)       Below 50 ps  Below 100 ps  Below 150 ps
+=============================================  =========  ===============  ===========  ============  ============
+Configuration and status registers, interrupt  1994       180.5 (200.0)    0            0             0
+APB bridge                                     326        135.2 (152.4)    0            0             1
+NMS control                                    3300       61.4 (54.2)      0            10            22
+Merge control and proposal store               2574       72.0 (62.0)      0            3             77
+=============================================  =========  ===============  ===========  ============  ============
 
 A change of up to three cells can be made at every endpoint of the
-registers, the interrupt and the APB bridge. In the NMS control the
-endpoints under 100 ps are the scaled areas and the candidate area of the
-keep test (``scaled_low_q``, ``scaled_high_q``, ``candidate_area_q``,
-``candidate_scaled_area_q``), which take one cell at most. In the merge
-control the read pointers, remaining counts and in-flight flags
-(``pointer_q``, ``remaining_q``, ``in_flight_q``) lie at 62 to 66 ps and
-take one cell at most, and the proposal record and head registers, at 94
-to 150 ps, take two. Every other control endpoint takes up to three. No
-repair setting was changed to give these endpoints more slack.
+registers and the interrupt, and of up to two at the APB bridge, whose
+worst endpoint lies at 135 ps. In the NMS control the endpoints under 100
+ps are the scaled areas and the candidate area of the keep test
+(``scaled_low_q``, ``scaled_high_q``, ``candidate_area_q``), which take one
+cell at most. In the merge control the proposal head gates' enables lie at
+72 ps and take one cell, and the read pointers, remaining counts, record
+data, read enables and read index (``pointer_q``, ``remaining_q``,
+``proposal_data``, ``read_enable_q``, ``read_index_q``) lie at 101 to 130
+ps and take two. Every other control endpoint takes up to three. No repair
+setting was changed to give these endpoints more slack.
 
 14. Release 1.5: level done interrupts
 ======================================
@@ -1117,3 +1125,143 @@ both modes (+20.4 ps worst, a new flip-flop's input), and on the scan path
 from ``level_done_q[3]``, which takes a scan net alone and no hold cell,
 to its chain neighbour (+7.6 ps, the block's worst hold in the flow's
 timing).
+
+15. Release 1.6: SRAM clock gating
+==================================
+
+Release 1.6 is a new set of base layers. Its sources carry release 1.5's
+function, and every SRAM macro clock pin is gated, so that the block's
+power at the workload falls by at least 30% at both grades (goals of
+58.0 mW at 950 MHz and 55.9 mW at 850 MHz). The pins, the outline, the
+macro places and the spare clusters (grid and contents) are those of
+release 1.4. ``ID`` still reads 0x5a520126 with six lanes.
+
+15.1 Power of release 1.5
+-------------------------
+
+The kit's macro Liberty charges 1.345 pJ on each edge of a macro clock pin
+whatever the enables, and the thirteen clock pins (one on each single-port
+macro, a read and a write clock on each histogram register file) ran on
+every cycle. The sign-off adds a flat 4 mW for each of the eleven macros.
+``make power-breakdown`` divides the sign-off's per-instance power by part.
+The next table gives it for release 1.4's layout, the base layers of
+release 1.5, in its release run r26 (``power_mw`` 83.90 and 79.87 mW;
+release 1.5's own figures in run r29 are 83.92 and 79.89 mW).
+
+==========================  ==========  ==============  ==============
+Part                        Instances   950 MHz (mW)    850 MHz (mW)
+==========================  ==========  ==============  ==============
+Flat macro figure           11          44.00           44.00
+Macro clock pins            13 pins     33.25           29.74
+Macro leakage               11          1.42            1.42
+Clock buffers               265         2.41            2.16
+Flip-flops and latches      9,053       1.81            1.63
+Register clock gates        689         0.50            0.45
+Other standard cells                    0.52            0.47
+Total (``power_mw``)                    83.90           79.87
+==========================  ==========  ==============  ==============
+
+A clock pin costs 2.56 mW at 950 MHz and 2.29 mW at 850 MHz on every
+cycle. The workload enables the candidate banks on 1.7% to 2.6% of its
+cycles, the histogram reads and writes on about 23% and 24%, the kept-box
+and kept-area macros on 13.9% and the proposal banks on 0.3% and 2.1%, so
+nearly all of the 33.25 mW is spent in cycles without an access. The
+figures rest on the kit's macro Liberty and the flat 4 mW, so they are
+estimates, as the power figure was before.
+
+15.2 Gates and enables
+----------------------
+
+Each macro clock pin has a ``clock_gate`` of its own in the SRAM wrapper
+(``u_clock_gate`` of a single-port wrapper, ``u_read_clock_gate`` and
+``u_write_clock_gate`` of the two-port one), with its test enable on
+``scan_en``. The macro's own enable pins stay connected as before, so a
+gate that opens in a cycle without an access changes nothing, and a gate
+may open wider than its accesses but never narrower. Each wrapper checks
+in simulation that no access comes in a cycle whose gate is closed.
+
+The gate's clock pin arrives about 105 ps ahead of the registers at SS (the
+50 ps lead of section 10.1 and the gate's own delay into the 25 fF pin),
+and an ICG wants about 50 ps of enable setup. At 950 MHz the enable is
+therefore due about 862 ps after the launching edge, 50 ps ahead of the
+macro's own enable. Every gate enable comes from flip-flops, with at most
+one gate between them, in the form that the next table gives. The duties
+were measured with ``make sram-duty`` on the workload (24,159 cycles).
+
+=============================  =====  =========================================================  ======  ======
+Macro and clock pin            Pins   Gate enable                                                Access  Enable
+=============================  =====  =========================================================  ======  ======
+Candidate banks, ``clk``       4      ``clock_enable_q`` of the bank: the next cycle's write or  1.7 to  1.7 to
+                                      read, from the write slice and the lane's next state        2.6%    2.6%
+Histogram, ``rclk``            2      ``update_valid`` of the lane's decoder or ``reading`` of   22.5%   23.0%
+                                      the select, one gate
+Histogram, ``wclk``            2      ``own_write_q`` (next cycle's zeroing or update write) or  24.0%   24.0%
+                                      ``rewrite_valid`` of the select, one gate
+Kept boxes and areas, ``clk``  3      ``memory_enable_q``, the registered read or write of the   13.9%   13.9%
+                                      keep loop
+Proposal banks, ``clk``        2      ``keep_valid`` and ``write_bank_q`` or ``read_enable_q``,  0.3%,   0.3%,
+                                      one gate                                                   2.1%    2.1%
+=============================  =====  =========================================================  ======  ======
+
+The histogram read gate is the one enable that is wider than its accesses:
+a read of the row written in the same cycle is left out (section 5.3), but
+the gate opens for it, on 0.45% of cycles. Its enable comes from the
+decoder's and the select's flip-flops, because those hold the read a
+cycle ahead. The kept-memory reads of the NMS loop take the registered form,
+since gating them on the NMS phase (about 40% of cycles) would cost about
+2 mW. The candidate and proposal bank gates and the histogram write gates
+are exact, and the testbench checks that too.
+
+From the enables the macro clock pins take 3.75 mW at 950 MHz (2.56 mW a pin
+times 146.6% of summed duty) and 3.36 mW at 850 MHz, so the estimate is
+83.90 - 33.25 + 3.75 = 54.4 mW at 950 MHz and 79.87 - 29.74 + 3.36 =
+53.5 mW at 850 MHz, before the gates' own power.
+
+15.3 Clock chains
+-----------------
+
+Each gate takes the last place of its SRAM clock chain (section 10.1),
+beside the macro pin, in place of the chain's last buffer. Its clock pin
+comes off the clock before the tree is built, so that the tree builder
+neither copies nor moves it, and the chain is chosen with the gate's
+drive as a third choice besides the length and the buffer cell. An ICGx4
+or ICGx5 takes about 55 ps into a macro clock pin at SS and an ICGx1 about
+140 ps, so the chain tries ICGx4 and ICGx5 only. The gate is kept as
+chosen through repair. ``make clock-balance`` holds every SRAM clock pin at
+the 50 ps lead within 10 ps at SS on extracted wires, and every root branch
+within 5 ps of the mean at FF.
+
+The first stages of the chains stand 8 um out from the branch buffer
+toward their pins. Stacked beside it, ten BUFx12 first stages east of
+histogram 0's register file took the static drop to 2.09% and 2.11% (run
+r30).
+
+15.4 Hold
+---------
+
+``make hold-report`` classes every hold cell by its worst path and lists
+the SRAM input hold cells by macro, pin and launching register.
+
+15.5 Room for metal changes
+---------------------------
+
+The four revision bits of ``ID`` come from four tie cells behind the
+``tie_cell`` wrapper (``u_registers.u_revision0`` to ``u_revision3``,
+TIELO, TIEHI, TIELO, TIELO for revision 2). Synthesis keeps them and their
+nets, and the layout keeps them through tie repair, so a metal-only
+change sets another revision by moving a bit's loads to a tie cell of the
+other value. Every readable register has a read select of its own kept as
+a named net (``u_registers.read_select_<name>`` for the global registers
+and ``u_registers.g_level[l].read_select_<name>`` for each level's), and
+the read data are an AND-OR of selects and values, so a new field joins
+at its register's select.
+
+15.6 Metal-only trial
+---------------------
+
+The trial (``make trial``, patch ``eco/revision_trial.patch``) sets the
+revision to 3 and adds ``CTRL[1]``, a read-write bit with no effect,
+reset 0, written through the ``CTRL`` write decode and joined at
+``read_select_ctrl``. It is made on release 1.6's routed database with the
+metal-only scripts of section 12.5 and signed off at both grades with
+configurations of its own. It is not released.

@@ -464,9 +464,10 @@ cases are those of release 1.2.
 11. Release 1.5 checks
 ======================
 
-Release 1.5's function (specification, section 14) is checked on the
-patched copy of the sources that ``make eco-source`` writes into
-``build/eco/src``. The patch gives the copy's testbench, unit testbench,
+Release 1.5's function (specification, section 14) was checked on the
+patched copy of the sources that ``make eco-source`` wrote into
+``build/eco/src``. From release 1.6 the sources carry it, and the runs of
+section 4 check it with the testbench of release 1.5. The patch gives the copy's testbench, unit testbench,
 model and case generators the release 1.5 behaviour, and the copy's cases
 and unit vectors are written by its own generators. The twelve runs of
 section 4 keep their names. The next table gives where each new check
@@ -510,3 +511,46 @@ netlist with the patched synthesis on 16,384 patterns that the plan did not
 use, with no input differing. The timing of the changed endpoints and the
 leaf nets that the change loads are reports, not checks: the sign-off's
 timing, slew and clock checks judge them.
+
+12. Release 1.6 checks
+======================
+
+Release 1.6 gates every SRAM macro clock pin (specification, section 15).
+The gating changes no data at the ports, so the twelve runs of section 4
+and their expected results stand. The checks that it adds are given in the
+next table, each with the bad input that it was seen to fail on.
+
+=====================================  ======================================  ======================================
+Check                                  What it holds                           Seen to fail on
+=====================================  ======================================  ======================================
+Wrapper assertion, in every run        No access in a cycle whose gate is      ``make sram-gate-bad``: the wrapper
+                                       closed                                  bench with the enable one cycle late
+Exact gates, in every run              Candidate and proposal bank gates and   The mutant that survived run r30
+                                       histogram write gates open only with    (``read_next`` with the slot state
+                                       an access                               stuck at 1): four runs fail
+``make sram-duty``                     Duty of each enable and access on the   An edited log with an enable count
+                                       workload, no enable below its access,   below its access count
+                                       under 1.0 mW of extra power
+``make gate-enables``                  Setup at SS and hold at FF of the 13    Release 1.5's database: a macro clock
+                                       gate enables at both grades             pin with no gate stops it
+``make power-breakdown``               Sign-off power by part, the parts       A truncated instance table: the parts
+                                       summing to ``power_mw``                 miss the figure
+Revision tie cells in synthesis        Four kept cells and nets                The unchanged sources: none found
+=====================================  ======================================  ======================================
+
+Equivalence fails, as it must, on a synthesized netlist whose revision 1 tie
+cell was swapped from TIEHI to TIELO by hand (``apb_prdata[5]`` differs).
+The gates' test enable is on ``scan_en``, so the scan shift simulation
+clocks the macros as before. The read data of a macro are used only in the
+cycle after a read, which was checked by reading the register that takes
+each macro's output (histogram ``read_row``, candidate ``data_q``, NMS
+``row_box_q`` and ``row_area_q``, proposal ``data_q``). The power figure is
+not a check of the testbench: the sign-off's power check judges it against
+the goals.
+
+The exact-gate checks stand in the RTL, behind ``ifndef SYNTHESIS``, since
+the testbench may not reach inside the design. The sign-off's mutants check
+reads the RTL without them, so the mutant above still counts there as a
+survivor (run r32, within the bar: 2 of 2 items passed). It widens a
+candidate bank's gate enable, which changes no port value, only power, and
+no test at the ports can see it. It stays listed.
