@@ -348,7 +348,7 @@ were recomputed or worked through and found sound.
      - The gate's delay was put at 25 ps with about 30 ps of enable setup. Into a macro clock pin (25 fF) at SS an ICGx4 takes 54 to 59 ps and an ICGx1 about 140 ps, each with 45 to 54 ps of enable setup, so the gate's clock leads the registers by about 105 ps, its enable is due about 862 ps after the launching edge at 950 MHz, and an enable made in logic loses about 50 ps while the SRAM lead is set with the wrong gate delay.
      - high
      - Each gate is an ICGx4 or ICGx5 at the end of its SRAM clock chain, chosen with the chain on the kit's figures. Every gate enable comes from flip-flops, at most one gate away, and the specification gives each enable's source and slack.
-     - the enable slack at both grades (``make gate-enables``, worst +510.8 ps at 950 MHz on the layout of run r32), setup in the sign-off at both grades, and ``make clock-balance`` on the SRAM leads with the gates in the chains (run r32)
+     - the enable slack at both grades (``make gate-enables``, worst +481.2 ps at 950 MHz and +605.2 ps at 850 MHz on the layout of run r32), setup in the sign-off at both grades, and ``make clock-balance`` on the SRAM leads with the gates in the chains (run r32)
    * - G-2
      - 30% below 79.9 mW is 55.93 mW, so a goal of 56.0 mW passes a 29.9% cut. The 3.7 mW estimate assumed enables equal to the accesses, while gating the kept memories on the NMS phase adds about 2 mW and leaves 0.7 mW at 850 MHz.
      - medium

@@ -5,19 +5,22 @@ zouk-rpn integration notes
 zouk-rpn is one flat hard block with an L-shaped outline. The cluster's NoC
 router sits in the notch, next to the proposal stream pins. These notes give
 what chip integration must know beyond the interface document. Every figure
-comes from the layout of release 1.4 (run r24), unless another run is
+comes from the layout of release 1.6 (run r32), unless another run is
 named.
 
-Release 1.4 is a new layout of the release 1.3 function that carries spare
-cells for metal-only changes (section 8), signed off at both 950 and 850
-MHz. The parent bins the block at either clock with one abstract, one
-netlist, one SPEF and one pair of timing models, and takes the functional
-SDC of its grade. The pins, pin order, outline and obstructions are those
-of releases 1.0 to 1.3, so the parent keeps its floorplan and routing.
-``make release-compare`` fails on any difference from the abstract of
-release 1.3 kept with the design, and lists every difference of the timing
-models by port. Release 1.1 was an ECO on the layout of release 1.0
-(specification, section 12.4).
+Release 1.6 is a new set of base layers. It carries release 1.5's function,
+the level done interrupts, in the sources, and gates the clock of every SRAM
+macro, which takes the power at the workload from 83.9 to 54.2 mW at 950
+MHz (specification, section 15). It is signed off at both 950 and 850 MHz.
+The parent bins the block at either clock with one abstract, one netlist,
+one SPEF and one pair of timing models, and takes the functional SDC of its
+grade. The pins, pin order, outline and obstructions are those of releases
+1.0 to 1.5, so the parent keeps its floorplan and routing. ``make
+release-compare`` fails on any difference from the abstract of release 1.5
+kept with the design, and lists every difference of the timing models by
+port (section 8). Release 1.5 was a metal-only change of release 1.4, and
+release 1.1 an ECO on the layout of release 1.0 (specification, sections
+14 and 12.4).
 
 The two grades differ only in the ``clk`` period and the crossing bound,
 as the next table shows. The port budgets stay in absolute terms, because
@@ -33,11 +36,11 @@ Functional SDC                   ``func_950.sdc``          ``func_850.sdc``
 Anchor, proposal, interrupt      530, 470 and 590 ps       530, 470 and 590 ps
 APB                              5.0 ns on ``pclk``        5.0 ns on ``pclk``
 Test pins in functional mode     526 ps                    588 ps
-Setup at SS, hold at FF          +52.5 ps, +11.1 ps        +176.5 ps, +11.1 ps
-``clk`` insertion, SS and FF     162.7 to 266.8 ps,        162.7 to 266.8 ps,
-                                 92.8 to 148.9 ps          92.8 to 148.9 ps
-Power at the workload            83.9 mW                   79.9 mW
-Static drop, VDD and VSS         1.02%, 1.06%              0.91%, 0.95%
+Setup at SS, hold at FF          +43.6 ps, +12.5 ps        +167.6 ps, +12.5 ps
+``clk`` insertion, SS and FF     164.6 to 267.8 ps,        164.6 to 267.8 ps,
+                                 90.8 to 150.8 ps          90.8 to 150.8 ps
+Power at the workload            54.2 mW                   53.4 mW
+Static drop, VDD and VSS         0.88%, 1.16%              0.79%, 1.04%
 ===============================  ========================  ========================
 
 1. Views
@@ -187,8 +190,8 @@ hand-off netlist, SPEF and SDC for setup, hold and clock to output at the
 anchor, proposal and APB ports, measured from the clock edge at the block's
 clock pin with the SDC's drivers and loads. In release 1.3 they agreed
 within 2.6 ps at both corners and both grades (``runs/r19_port_timing.rst``),
-and in release 1.4 none of the 1,140 figures differs by more than 5 ps at
-either grade (run r26, ``runs/r26_port_timing.rst``).
+and in releases 1.4 and 1.6 none of the 1,140 figures differs by more than
+5 ps at either grade (runs r26 and r32).
 
 Release 1.2's models asked 23.2 ps (SS) and 12.4 ps (FF) more hold at
 ``anc_tvalid`` than flat timing. The path into ``u_anchor_slice.head_valid_q``
@@ -203,21 +206,24 @@ timed one by one, as the sign-off times them.
 5. Power
 ========
 
-In run r24 the block draws 83.9 mW at the workload of the 950 MHz grade,
-most of it in the eleven macros at 4 mW each, which is about 120 mA into
-VDD and out of VSS at 0.7 V. At 850 MHz it draws 79.9 mW. Each net has 19
-supply pins on M9, 1.6 um wide at a 10.8 um pitch, VSS offset 3.2 um west
-of VDD. The static drop inside the block at 950 MHz, with ideal supplies at
-those pins and every macro at 4 mW, is given in the next table against the
-limit of 2% per rail.
+In run r32 the block draws 54.2 mW at the workload of the 950 MHz grade,
+44 mW of it in the flat 4 mW of each macro, which is about 77 mA into VDD
+and out of VSS at 0.7 V. At 850 MHz it draws 53.4 mW. From release 1.6 the
+macro clocks are gated, so the power follows the workload more closely
+than before: a workload that accesses the memories more often draws up to
+2.56 mW more a macro clock pin at 950 MHz (specification, section 15).
+Each net has 19 supply pins on M9, 1.6 um wide at a 10.8 um pitch, VSS
+offset 3.2 um west of VDD. The static drop inside the block at 950 MHz,
+with ideal supplies at those pins and every macro at 4 mW, is given in the
+next table against the limit of 2% per rail.
 
 ====  ===============  ==========================  ================================
 Rail  Drop in block    Worst place                 Left to the parent of 2% a rail
 ====  ===============  ==========================  ================================
-VDD   1.02% (7.1 mV)   Histogram 0 read register   0.98% (6.9 mV)
-                       at x 88.6, y 32.1 um
-VSS   1.06% (7.4 mV)   Histogram 0 read register   0.94% (6.6 mV)
-                       at x 88.6, y 32.4 um
+VDD   0.88% (6.1 mV)   Beside histogram 0's pins   1.12% (7.9 mV)
+                       at x 88.6, y 38.1 um
+VSS   1.16% (8.1 mV)   Histogram 0 row register    0.84% (5.9 mV)
+                       at x 88.7, y 31.9 um
 ====  ===============  ==========================  ================================
 
 Drops add across the hierarchy, so if the chip holds each rail to 2%, the
@@ -252,9 +258,9 @@ have only an inverted output, so a chain of odd length inverts its data.
 =======  ===========  ===============  ==========
 Chain    Flip-flops   Lock-up latches  Data
 =======  ===========  ===============  ==========
-0        1,121        1                Inverted
-1 to 4   1,121        0                Inverted
-5 to 7   1,120        0                True
+0        1,123        1                Inverted
+1 to 4   1,123        0                Inverted
+5 to 7   1,122        0                True
 =======  ===========  ===============  ==========
 
 Chain 0 holds every pclk flip-flop first and passes one lock-up latch where it
@@ -311,8 +317,46 @@ rising edge                                          change that run beside it
 The ``apb_prdata`` and ``irq`` arcs move by 3.3 ps at most, because the
 change lies behind their output registers.
 
-9. Estimates
-============
+Release 1.6 keeps the spare clusters of release 1.4, grid and contents,
+on its new base layers. It also keeps the four
+revision bits of ``ID`` as tie cells, and every readable register's read
+select and every write decode as named nets, so that a later metal-only
+change can set the revision and add a register field at a kept net. A
+trial on release 1.6's layout (run r33, not released) set revision 3 and
+added a read-write bit in ``CTRL[1]`` with 8 spares, and changed M1 to M4
+and V1 to V3 only.
+
+9. Models against release 1.5
+=============================
+
+Release 1.6 is a new layout, so every port arc of its timing models moves
+against release 1.5's. ``make release-compare`` lists them all by port. The
+ranges of the arcs that move by more than 5 ps are given in the next table
+by port group, with their cause.
+
+=======================================  ==============  ==============  =========================================================
+Ports and arcs                           Slow (ps)       Fast (ps)       Cause
+=======================================  ==============  ==============  =========================================================
+``anc_*`` setup and hold                 6.1 to 77.1     5.2 to 39.7     The anchor slice's gates stand on their leaves again
+                                                                         (specification, section 7), and the inputs take new
+                                                                         hold cells
+``prop_tready`` setup and hold,          5.4 to 52.6     5.1 to 20.5     New placement and clock tree of the merge and its slice
+``prop_*`` clock to output
+``apb_*`` setup, hold, clock to output   5.4 to 68.9     5.5 to 32.9     New placement and pclk tree of the APB bridge
+``irq``, ``anc_tready`` clock to output  13.3 to 21.5    8.7 to 12.3     New placement of their registers
+``rst_n``, ``presetn`` setup             27.5 to 28.7    16.7 to 19.0    New reset synchronizer placement
+``scan_in`` setup and hold,              8.0 to 174.3    8.3 to 84.0     New chain ends and their hold cells; shift mode only
+``scan_out`` clock to output
+``clk``, ``pclk`` period, pulse width,   5.4 to 62.4     16.9 to 20.8    New clock trees
+insertion
+=======================================  ==============  ==============  =========================================================
+
+A parent that timed release 1.5 must time release 1.6 again with its own
+models. The abstract is equal to release 1.5's, so nothing else changes
+(run r32).
+
+10. Estimates
+=============
 
 The SRAM macros have typical Liberty only. Their timing carries a 10% derate
 each way in both corners, so paths through them are estimates, and the

@@ -410,10 +410,15 @@ Release  ``ID``      Change
                      and 850 MHz. A metal-only change of release 1.4 that
                      keeps its base layers, pins, pin order, outline,
                      obstructions and abstract.
+1.6      0x5a52012N  New base layers of the release 1.5 function with every
+                     SRAM clock gated, signed off at 950 and 850 MHz. Ports,
+                     registers, pins, outline, abstract and ``ID`` are those
+                     of release 1.5.
 =======  ==========  ===========================================================
 
-The rest of this document gives release 1.5. Release 1.4 differs from it
-only as section 7.1 says.
+The rest of this document gives releases 1.5 and 1.6, which are alike at
+the ports and registers. Release 1.4 differs from them only as section 7.1
+says.
 
 7.1 Differences of release 1.4
 ------------------------------

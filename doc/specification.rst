@@ -32,7 +32,8 @@ Kept boxes                           128 per level, 512 per frame
 NMS lanes (``NMS_LANES``)            6, from the 6 to 8 accepted (section 11)
 NMS time per candidate               At most ceil(kept / ``NMS_LANES``) + 6 cycles
 Keep to next compare                 At most six cycles
-Memories                             Eleven single- and two-port SRAM macros
+Memories                             Eleven single- and two-port SRAM macros, each clock pin gated
+Power at the workload                54.2 mW at 950 MHz, 53.4 mW at 850 MHz (run r32, section 15)
 Cell library                         ASAP7 approved list, SLVT at most 32% of instances
 ===================================  ====================================================
 
@@ -1188,20 +1189,25 @@ macro's own enable. Every gate enable comes from flip-flops, with at most
 one gate between them, in the form that the next table gives. The duties
 were measured with ``make sram-duty`` on the workload (24,159 cycles).
 
-=============================  =====  =========================================================  ======  ======
-Macro and clock pin            Pins   Gate enable                                                Access  Enable
-=============================  =====  =========================================================  ======  ======
-Candidate banks, ``clk``       4      ``clock_enable_q`` of the bank: the next cycle's write or  1.7 to  1.7 to
-                                      read, from the write slice and the lane's next state        2.6%    2.6%
-Histogram, ``rclk``            2      ``update_valid`` of the lane's decoder or ``reading`` of   22.5%   23.0%
-                                      the select, one gate
-Histogram, ``wclk``            2      ``own_write_q`` (next cycle's zeroing or update write) or  24.0%   24.0%
-                                      ``rewrite_valid`` of the select, one gate
-Kept boxes and areas, ``clk``  3      ``memory_enable_q``, the registered read or write of the   13.9%   13.9%
-                                      keep loop
-Proposal banks, ``clk``        2      ``keep_valid`` and ``write_bank_q`` or ``read_enable_q``,  0.3%,   0.3%,
-                                      one gate                                                   2.1%    2.1%
-=============================  =====  =========================================================  ======  ======
+=============================  =====  ==================================================  =======  =======  =========  =========
+Macro and clock pin            Pins   Gate enable                                         Access   Enable   Setup 950  Setup 850
+=============================  =====  ==================================================  =======  =======  =========  =========
+Candidate banks, ``clk``       4      ``clock_enable_q`` of the bank: the next cycle's    1.7 to   1.7 to   +652.0     +776.0
+                                      write or read, from the write slice and the lane's  2.6%     2.6%
+                                      next state
+Histogram, ``rclk``            2      ``update_valid`` of the lane's decoder or           22.5%    23.0%    +547.3     +671.3
+                                      ``reading`` of the select, one gate
+Histogram, ``wclk``            2      ``own_write_q`` (next cycle's zeroing or update     24.0%    24.0%    +660.6     +784.6
+                                      write) or the select's ``rewrite_valid``, one gate
+Kept boxes and areas, ``clk``  3      ``memory_enable_q``, the registered read or write   13.9%    13.9%    +571.7     +695.7
+                                      of the keep loop
+Proposal banks, ``clk``        2      ``keep_valid`` and ``write_bank_q`` or              0.3%,    0.3%,    +481.2     +605.2
+                                      ``read_enable_q``, one gate                         2.1%     2.1%
+=============================  =====  ==================================================  =======  =======  =========  =========
+
+The setup columns give the worst enable of each group at SS on extracted
+wires (``make gate-enables`` on the layout of run r32, in ps). Hold at FF is
++92.1 ps or more on every enable, because the gate's clock arrives early.
 
 The histogram read gate is the one enable that is wider than its accesses:
 a read of the row written in the same cycle is left out (section 5.3), but
@@ -1217,6 +1223,29 @@ times 146.6% of summed duty) and 3.36 mW at 850 MHz, so the estimate is
 83.90 - 33.25 + 3.75 = 54.4 mW at 950 MHz and 79.87 - 29.74 + 3.36 =
 53.5 mW at 850 MHz, before the gates' own power.
 
+The sign-off of release 1.6 (run r32) measured the power in the next
+table, against the goals of 58.0 and 55.9 mW, 35.4% and 33.2% below
+release 1.5's layout.
+
+==========================  ==========  ==============  ==============
+Part                        Instances   950 MHz (mW)    850 MHz (mW)
+==========================  ==========  ==============  ==============
+Flat macro figure           11          44.00           44.00
+Macro clock pins            13 pins     3.69            3.36
+Macro leakage               11          1.42            1.42
+Clock buffers               259         2.25            2.01
+SRAM clock gates            13          0.03            0.02
+Flip-flops and latches      9,066       1.82            1.64
+Register clock gates        710         0.49            0.44
+Other standard cells                    0.51            0.47
+Total (``power_mw``)                    54.20           53.37
+==========================  ==========  ==============  ==============
+
+The macro clock pins take 3.69 mW against the estimate's 3.75 mW. The
+registers, register clock gates and other cells stay within 0.02 mW of
+release 1.5's, and the clock buffers (259 against 265) take 0.16 mW less. The figure rests on the kit's macro
+Liberty and the flat 4 mW a macro, so it is an estimate.
+
 15.3 Clock chains
 -----------------
 
@@ -1231,6 +1260,11 @@ chosen through repair. ``make clock-balance`` holds every SRAM clock pin at
 the 50 ps lead within 10 ps at SS on extracted wires, and every root branch
 within 5 ps of the mean at FF.
 
+In run r32 every chain ends in an ICGx5 but one kept-box and one proposal
+chain, which end in an ICGx4. The SRAM leads lie within 45.2 and 55.9 ps at
+SS on extracted wires, and the root branches within -1.3 and +1.2 ps of the
+mean at FF.
+
 The first stages of the chains stand 8 um out from the branch buffer
 toward their pins. Stacked beside it, ten BUFx12 first stages east of
 histogram 0's register file took the static drop to 2.09% and 2.11% (run
@@ -1240,7 +1274,37 @@ r30).
 ---------
 
 ``make hold-report`` classes every hold cell by its worst path and lists
-the SRAM input hold cells by macro, pin and launching register.
+the SRAM input hold cells by macro, pin and launching register. The next
+table gives the classes in run r32 against release 1.4 (run r26), whose
+layout release 1.5 kept.
+
+=====================================  =====  =====
+Class                                  1.6    1.4
+=====================================  =====  =====
+Functional, within one clock           143    387
+SRAM input                             353    438
+Port input                             415    221
+Scan hops and scan inputs              39     65
+Total                                  950    1,111
+=====================================  =====  =====
+
+The functional cells fell because the anchor slice's gates stay on their
+leaves (section 7), and the port inputs took cells in their place. Of the
+353 SRAM input cells, 338 stand on write data: 148 from the candidate
+write registers (``g_write[].entry_q``) into three candidate banks, 94
+from the tail boxes (``g_tail[].box_q``) into kept-box macro 1, 84 from
+the tail areas (``g_tail[].area_q``) into the kept-area macro and 12 into
+the proposal banks and a histogram. The other 15 stand at address and
+enable pins, 1 to 5 a macro. Each is a register's
+output through one inverter straight to the macro pin, about 75 ps at FF,
+against the macro's 50 ps hold and 8 ps of uncertainty, while the gate at
+the chain's end gives the macro a lead of only about 27 to 35 ps at FF.
+The clock change therefore left these cells, and they were not repaired at
+their cause: the write data would need a later launch, such as a clock
+gate of their own one level down the tree, or a lead that holds at FF.
+They stay listed. On the first layouts of the gated block the same class
+held 107 to 192 cells (runs r30 and r31), so the count also follows the
+tree's placement.
 
 15.5 Room for metal changes
 ---------------------------
@@ -1265,3 +1329,22 @@ reset 0, written through the ``CTRL`` write decode and joined at
 ``read_select_ctrl``. It is made on release 1.6's routed database with the
 metal-only scripts of section 12.5 and signed off at both grades with
 configurations of its own. It is not released.
+
+The planner moves a tie cell's loads to the nearest net tied to the new
+value when the patch changes the cell, and takes the kept read selects and
+write decodes as join points, bounded by their slack at SS alone. In run
+r33 the revision bit's one load moved to ``u_revision1``'s TIEHI, 2.2 um
+away, with no cell. ``CTRL[1]`` took 8 spares: its new flip-flop's input
+is four cells from ``ctrl_write``, and read data bit 1 joins its old path
+behind the last gate with one XOR2 and a side path of two cells from
+``read_select_ctrl``. The changed endpoints keep the setup at SS in the
+next table, with release 1.6 in brackets. The masks M1 to M4 and V1 to V3
+change, and the frozen table holds M5 to M9 and V4 to V8.
+
+====================================  ================  ================
+Endpoint                              950 MHz (ps)      850 MHz (ps)
+====================================  ================  ================
+``response_read_data_q[1]``           +202.0 (+248.9)   +326.0 (+372.9)
+``mark_q``, the new flip-flop         +397.1            +521.1
+``mark_q``'s scan input               +852.5            +976.5
+====================================  ================  ================

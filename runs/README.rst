@@ -39,6 +39,10 @@ r26    ebab2e7   make signoff, release     +52 (c)    0      +11 (c)    0       
 r27    33900d3   metal-only ECO, 950 (m)   -46 (c)    \-     +11 (c)    0         0            50732  6782    ``r27_level_done.rst``
 r28    9aa03d2   metal-only ECO, both (n)  -47 (c)    \-     +11 (c)    0         0            50732  6782    ``r27_level_done.rst``
 r29    aab74fe   make signoff, 1.5 (o)     +52 (c)    0      +7 (c)     0         0            50732  6782    ``r29_level_done.rst``
+r30    4499204   sign-off, 950 MHz (p)     +44 (c)    0      +12 (c)    0         0            \-     6819    ``r30_sram_gating.rst``
+r31    4499204   sign-off, 950 MHz (q)     +43 (c)    0      +11        0         0            \-     \-      ``r30_sram_gating.rst``
+r32    f1ed0df   make signoff, 1.6 (r)     +44 (c)    0      +12 (c)    0         0            50606  6798    ``r30_sram_gating.rst``
+r33    acb275d   metal-only trial (s)      +44 (c)    0      +12 (c)    0         0            50606  6798    ``r30_sram_gating.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own
@@ -95,3 +99,11 @@ slew and clock slew failed at both, setup at 950 MHz.
 (o) Release 1.4 and release 1.5's change, re-made at its joins, each
 signed off at both grades from a clean checkout, with the change's figures
 recorded.
+(p) The first layout of the gated RTL, signed off at 950 MHz: crossings,
+static drop and the record failed, power 54.3 mW.
+(q) The working tree with the scan and drop fixes, stopped after the
+fanout and port skew failures; slack is the flow's.
+(r) Release 1.6 from a clean checkout, signed off at both grades with the
+figures recorded.
+(s) Revision 3 and ``CTRL[1]`` on release 1.6's layout in metal alone,
+signed off at both grades; the base's slack is given.

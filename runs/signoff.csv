@@ -1,31 +1,61 @@
 name,figure,value
 zouk_rpn,bench_nms_excess_cycles,0
 zouk_rpn,bench_pass_stall_cycles,0
-zouk_rpn,cell_area_um2,6781.81
+zouk_rpn,cell_area_um2,6797.91
 zouk_rpn,core_area_um2,33732.3
 zouk_rpn,die_area_um2,33732.3
 zouk_rpn,excepted_endpoints,270
 zouk_rpn,exceptions,12
-zouk_rpn,hold_slack_ns,0.011109
+zouk_rpn,hold_slack_ns,0.012466
 zouk_rpn,max_delays_ns,1.176
 zouk_rpn,period_ns,1.176
-zouk_rpn,power_mw,79.8738
-zouk_rpn,setup_slack_ns,0.17645
-zouk_rpn,synth_cells,44682
-zouk_rpn,timed_endpoints,39446
-zouk_rpn,wire_length_um,289716
+zouk_rpn,power_mw,53.3654
+zouk_rpn,setup_slack_ns,0.167625
+zouk_rpn,synth_cells,44696
+zouk_rpn,timed_endpoints,39582
+zouk_rpn,wire_length_um,291873
 zouk_rpn_950,bench_nms_excess_cycles,0
 zouk_rpn_950,bench_pass_stall_cycles,0
-zouk_rpn_950,cell_area_um2,6781.81
+zouk_rpn_950,cell_area_um2,6797.91
 zouk_rpn_950,core_area_um2,33732.3
 zouk_rpn_950,die_area_um2,33732.3
 zouk_rpn_950,excepted_endpoints,270
 zouk_rpn_950,exceptions,12
-zouk_rpn_950,hold_slack_ns,0.011109
+zouk_rpn_950,hold_slack_ns,0.012466
 zouk_rpn_950,max_delays_ns,1.052
 zouk_rpn_950,period_ns,1.052
-zouk_rpn_950,power_mw,83.9029
-zouk_rpn_950,setup_slack_ns,0.05245
-zouk_rpn_950,synth_cells,44682
-zouk_rpn_950,timed_endpoints,39446
-zouk_rpn_950,wire_length_um,289716
+zouk_rpn_950,power_mw,54.203
+zouk_rpn_950,setup_slack_ns,0.043626
+zouk_rpn_950,synth_cells,44696
+zouk_rpn_950,timed_endpoints,39582
+zouk_rpn_950,wire_length_um,291873
+zouk_rpn_trial,bench_nms_excess_cycles,0
+zouk_rpn_trial,bench_pass_stall_cycles,0
+zouk_rpn_trial,cell_area_um2,6797.91
+zouk_rpn_trial,core_area_um2,33732.3
+zouk_rpn_trial,die_area_um2,33732.3
+zouk_rpn_trial,excepted_endpoints,270
+zouk_rpn_trial,exceptions,12
+zouk_rpn_trial,hold_slack_ns,0.012466
+zouk_rpn_trial,max_delays_ns,1.176
+zouk_rpn_trial,period_ns,1.176
+zouk_rpn_trial,power_mw,53.3669
+zouk_rpn_trial,setup_slack_ns,0.167625
+zouk_rpn_trial,synth_cells,44714
+zouk_rpn_trial,timed_endpoints,39586
+zouk_rpn_trial,wire_length_um,292059
+zouk_rpn_trial_950,bench_nms_excess_cycles,0
+zouk_rpn_trial_950,bench_pass_stall_cycles,0
+zouk_rpn_trial_950,cell_area_um2,6797.91
+zouk_rpn_trial_950,core_area_um2,33732.3
+zouk_rpn_trial_950,die_area_um2,33732.3
+zouk_rpn_trial_950,excepted_endpoints,270
+zouk_rpn_trial_950,exceptions,12
+zouk_rpn_trial_950,hold_slack_ns,0.012466
+zouk_rpn_trial_950,max_delays_ns,1.052
+zouk_rpn_trial_950,period_ns,1.052
+zouk_rpn_trial_950,power_mw,54.2047
+zouk_rpn_trial_950,setup_slack_ns,0.043625
+zouk_rpn_trial_950,synth_cells,44714
+zouk_rpn_trial_950,timed_endpoints,39586
+zouk_rpn_trial_950,wire_length_um,292059

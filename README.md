@@ -12,148 +12,86 @@ signed off at two speed grades, 950 MHz and 850 MHz, and carries spare
 cells, so that a small change of the control logic can be made in metal
 alone.
 
-![Layout of release 1.4 (run r24): macros by function, spare cells marked, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
+![Layout of release 1.6 (run r32): macros by function, free spare cells marked, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 adds an interrupt as each level's NMS ends, so that software
-can read that level's `NMS_CYCLES` and `RESULT` before the next frame's
-same level writes them again: `IRQ_STATUS[9:5]`, one level done bit per
-level, `IRQ_ENABLE[5]`, which enables all five onto `irq`, and revision 2
-in `ID` (0x5a520126). The interface's section 7.1 and the specification's
-section 14 give the differences from release 1.4. The change is made in
-metal and vias alone on release 1.4's routed database, on its spare cells:
-the patch `eco/level_done.patch` is applied to a copy of the sources, and
-`make eco-metal-handoff` joins 119 spares to the layout. Each changed
-register input keeps its old path and joins it at the register with one or
-two spares and a side path from registers. Legs that would load a driver
-past its share of the slew limit hang on a spare buffer, and the six new
-scan flip-flops stand within 4.4 um of the chain flip-flop whose leaf clock
-they take. No cell is added, removed, moved or resized, and the abstract
-equals release 1.4's. Masks M1 to M4 and V1 to V3 change, and M5 to M9 and
-V4 to V8 are held unchanged by the frozen table.
+Release 1.6 is a new set of base layers. Its sources carry release 1.5's
+function, the level done interrupts, and every one of the thirteen SRAM
+macro clock pins has a clock gate of its own in its SRAM wrapper, so that
+the block's power at the workload falls by a third. Each gate's enable
+comes from flip-flops one cycle ahead of the macro's access (the
+specification's section 15 gives each enable, its source, duty and slack),
+and the wrappers check in simulation that no access comes while a gate is
+closed. In the layout each gate takes the last place of its SRAM clock
+chain, beside the macro pin. The pins, outline, macro places and spare
+clusters are those of release 1.4, and the abstract equals release 1.5's.
+For later metal-only changes the four revision bits of `ID` come from tie
+cells, and every register's read select and write decode is a kept net.
+`ID` still reads 0x5a520126.
 
-Release 1.5 is tag `v1.5`. `make signoff` from a clean checkout of commit
-aab74fe, beside the locked limits (run r29, 135 minutes), built release
-1.4, signed it off, applied the change and signed it off at both grades:
+Release 1.6 is signed off at both grades. `make signoff RECORD=--record`
+from a clean checkout of commit f1ed0df, beside the locked limits (run r32,
+74 minutes), built the layout, signed it off and ran the own checks:
 
-    SIGNOFF PASS zouk_rpn_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS zouk_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS zouk_rpn_metal_950: 30 passed; not applicable: antenna, rebuilt, levels, record
-    SIGNOFF PASS zouk_rpn_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS zouk_rpn_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS zouk_rpn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The own checks passed on release 1.5's netlist and database in the same
-run: the cell audit, the scan shift through all eight chains (1,120 to
-1,125 flip-flops), the four-state simulation from five starts, the view
+The own checks passed on the release's netlist and database in the same
+run: the cell audit, the scan shift through all eight chains (1,122 and
+1,123 flip-flops), the four-state simulation from five starts, the view
 check at both grades (none of 1,140 figures over 5 ps), `make
-clock-balance`, `make hold-report`, the changed endpoints' slack (`make
-eco-metal-ends`), the leaf nets at TT (`make eco-metal-leaves`) and `make
-release-compare`, whose abstract is equal. `make eco-metal-equiv` proved
-the routed netlist equal to the patched RTL. The fast timing model is within
-5 ps of release 1.4's on every arc, and the slow model differs by 16.9 ps on
-`clk`'s minimum period and by 10.9 ps on `prop_tdata[1]` (the integration
-notes' section 8 gives the causes). Run r29 recorded the change's figures in
-`runs/signoff.csv`, and `runs/r29_level_done.rst` gives the edit, the
-masks and the timing, with the first two layouts (runs r27 and r28), which
-failed. The commits after aab74fe add documents and `make eco-metal-masks`
-only, and change no file that the layout reads. CI (`.ci/run`) passed on
-commit 41ddddd in a fresh clone with an empty HOME, in 1,041 s. The targets
-and the measured results of the change are given in the next table, beside
-release 1.4's.
+clock-balance` (SRAM leads 45.2 to 55.9 ps at SS, root branches within
+1.3 ps at FF), `make hold-report`, `make gate-enables` and `make
+release-compare`, whose abstract is equal to release 1.5's. Run r32
+recorded the figures in `runs/signoff.csv`, and `runs/r30_sram_gating.rst`
+gives the runs that led to it, the failed ones too. The commits after
+f1ed0df change the metal-only planner, the documents and the records, and
+no file that the layout reads. CI (`.ci/run`) passed on commit 0c5fa31 in a
+fresh clone with an empty HOME, in 678 s. The targets and measured results
+are given in the next table, beside release 1.5's.
 
-| Target | Required | 1.5, 950 MHz (r29) | 1.5, 850 MHz (r29) | 1.4, 950 MHz (r24) | 1.4, 850 MHz (r24) |
+| Target | Required | 1.6, 950 MHz (r32) | 1.6, 850 MHz (r32) | 1.5, 950 MHz (r29) | 1.5, 850 MHz (r29) |
 |---|---|---|---|---|---|
-| clk, setup at SS | 35 ps uncertainty, 5% OCV, aim +10 ps | +52.4 ps at 1.052 ns | +176.4 ps at 1.176 ns | +52.5 ps | +176.5 ps |
-| Changed endpoints, setup at SS, flow | positive | +25.1 ps, read data bit 5 | +149.1 ps | \- | \- |
-| Hold at FF, both modes | 8 ps uncertainty | +7.1 ps, a new flip-flop's scan path | +7.1 ps | +11.1 ps | +11.1 ps |
-| Data slew at SS | at most 0.32 ns | 0.287 ns, 0 pins over | 0.287 ns, 0 pins over | met | met |
-| Clock slew at TT | at most 60 ps | 32.5 ps, 0 pins over | 32.5 ps, 0 pins over | met | met |
-| Scan shift | 100 MHz, 8 chains within 5% | chains of 1,120 to 1,125, 6 spares on them | same layout | 1,120 and 1,121 | same layout |
-| Static IR drop | at most 2% per rail | 1.02% VDD, 1.06% VSS | 0.91% VDD, 0.95% VSS | 1.02%, 1.06% | 0.91%, 0.95% |
-| Power at the workload | (recorded) | 83.9 mW, clock 2.9 mW, leakage 1.44 mW | 79.9 mW, clock 2.6 mW | 83.9 mW | 79.9 mW |
-| Cells added, removed, moved, resized | none | none, 217 nets rerouted | same layout | \- | \- |
-| Masks changed | M5 to M9, V4 to V8 held | M1 to M4, V1 to V3 | same layout | \- | \- |
-| Placed instances | about 50,000 | 50,732, of them 119 spares in use | same layout | 50,732 | same layout |
+| Power at the workload | at most 58.0 mW (950), 55.9 mW (850) | 54.2 mW, 35.4% below | 53.4 mW, 33.2% below | 83.9 mW | 79.9 mW |
+| Macro clock pins | (specification 15.1) | 3.69 mW | 3.36 mW | 33.25 mW | 29.74 mW |
+| clk, setup at SS | 35 ps uncertainty, 5% OCV, aim +10 ps | +43.6 ps at 1.052 ns | +167.6 ps at 1.176 ns | +52.4 ps | +176.4 ps |
+| Hold at FF, both modes | 8 ps uncertainty | +12.5 ps | +12.5 ps | +7.1 ps | +7.1 ps |
+| SRAM gate enables, setup at SS | positive | +481.2 ps worst | +605.2 ps worst | \- | \- |
+| SRAM clock lead, SS, extracted | 50 ps, within 10 ps | 45.2 to 55.9 ps | same layout | 42.2 to 56.6 ps | same layout |
+| Root branches of clk, FF | each within 5 ps of the mean | -1.3 to +1.2 ps | same layout | -2.3 to +1.3 ps | same layout |
+| Hold cells, functional within one clock | at most 400 | 143 | same layout | 387 | same layout |
+| Hold cells in all | at most 1,350 | 950 (353 at SRAM inputs, 415 at port inputs) | same layout | 1,111 (438, 221) | same layout |
+| Data slew at SS, clock slew at TT | 0.32 ns, 60 ps | 0.250 ns, 26.2 ps | same | 0.287 ns, 32.5 ps | same |
+| Scan shift | 100 MHz, 8 chains within 5% | 1,122 and 1,123 | same layout | 1,120 to 1,125 | same layout |
+| Static IR drop | at most 2% per rail | 0.88% VDD, 1.16% VSS | 0.79% VDD, 1.04% VSS | 1.02%, 1.06% | 0.91%, 0.95% |
+| Pass stall cycles, NMS excess cycles | 0, at most 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Synthesized cells | at most 100,000 | 44,696 | same netlist | 44,682 | same netlist |
+| Placed instances | about 50,000 | 50,606 | same layout | 50,732 | same layout |
+| Cell area without macros | (recorded) | 6,798 um2 | same layout | 6,782 um2 | same layout |
+| Outline | at most 33,733 um2 | 33,732 um2 bounding box, L of release 1.4 | same | same | same |
 | DRC, LVS | clean | pass | pass | pass | pass |
 
-The hand-off of release 1.5 is built into `build/eco/metal/layout` with the
-files of release 1.4's hand-off below. Its netlist, SPEF, GDS, timing models
-and `scan_chains.json` change, and its abstract does not.
+Release 1.5's lead, branch and hold cell figures are those of release
+1.4's layout (runs r24 and r26), which it kept. The power figure rests on
+the kit's macro Liberty and the flat 4 mW a macro that the limits give, so
+it is an estimate, as before.
 
-![Layout of release 1.5 (run r29): the spares that the change uses marked apart from the free ones](runs/zouk_rpn_level_done.png)
+### Metal-only trial
 
-## Release 1.4
+`make trial` makes `eco/revision_trial.patch` on release 1.6's routed
+database with the metal-only scripts: revision 3, set by moving one
+revision bit's load to the neighbouring tie-high cell 2.2 um away, and
+`CTRL[1]`, a read-write bit with no effect, written through the kept
+`ctrl_write` and read through `read_select_ctrl`. It uses 8 spares (one
+scan flip-flop), reroutes 24 nets and changes M1 to M4 and V1 to V3 only.
+At 950 MHz its changed endpoints keep +202.0 ps (read data bit 1, +248.9
+ps before) and +397.1 ps (the new flip-flop). Run r33 signed it off at
+both grades (`SIGNOFF PASS zouk_rpn_trial_950` and `SIGNOFF PASS zouk_rpn_trial`, 30 passed each), and the equivalence of its routed netlist with
+the patched RTL, its scan shift, four-state simulation and view check
+passed. It is not released.
 
-Release 1.4 lays the release 1.3 function out again with 87 clusters of
-spare cells, so that a fix of the configuration and status registers, the
-interrupt, the APB bridge or the NMS and merge control can be made on
-wafers whose base layers are already made. Each cluster holds 17 or 18
-LVT cells (inverters, NAND2, NOR2, AOI22, OAI22, XOR2, a BUFx4, two hold
-cells, a scan flip-flop, a clock gate in every second cluster, and its own
-ties), on a grid of 18 um and of 9 um over the control units. The spares
-cost 1,523 cells and 172.6 um2, 3.0% of the placed instances and 2.5% of
-the cell area, and half a point of utilization within the fixed outline.
-The specification's section 13 derives the contents, the grid and the room
-that each control unit's endpoints leave at 950 MHz, and section 12.5
-specifies the metal-only form of the ECO, whose scripts follow the tag.
-Run r25 tried it once on the release layout, with a new sticky status bit
-that took 16 spares, a spare flip-flop and a spare clock gate among them.
-It signed off at both grades (`SIGNOFF PASS zouk_rpn_metal_950` and
-`zouk_rpn_metal_850`, 30 passed each), with no base layer, pin, outline or
-layer from M7 up changed, and 42 nets rerouted on M2 to M6
-(`runs/r25_metal_trial.rst`). The trial is not released. The RTL, the pins and the abstract are
-those of release 1.3.
-
-The release also hangs the anchor slice's clock gates one level up the
-tree, which takes the port input hold cells from 507 to 221, while about as
-many now stand on the slice's outputs. With the spares the register tree
-came out shorter, so the SRAM clock chains that could not reach their lead
-take a second branch on the clock pin's net, and every clock buffer keeps
-6 um off the macros' sides, where a leaf buffer at a one-sided row end had
-held the static drop at 1.97%. Run record r21 to r26
-(`runs/r21_spares.rst`) gives the runs, the failed ones included.
-
-Release 1.4 is commit ebab2e7 (tag `v1.4`). `make signoff` from a clean
-checkout of ebab2e7, beside the locked limits (run r26, 62 minutes), laid
-the block out with the DEF of run r24 and signed it off under both
-configurations:
-
-    SIGNOFF PASS zouk_rpn_950: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS zouk_rpn: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The cell audit, the scan shift through all eight chains, the four-state
-simulation from five starts, `make clock-balance`, `make hold-report`, the
-view check at both grades (none of 1,140 figures over 5 ps) and
-`make release-compare` passed on r26's final netlist and database. The
-abstract equals release 1.3's in pins, pin order, outline and obstructions.
-Run r24 recorded the figures of the same layout in `runs/signoff.csv`.
-Commits after the tag add the scripts of the metal-only form, the trial
-and documents, and change no file that the layout reads. CI (`.ci/run`)
-passed on the tag in a fresh clone with an empty HOME, in 666 s. The targets and the measured results are given in the next
-table, beside release 1.3's. zouk_rpn is one flat level, so its flat timing
-is the sign-off's own.
-
-| Target | Required | 1.4, 950 MHz (r24) | 1.4, 850 MHz (r24) | 1.3, 950 MHz (r19) | 1.3, 850 MHz (r19) |
-|---|---|---|---|---|---|
-| clk, setup at SS | 35 ps uncertainty, 5% OCV, aim +10 ps | +52.5 ps at 1.052 ns | +176.5 ps at 1.176 ns | +26.9 ps | +150.9 ps |
-| Hold at FF, both modes | 8 ps uncertainty | +11.1 ps | +11.1 ps | +11.4 ps | +11.4 ps |
-| pclk | 100 MHz, asynchronous | met, crossings bounded at 1.052 ns | met, bounded at 1.176 ns | met | met |
-| Anchor, proposal, APB, interrupt | 530 ps, 470 ps, 5.0 ns, 590 ps | met | met | met | met |
-| Scan shift | 100 MHz, 8 chains within 5% | chains of 1,120 and 1,121, spares on none | same layout | 1,120 and 1,121 | same layout |
-| Root branches of clk, FF, extracted | each within 5 ps of the clk mean | -2.3 to +1.3 ps | same layout | -1.5 to +1.5 ps | same layout |
-| SRAM clock lead, SS, extracted | 50 ps, within 10 ps routed | 42.2 to 56.6 ps | same layout | 44.7 to 56.6 ps | same layout |
-| Hold cells, functional within one clock | at most 400 | 387 | same layout | 133 | same layout |
-| Hold cells in all | at most 1,350 | 1,111 (221 at port inputs) | same layout | 978 (507 at port inputs) | same layout |
-| SLVT share | at most 32%, no SLVT sequential cell | 3.98%, none | same layout | 3.58%, none | same layout |
-| Static IR drop | at most 2% per rail | 1.02% VDD, 1.06% VSS | 0.91% VDD, 0.95% VSS | 0.94%, 0.90% | 0.84%, 0.81% |
-| Power at the workload | (recorded) | 83.9 mW, clock 2.9 mW, leakage 1.44 mW | 79.9 mW, clock 2.6 mW | 83.8 mW, clock 2.8 mW, leakage 1.44 mW | 79.8 mW |
-| Pass stall cycles, NMS excess cycles | 0, at most 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Synthesized cells | at most 100,000 | 44,682 | same netlist | 44,682 | same netlist |
-| Placed instances | about 50,000 | 50,732, of them 1,523 spares | same layout | 49,207 | same layout |
-| Cell area without macros | (recorded) | 6,782 um2, of it 172.6 um2 spares | same layout | 6,636 um2 | same layout |
-| Utilization over the L | 52% at the start | 55.85% | same layout | 55.35% | same layout |
-| Outline | at most 33,733 um2 | 33,732 um2 bounding box, 29,050 um2 of L | same | same | same |
-| DRC, LVS | clean | pass (r26) | pass (r26) | pass | pass |
+## Hand-off
 
 `make handoff` builds the hand-off into `build/layout`:
 
@@ -172,32 +110,44 @@ is the sign-off's own.
 grades side by side, pins, clock insertion, port budgets, power and drop per
 rail, routing in the notch, test and the spare cells.
 
-## Releases 1.3, 1.2, 1.1 and 1.0
+## Releases
 
-| Release | Tag | Commit | Signed off by | Change |
-|---|---|---|---|---|
-| 1.3 | `v1.3` | 18f62ce | runs r19 and r20 | 950 MHz grade of the release 1.2 function, signed off at 950 and 850 MHz |
-| 1.2 | `v1.2` | 8bf318c | runs r16 and r17 | New layout of the release 1.1 function: SRAM clock branch, copied clock gates, shift hold fixed at the cause |
-| 1.1 | `v1.1` | 5eb41cd | run r14 | Write to a read-only register ends with an error, `ID[7:4]` holds the revision; an ECO on release 1.0's layout |
-| 1.0 | `v1.0` | de8fc44 | runs r12 and r14 | First release |
+A checkout of main holds no tags, so each release is named by its commit
+in the next table.
 
-A tag's layout and hand-off are rebuilt by `make handoff` in a checkout of
-the tag placed beside the locked limits (at `v1.1`, `make eco-handoff` as
-well, for the ECO). Its `make signoff` compares it with the locked limits
-of its own time, so beside a later lock its lock item fails, while the
-other checks run. The abstracts and timing models of releases 1.1 to 1.3
-are kept in `releases/` for `make release-compare`.
+| Release | Commit | Signed off by | Change |
+|---|---|---|---|
+| 1.6 | f1ed0df | run r32 | New base layers: release 1.5's function in the sources, every SRAM clock gated (54.2 mW at 950 MHz), revision ties and kept read selects and write decodes |
+| 1.5 | layout of aab74fe, documents of f4681e3 | run r29 | Level done interrupts, made in metal alone on release 1.4's layout with 119 spares (`runs/r29_level_done.rst`) |
+| 1.4 | ebab2e7 | runs r24 and r26 | Release 1.3's function laid out again with 1,523 spare cells in 87 clusters (`runs/r21_spares.rst`) |
+| 1.3 | 18f62ce | runs r19 and r20 | 950 MHz grade of the release 1.2 function, signed off at 950 and 850 MHz |
+| 1.2 | 8bf318c | runs r16 and r17 | New layout of the release 1.1 function: SRAM clock branch, copied clock gates, shift hold fixed at the cause |
+| 1.1 | 5eb41cd | run r14 | Write to a read-only register ends with an error, `ID[7:4]` holds the revision; an ECO on release 1.0's layout |
+| 1.0 | de8fc44 | runs r12 and r14 | First release |
+
+A release's layout and hand-off are rebuilt by `make handoff` in a checkout
+of its commit placed beside the locked limits (release 1.5 by `make
+eco-metal-handoff` in a checkout of aab74fe, and release 1.1 by `make
+eco-handoff`). Its `make signoff` compares it with the locked limits of its
+own time, so beside a later lock its lock item fails, while the other checks
+run. The abstracts and timing models of releases 1.1 to 1.5 are kept in
+`releases/` for `make release-compare`.
 
 ## Open and unchecked
 
-Release 1.5 is signed off at both grades, with these left as they are
-(`runs/r29_level_done.rst`, section 6): hold at FF is +7.1 ps, against
-+11.1 ps in release 1.4, on the scan path from a new flip-flop to its chain
-neighbour, which takes no hold cell; the old paths of the changed endpoints
-lose 87 to 175 ps for one or two cells; spares are chosen nearest the middle
-of their pins, not by each cell's worst leg; two arcs of the slow model move
-by more than 5 ps; and the metal-only plan takes about 15 minutes. These and
-the rest are not checked, or rest on estimates:
+Release 1.6 is signed off at both grades, with these left as they are:
+the 353 SRAM input hold cells were traced by macro, pin and launching
+register (specification, section 15.4), but not repaired at their cause,
+register outputs through one inverter straight into the macros' write data
+against 50 ps of macro hold; the mutant that widens a candidate bank's gate
+enable survives the sign-off's mutants check (within its bar), because it
+changes only power, and the RTL's own check that catches it in the
+testbench is left out of that check (`doc/verification.rst`, section 12);
+the histogram read gate's enable comes from the decoders' and the select's
+flip-flops through one gate, and opens on 0.45% of cycles without a read;
+every port arc of the timing models moves against release 1.5, as with any
+new layout (the integration notes' section 9). These and the rest are not
+checked, or rest on estimates:
 
 - The SRAM macros have typical-only Liberty with a 10% derate, and their
   power is a flat 4 mW each, so timing through them, the power figure and
@@ -218,27 +168,27 @@ the rest are not checked, or rest on estimates:
 - The flow times the final layout with the router's extraction, which reads
   setup 7.3 to 26.0 ps below the sign-off's. Its margins take the smallest
   of these, measured on release 1.2's layout only.
-- The anchor slice's gates moved up the tree take the port input hold cells
-  from 507 to 221, but about as many cells now stand on the paths out of
-  the slice. The cause, a zero minimum input delay counted from the mean
-  clock arrival with no common clock path to credit, stays. Functional hold
-  cells within one clock are 387 against a target of 400.
-- The SRAM input hold cells rose from 279 to 438 with the new layout, and
-  that was not traced beyond the SRAM chains.
-- The merge control's pointers and counters and the NMS keep test's areas
-  leave 54 to 66 ps at 950 MHz, enough for one spare cell only. No repair
-  setting was tried to give them more.
+- The anchor slice takes `anc_tdata` straight from the pins, whose minimum
+  input delay of 0 counts from the registers' mean clock arrival with no
+  common clock path to credit, so the port inputs take 415 hold cells. The
+  cause stays.
+- The NMS keep test's areas and the proposal head gates leave 61 to 79 ps
+  at 950 MHz, enough for one spare cell only (specification, section 13.5).
+  No repair setting was tried to give them more.
+- No parent was timed with release 1.6's models.
+- The power follows the workload's memory accesses from release 1.6 on; only
+  the sign-off's workload was measured.
 - The spare legs are sampled distances to a cluster's middle, not routed
   lengths.
-- Every port's timing moved, as expected of a new layout, and no parent was
-  timed with the new models.
 - The ECO scripts' own failing-input checks (`make eco-plan-bad`,
   `make eco-metal-plan-bad`) need a pending change, so they run with the
   next ECO and not in CI.
-- The metal-only form was tried on r25's change and on release 1.5's (runs
-  r27, r28). A new flip-flop clocked by an existing gate or by a spare
-  clock gate in the same change as others was not tried. Legs reach 139.6
-  um in r28, against a pitch of 18 um.
+- The metal-only form was tried on r25's change, on release 1.5's (runs
+  r27 to r29) and on release 1.6's trial (run r33). A new flip-flop clocked
+  by a spare clock gate in the same change as others was not tried. The
+  plan takes about 15 minutes. Release 1.5's change left its scan path at
+  +7.1 ps of hold, and its old paths lost 87 to 175 ps for one or two
+  cells.
 - The equivalence of a routed netlist now runs as three chained proofs, the
   last of which takes the tree's copies of a clock gate to power up like
   the gate.
@@ -249,15 +199,15 @@ the rest are not checked, or rest on estimates:
 |---|---|
 | `doc/` | Specification, interface, integration notes, design review, verification plan |
 | `rtl/` | SystemVerilog, one module per file |
-| `sim/models/` | Behavioural models of the three SRAM macros, the clock gate and the tie cells |
+| `sim/`, `sim/models/` | Behavioural models of the three SRAM macros, the clock gate and the tie cells, and the SRAM duty monitor |
 | `tb/`, `model/`, `tests/cases/` | Testbench, reference model and generated test cases |
 | `tb/unit/`, `tests/unit/` | Unit testbenches and their generated tables |
 | `tests/netlist/` | Scan shift and four-state simulations of the final netlist |
 | `constraints/` | SDC for the functional mode of both grades and the scan shift mode |
 | `scripts/` | Approved library, cell audit, floorplan and spare grid check, scan trace, view, pin and control slack tables |
 | `flow/` | Layout stages, the spare stage, the routed repair stages, the ECO stages, their settings and reports |
-| `eco/` | The ECO's edit scripts and make rules, in its full and its metal-only form, and the release 1.5 patch |
-| `releases/` | Abstract and timing models of releases 1.1 to 1.4, for the comparison |
+| `eco/` | The ECO's edit scripts and make rules, in its full and its metal-only form, and the trial patch of release 1.6 with its fault |
+| `releases/` | Abstract and timing models of releases 1.1 to 1.5, for the comparison |
 | `tools/` | Tool commands, synthesis script and their versions |
 | `signoff/` | Sign-off configurations and the locked limits of both grades |
 | `runs/` | Run table, run records, recorded figures and report excerpts |
@@ -272,16 +222,18 @@ counts as signed off.
 
     make ci          # function checks, unit tests, placement, equivalence, early sign-off at both grades (the CI entry)
     make handoff     # every hand-off view under build/layout, laid out at GRADE (default 950)
-    make signoff     # release 1.4 signed off at both grades, then the release 1.5 change, its sign-off at both grades and the own checks
+    make signoff     # the release signed off at both grades, then the own checks (RECORD=--record renews runs/signoff.csv)
     make scan-shift four-state   # the own netlist simulations
     make clock-balance hold-report   # root branch balance and SRAM leads, hold cells by cause
     make setup-paths vt-share        # setup endpoints by unit and class (PATHS_BOUND, PATHS_STAGE), SLVT share by stage
-    make release-compare             # abstract and timing models against release 1.4
+    make release-compare             # abstract and timing models against release 1.5
+    make gate-enables power-breakdown sram-duty   # SRAM gate enable slack, sign-off power by part, enable and access duty on the workload
     make control-slack check-spares-bad   # control units' endpoint slack, spare grid check on its bad case
     make view-check pin-table        # views read back in fresh sessions at both grades, and the pin table
     make hold-shift clock-report     # estimate losses, clock insertion
-    make unit unit-bad checks-bad audit-selftest check-floorplan-bad release-compare-bad   # own checks and their planted faults
+    make unit unit-bad sram-gate-bad checks-bad audit-selftest check-floorplan-bad release-compare-bad   # own checks and their planted faults
     make eco-handoff eco-checks eco-compare ECO_SYNTH=DIR   # a later change as an ECO (specification, section 12)
-    make eco-metal-handoff eco-metal-checks eco-metal-own eco-metal-equiv eco-metal-ends   # the release 1.5 change on the spares, in metal alone (ECO_PATCH for another)
+    make trial       # the metal-only trial on the spares, signed off at both grades with its own checks (ECO_PATCH for another change)
+    make eco-metal-handoff eco-metal-checks eco-metal-equiv eco-metal-ends eco-metal-masks   # its steps
 
-`.ci/run` runs `make ci`, which also runs the release 1.5 copy's bench, coverage, mutants and unit benches (`make eco-function`).
+`.ci/run` runs `make ci`. `make eco-function` runs the trial copy's bench, coverage, mutants and unit benches, outside CI.
