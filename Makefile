@@ -24,6 +24,23 @@ export CLK_PERIOD_PS := $(PERIOD_$(GRADE))
 export CROSSING_PS   := $(PERIOD_$(GRADE))
 GRADE_LINE   := CLK_PERIOD_PS=$(CLK_PERIOD_PS) CROSSING_PS=$(CROSSING_PS)
 
+# ----------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------
+# The block and its compact derivative are two floorplans of one netlist.
+# Each has its own settings folder, build folders and sign-off
+# configurations.
+FLOORPLAN    ?= block
+FLOORPLANS   := block compact
+SUFFIX_block   :=
+SUFFIX_compact := _compact
+
+ifeq ($(filter $(FLOORPLAN),$(FLOORPLANS)),)
+$(error FLOORPLAN must be one of $(FLOORPLANS))
+endif
+export FLOORPLAN
+FP           := $(SUFFIX_$(FLOORPLAN))
+
 FRONTEND_MK  ?= scripts/frontend.mk
 
 ifeq ($(wildcard $(TOOLS_MK)),)
@@ -50,22 +67,23 @@ THREADS      := 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 LIB_DIR      ?= build/lib
-HANDOFF      ?= build/layout
+HANDOFF      ?= build/layout$(FP)
 VIEW_SDC     ?= constraints/func.sdc
 SHIFT_SDC    ?= constraints/shift.sdc
-SIGNOFF_CONFIG ?= signoff/$(TOP)_950.toml
-SIGNOFF_CONFIGS := $(GRADES:%=signoff/$(TOP)_%.toml)
+CONFIG_NAME  := $(TOP)$(FP)
+SIGNOFF_CONFIG ?= signoff/$(CONFIG_NAME)_950.toml
+SIGNOFF_CONFIGS := $(GRADES:%=signoff/$(CONFIG_NAME)_%.toml)
 SIGNOFF_CONFIGS := $(subst _850.toml,.toml,$(SIGNOFF_CONFIGS))
 SIGNOFF_OUT  ?= build/signoff
 SPARE_PREFIX := $(shell sed -n "s/^set spare_prefix *//p" flow/settings/spares.tcl)
 NETLIST      ?= build/synth/$(TOP).v
 SDC_FILE     ?= constraints/func.sdc
-PNR_DIR      ?= build/pnr
+PNR_DIR      ?= build/pnr$(FP)
 FRONTEND     ?= lib synth
 
 LIB_LISTS     = $(addprefix $(LIB_DIR)/,lef.txt liberty_ss.txt liberty_ff.txt macro_liberty.txt)
 FLOW         := flow
-SETTINGS     := $(sort $(wildcard $(FLOW)/settings/*.tcl))
+SETTINGS     := $(sort $(wildcard $(FLOW)/settings/*.tcl)) $(sort $(wildcard $(FLOW)/settings/$(FLOORPLAN)/*.tcl))
 COMMON       := $(FLOW)/common.tcl $(FLOW)/layer_rc.tcl $(FLOW)/checks.tcl $(SETTINGS) $(PNR_TIMER_TCL)
 P            := $(PNR_DIR)
 
@@ -202,10 +220,14 @@ check-floorplan:
 # Outline from the synthesized netlist
 # ----------------------------------------------------------------
 # Run by hand at the first synthesis only. The result is committed and
-# the layout never recomputes it.
+# the layout never recomputes it. The derivative is sized from the block's
+# frozen outline.
+OUTLINE_FROM_block   = --netlist $(NETLIST)
+OUTLINE_FROM_compact = --derive-from $(FLOW)/settings/block/outline.tcl
+
 outline: $(FRONTEND)
-	$(PYTHON) $(FLOW)/outline.py --netlist $(NETLIST) --lib-dir $(LIB_DIR) \
-	  --write $(FLOW)/settings/outline.tcl
+	$(PYTHON) $(FLOW)/outline.py $(OUTLINE_FROM_$(FLOORPLAN)) --lib-dir $(LIB_DIR) \
+	  --write $(FLOW)/settings/$(FLOORPLAN)/outline.tcl
 
 # ----------------------------------------------------------------
 # Hand-off views
@@ -216,7 +238,7 @@ $(P)/$(TOP).gds: $(P)/10_finish.odb $(FLOW)/merge_gds.py
 	@tail -1 $(P)/logs/merge_gds.log
 
 $(P)/$(TOP).png $(P)/$(TOP)_density.png &: $(P)/10_finish.odb $(FLOW)/draw.tcl $(FLOW)/draw_view.tcl \
-    $(FLOW)/settings/common.tcl $(FLOW)/settings/floorplan.tcl $(FLOW)/settings/spares.tcl
+    $(SETTINGS)
 	$(DRAW) -exit -no_init -threads $(THREADS) $(FLOW)/draw.tcl > $(P)/logs/draw.log 2>&1 \
 	  || { tail -5 $(P)/logs/draw.log; exit 1; }
 
@@ -553,16 +575,16 @@ gate-enables: $(GRADES:%=$(P)/gate_enables_%.rpt)
 # ----------------------------------------------------------------
 # The sign-off's per-instance power of each grade divided into the parts
 # that the specification's power table gives.
-MACRO_MW := $(shell sed -n 's/^"*fake[^ =]*"* *= *\([0-9.]*\).*/\1/p' signoff/$(TOP).limits.toml | sort -u)
+MACRO_MW := $(shell sed -n 's/^"*fake[^ =]*"* *= *\([0-9.]*\).*/\1/p' signoff/$(CONFIG_NAME).limits.toml | sort -u)
 
-$(SIGNOFF_OUT)/power_%.rst: scripts/power_breakdown.py FORCE
+$(SIGNOFF_OUT)/power$(FP)_%.rst: scripts/power_breakdown.py FORCE
 	@test "$(words $(MACRO_MW))" = 1 || { echo "power: the limits give macro figures '$(MACRO_MW)', one value expected"; exit 1; }
-	name=$(TOP)$(subst _850,,_$*); \
+	name=$(CONFIG_NAME)$(subst _850,,_$*); \
 	$(PYTHON) scripts/power_breakdown.py --instances $(SIGNOFF_OUT)/$$name/power/instances.tsv \
 	  --report $(SIGNOFF_OUT)/$$name/report.json --macro-mw $(MACRO_MW) \
 	  --title "Power at the workload, $* MHz grade" --rst $@
 
-power-breakdown: $(GRADES:%=$(SIGNOFF_OUT)/power_%.rst)
+power-breakdown: $(GRADES:%=$(SIGNOFF_OUT)/power$(FP)_%.rst)
 
 include tools/checks.mk
 include tools/unit.mk

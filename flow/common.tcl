@@ -7,7 +7,13 @@ set flow_dir $::env(FLOW_DIR)
 set lib_dir  $::env(LIB_DIR)
 set pnr_dir  $::env(PNR_DIR)
 
-foreach settings_file [lsort [glob $flow_dir/settings/*.tcl]] {
+# The floorplan's own folder follows the shared settings.
+set floorplan_name [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "block"}]
+if {![file isdirectory $flow_dir/settings/$floorplan_name]} {
+  error "no settings folder for floorplan $floorplan_name"
+}
+foreach settings_file [concat [lsort [glob $flow_dir/settings/*.tcl]] \
+                              [lsort [glob $flow_dir/settings/$floorplan_name/*.tcl]]] {
   source $settings_file
 }
 set_thread_count $thread_count

@@ -84,23 +84,35 @@ def macro_slots(values, width, height, notch_x, notch_y):
 
     # histogram pair in the south centre, pins facing each other
     hist_w, hist_h = MACRO_SIZES["fakeregfile_128x64"]
-    centre = values["histogram_centre"] * width
+    bank_w, bank_h = MACRO_SIZES["fakeram_256x64"]
+    prop_x = round(width - bank_w, 3)
     hist_y = snap_up(values["histogram_lift"], grid_y)
-    left_x = snap_down(centre - values["histogram_gap"] / 2 - hist_w, grid_x)
-    right_x = snap_up(centre + values["histogram_gap"] / 2, grid_x)
+
+    def columns_from(centre):
+        left_x = snap_down(centre - values["histogram_gap"] / 2 - hist_w, grid_x)
+        right_x = snap_up(centre + values["histogram_gap"] / 2, grid_x)
+        cand_left = snap_up(right_x + hist_w + strip, grid_x)
+        cand_right = snap_up(cand_left + bank_w + values["candidate_gap"], grid_x)
+        return left_x, right_x, cand_left, cand_right
+
+    # The pair moves west one placement step at a time until both candidate
+    # columns and a full strip fit west of the proposal column.
+    centre = values["histogram_centre"] * width
+    left_x, right_x, cand_left, cand_right = columns_from(centre)
+    while cand_right + bank_w + strip > prop_x + 1e-6:
+        centre -= grid_x
+        if centre < box_w + values["lane_column_width"]:
+            sys.exit("floorplan: the candidate and proposal columns do not fit east of the histogram pair")
+        left_x, right_x, cand_left, cand_right = columns_from(centre)
     add("histogram", left_x, hist_y, "MY", "fakeregfile_128x64")
     add("histogram", right_x, hist_y, "R0", "fakeregfile_128x64")
 
     # proposal banks on the east edge under the notch, pins west
-    bank_w, bank_h = MACRO_SIZES["fakeram_256x64"]
-    prop_x = round(width - bank_w, 3)
     prop_y = snap_down(notch_y - 2 * bank_h - stack_gap, grid_y)
     add("proposal", prop_x, prop_y, "R0", "fakeram_256x64")
     add("proposal", prop_x, round(prop_y + bank_h + stack_gap, 3), "R0", "fakeram_256x64")
 
     # candidate banks on the south edge, two facing pairs stacked
-    cand_left = snap_up(right_x + hist_w + strip, grid_x)
-    cand_right = snap_up(cand_left + bank_w + values["candidate_gap"], grid_x)
     for row in range(2):
         add("candidate", cand_left, round(row * (bank_h + stack_gap), 3), "MY", "fakeram_256x64")
         add("candidate", cand_right, round(row * (bank_h + stack_gap), 3), "R0", "fakeram_256x64")
@@ -108,8 +120,22 @@ def macro_slots(values, width, height, notch_x, notch_y):
     return slots
 
 
+# The channel reaches down from the notch corner to the candidate stacks at
+# most. Where the arm under the notch is too short for the preferred size,
+# it keeps one full row strip.
+def corner_channel_size(values, notch_y):
+    bank_h = MACRO_SIZES["fakeram_256x64"][1]
+    stack_top = 2 * bank_h + values["macro_stack_gap"]
+    room = notch_y - stack_top
+    for size in (values["corner_channel"], values["min_row_strip"]):
+        if room >= size - 1e-6:
+            return size
+    sys.exit(f"floorplan: {room:.2f} um between the candidate stacks and the notch, "
+             f"under one row strip of {values['min_row_strip']} um")
+
+
 def corner_channel(values, notch_x, notch_y):
-    size = values["corner_channel"]
+    size = corner_channel_size(values, notch_y)
     return [round(notch_x - size, 3), round(notch_y - size, 3),
             round(notch_x + size, 3), round(notch_y + size, 3)]
 
@@ -210,10 +236,48 @@ def bit_order(name):
     return (match.group(1), int(match.group(2))) if match else (name, -1)
 
 
-def pin_places(values, ports, slots, width, height, notch_x, notch_y):
-    margin = 2.0
-    pitch_h = 0.048 * values["pin_pitch_tracks"]
-    pitch_v = 0.048 * values["pin_pitch_tracks"]
+def round_to(value, step, mode):
+    scaled = value / step
+    scaled = {"near": round(scaled), "up": math.ceil(scaled - 1e-6), "down": math.floor(scaled + 1e-6)}[mode]
+    return round(scaled * step, 3)
+
+
+def group_of(values, name, master):
+    for group in ("histogram", "candidate", "proposal", "kept_box", "kept_area"):
+        pattern_master, pattern_name = values[f"macro_group_{group}"]
+        if master == pattern_master and fnmatch.fnmatchcase(name, pattern_name):
+            return group
+    return None
+
+
+# Spans along each edge, from the macro slots and the outline. The anchor
+# group is centred on the histogram pair. The proposal group runs from the
+# middle of the corner channel to the proposal column. The west edge above
+# the kept-box stack is shared between the APB and test groups by pin
+# count, so both get one pitch.
+def pin_spans(values, width, height, notch_x, notch_y, slots, counts):
+    margin = values["pin_edge_margin"]
+    step = values["pin_span_step"]
+    histogram = sorted((slot["box"] for slot in slots if slot["group"] == "histogram"), key=lambda box: box[0])
+    proposal_x = min(slot["box"][0] for slot in slots if slot["group"] == "proposal")
+    stack_top = max(slot["box"][3] for slot in slots if slot["group"] == "kept_box" and slot["box"][0] < 1e-6)
+    if len(histogram) != 2:
+        sys.exit("floorplan: pin spans need the two histogram macros")
+    centre = (histogram[0][2] + histogram[1][0]) / 2
+    half = values["pin_length_anchor"] / 2
+    anchor = [round_to(centre - half, step, "near"), round_to(centre + half, step, "near")]
+    channel = corner_channel_size(values, notch_y)
+    proposal = [round_to(notch_x + channel / 2, step, "up"), round_to(proposal_x - margin, step, "down")]
+    west_end = round(height - margin, 3)
+    free_start = stack_top + margin
+    shared = counts.get("apb", 0) + counts.get("test", 0)
+    share = counts.get("apb", 0) / shared if shared else 0.5
+    split = round_to(free_start + (west_end - free_start) * share, step, "near")
+    return {"anchor": anchor, "clock": list(anchor), "proposal": proposal,
+            "apb": [round(stack_top, 3), split], "test": [split, west_end]}
+
+
+def pin_members(values, ports):
     groups = ["clock", "anchor", "proposal", "apb", "test"]
     chosen, members = set(), {}
     for group in groups:
@@ -224,6 +288,16 @@ def pin_places(values, ports, slots, width, height, notch_x, notch_y):
     missing = [p for p in ports if p not in chosen]
     if missing:
         sys.exit(f"floorplan: ports without a side: {' '.join(missing[:10])}")
+    return groups, members
+
+
+def pin_places(values, ports, slots, width, height, notch_x, notch_y):
+    margin = values["pin_edge_margin"]
+    pitch_h = 0.048 * values["pin_pitch_tracks"]
+    pitch_v = 0.048 * values["pin_pitch_tracks"]
+    groups, members = pin_members(values, ports)
+    spans_of = pin_spans(values, width, height, notch_x, notch_y, slots,
+                         {group: len(names) for group, names in members.items()})
 
     def blocked_along(side):
         spans = []
@@ -250,12 +324,12 @@ def pin_places(values, ports, slots, width, height, notch_x, notch_y):
 
     places = []
     sides = {"south": (margin, width - margin), "west": (margin, height - margin),
-             "notch": (notch_x + values["corner_channel"] / 2, width - margin)}
+             "notch": (notch_x + corner_channel_size(values, notch_y) / 2, width - margin)}
     for group in groups:
         if group == "clock":
             continue
         side = values[f"pin_side_{group}"]
-        span = tuple(float(v) for v in values[f"pin_span_{group}"])
+        span = tuple(spans_of[group])
         if span[0] < sides[side][0] - 1e-6 or span[1] > sides[side][1] + 1e-6:
             sys.exit(f"floorplan: the {group} span {span} leaves the {side} edge {sides[side]}")
         spans = free_spans(span, blocked_along(side))
@@ -264,7 +338,7 @@ def pin_places(values, ports, slots, width, height, notch_x, notch_y):
                   if any(fnmatch.fnmatchcase(n, pat) for pat in values.get(f"pins_middle_{group}", []))]
         rest = [n for n in names if n not in middle]
         names = rest[:len(rest) // 2] + middle + rest[len(rest) // 2:]
-        if values["pin_side_clock"] == side and tuple(float(v) for v in values["pin_span_clock"]) == span:
+        if values["pin_side_clock"] == side and tuple(spans_of["clock"]) == span:
             half = len(names) // 2
             names = names[:half] + members["clock"] + names[half:]
         layer = values["pin_layer_horizontal"] if side == "west" else values["pin_layer_vertical"]
@@ -291,7 +365,7 @@ def pin_places(values, ports, slots, width, height, notch_x, notch_y):
     placed = {place["port"] for place in places}
     if placed != set(ports):
         sys.exit(f"floorplan: pins without a place: {' '.join(sorted(set(ports) - placed)[:10])}")
-    return places
+    return places, spans_of
 
 
 # ----------------------------------------------------------------
@@ -328,11 +402,12 @@ def main():
         sys.exit("floorplan: " + "\n floorplan: ".join(faults))
 
     ports = netlist_ports(args.netlist, values["design_top"])
-    pins = pin_places(values, ports, slots, width, height, notch_x, notch_y)
+    pins, spans = pin_places(values, ports, slots, width, height, notch_x, notch_y)
 
     plan = {"width": width, "height": height, "notch_x": notch_x, "notch_y": notch_y,
             "polygon": polygon, "l_area": l_area(width, height, notch_x, notch_y),
             "corner_channel": channel, "macros": slots, "pins": pins}
+    plan["pin_spans"] = spans
     with open(args.json, "w") as handle:
         json.dump(plan, handle, indent=1)
 

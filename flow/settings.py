@@ -9,6 +9,14 @@ import re
 
 FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
 SETTINGS_DIR = os.path.join(FLOW_DIR, "settings")
+FLOORPLANS = ("block", "compact")
+
+
+def floorplan():
+    name = os.environ.get("FLOORPLAN", "block")
+    if name not in FLOORPLANS:
+        raise SystemExit(f"settings: FLOORPLAN must be one of {', '.join(FLOORPLANS)}, not {name}")
+    return name
 
 
 def split_tcl_list(text):
@@ -50,12 +58,28 @@ def parse_value(text):
         return text
 
 
+# The floorplan's own folder is read after the shared files, so that its
+# outline and any setting that it repeats take precedence.
+def paths_of(names):
+    own = os.path.join(SETTINGS_DIR, floorplan())
+    if not names:
+        return sorted(glob.glob(os.path.join(SETTINGS_DIR, "*.tcl"))) + sorted(glob.glob(os.path.join(own, "*.tcl")))
+    paths = []
+    for name in names:
+        if os.path.isabs(name):
+            paths.append(name)
+            continue
+        found = [path for path in (os.path.join(SETTINGS_DIR, name), os.path.join(own, name))
+                 if os.path.isfile(path)]
+        if not found:
+            raise SystemExit(f"settings: {name} is in neither {SETTINGS_DIR} nor {own}")
+        paths += found
+    return paths
+
+
 def read(*names):
     values = {}
-    paths = names or sorted(glob.glob(os.path.join(SETTINGS_DIR, "*.tcl")))
-    for path in paths:
-        if not os.path.isabs(path):
-            path = os.path.join(SETTINGS_DIR, path)
+    for path in paths_of(names):
         with open(path) as handle:
             for line in handle:
                 match = re.match(r"^\s*set\s+(\w+)\s+(.*?)\s*$", line)

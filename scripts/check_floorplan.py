@@ -13,6 +13,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import settings  # noqa: E402
+import floorplan  # noqa: E402
 
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
                 "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
@@ -198,6 +199,21 @@ def check(args):
                 faults.append(f"{name} lies in the halo of {macro}")
                 break
 
+    # row strips beside the macros and the corner channel's reach
+    slots = [{"group": floorplan.group_of(values, name, components[name]["master"]),
+              "x": box[0], "y": box[1], "box": box} for name, box in macros]
+    strays = [name for (name, _), slot in zip(macros, slots) if slot["group"] is None]
+    if strays:
+        faults.append(f"macro {strays[0]} belongs to no macro group")
+        return faults, notes
+    for fault in floorplan.strip_faults(slots, width, height, notch_x, notch_y, values["min_row_strip"],
+                                        values["macro_stack_gap"]):
+        faults.append(fault)
+    reach = floorplan.corner_channel_size(values, notch_y)
+    wanted = [notch_x - reach, notch_y - reach, notch_x + reach, notch_y + reach]
+    if any(abs(a - b) > 1e-3 for a, b in zip(channel, wanted)):
+        faults.append(f"corner channel {channel} is not the {reach} um channel {wanted} of this outline")
+
     utilization = used_area / l_area
     low = values["target_utilization"] - values["utilization_tolerance"]
     high = values["target_utilization"] + values["utilization_tolerance"]
@@ -221,7 +237,12 @@ def check(args):
         if LAYER_ORDER.index(placed["layer"]) > LAYER_ORDER.index(top_signal):
             faults.append(f"pin {pin['port']} is on {placed['layer']}, above {top_signal}")
 
-    # pin spans along each edge, with each group's middle pins in its middle third
+    # pin spans along each edge, derived from the placed macros and the outline,
+    # with each group's middle pins in its middle third
+    counts = {}
+    for pin in plan["pins"]:
+        counts[pin["group"]] = counts.get(pin["group"], 0) + 1
+    spans = floorplan.pin_spans(values, width, height, notch_x, notch_y, slots, counts)
     along = {}
     for pin in plan["pins"]:
         placed = pins.get(pin["port"])
@@ -230,9 +251,9 @@ def check(args):
         position = placed["y"] if pin["side"] == "west" else placed["x"]
         along.setdefault(pin["group"], []).append((position, pin["port"]))
     for group, members in sorted(along.items()):
-        span = values.get(f"pin_span_{group}")
+        span = spans.get(group)
         if span is None:
-            faults.append(f"pin group {group} has no span in the settings")
+            faults.append(f"pin group {group} has no span on this outline")
             continue
         low, high = (float(v) for v in span)
         outside = [port for position, port in members if not low - 1e-3 <= position <= high + 1e-3]
@@ -450,7 +471,11 @@ def check_spares(values, components, sizes, rows, macros, channel, width, height
                     continue
                 legs.setdefault(part[2] - part[0], []).extend(legs_in(part))
     gates = sum(1 for members in clusters.values() for master, _ in members if master == gate)
-    notes.append(f"spares: {len(clusters)} clusters for {squares} squares, {gates} clock gates")
+    total = sum(len(members) for members in clusters.values())
+    notes.append(f"spares: {len(clusters)} clusters for {squares} squares at a pitch of {coarse:g} um, "
+                 f"{total} cells, {gates} clock gates")
+    if total < values["spare_cell_minimum"]:
+        faults.append(f"{total} spare cells, fewer than {values['spare_cell_minimum']}")
     for side, found in sorted(legs.items()):
         found.sort()
         over = sum(1 for leg in found if leg > side + 1e-6)

@@ -32,10 +32,14 @@ set macro_orientations     {R0 MY}
 set min_row_strip          14.04
 set macro_halo             2.0
 set histogram_gap          19.98
+# Preferred centre of the histogram pair as a share of the width. The
+# pair moves west where the candidate and proposal columns need the room.
 set histogram_centre       0.46
 set candidate_gap          15.12
 set histogram_lift         19.98
 set lane_column_width      30.24
+# Preferred reach of the corner channel from the notch corner. A shorter
+# arm under the notch gets one row strip.
 set corner_channel         21.6
 
 # ----------------------------------------------------------------
@@ -64,13 +68,11 @@ set pins_apb               {apb_* irq pclk presetn rst_n}
 set pins_test              {scan_en test_mode scan_in* scan_out*}
 set pins_clock             {clk}
 
-# Span of each group along its edge (um from the south or west end). The
-# anchor group is centred on the histogram pair and stops short of the
-# candidate banks, with its handshake pins and the clock in the middle.
-set pin_span_anchor        {66.8 124.8}
-set pin_span_clock         {66.8 124.8}
-set pin_span_proposal      {135.7 189.5}
-set pin_span_apb           {95.0 149.2}
-set pin_span_test          {149.2 160.0}
+# Spans are derived from the outline and the macro slots. The anchor
+# group's length is centred on the histogram pair, with its handshake pins
+# and the clock in the middle. Span ends are rounded to pin_span_step.
+set pin_length_anchor      58.0
+set pin_edge_margin        2.0
+set pin_span_step          0.1
 set pins_middle_anchor     {anc_tvalid anc_tready anc_tkeep* anc_tlast anc_tuser*}
 set strap_pin_clearance    0.120
