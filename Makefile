@@ -99,6 +99,7 @@ export QT_QPA_PLATFORM = offscreen
 
 .PHONY: floorplan grid place cts route finish views gds image handoff early hold-report hold-shift view-check pin-table \
         signoff-layout check-floorplan check-floorplan-bad check-spares-bad outline clean-pnr FORCE \
+        signoff-floorplan derivative-compare congestion floorplan-paths ci-compact \
         gate-enables power-breakdown ci ci-function ci-equiv signoff clock-report clock-balance release-compare release-compare-bad setup-paths control-slack vt-share
 
 # ----------------------------------------------------------------
@@ -320,7 +321,7 @@ PATHS_BOUND ?= 0
 PATHS_STAGE ?= 10_finish
 
 $(P)/setup_paths_%.tsv: $(P)/%.odb $(FLOW)/setup_paths.tcl
-	wires=$$(test $* = 10_finish && echo spef || echo placement); \
+	wires=$$(case $* in 10_finish) echo spef;; 8_global_route|9_*) echo global;; *) echo placement;; esac); \
 	PATHS_STAGE=$* PATHS_SDC=$(SDC_FILE) PATHS_PARASITICS=$$wires PATHS_SPEF=$(abspath $(P)/$(TOP).spef) \
 	PATHS_SLACK_MAX=$(PATHS_BOUND) PATHS_OUT=$(abspath $@) $(PNR_CMD) -exit -no_init -threads $(THREADS) \
 	  -log $(P)/logs/setup_paths_$*.log $(FLOW)/setup_paths.tcl > /dev/null
@@ -449,17 +450,27 @@ clean-pnr:
 # ----------------------------------------------------------------
 # Floorplan check on its bad case
 # ----------------------------------------------------------------
-# The committed case breaks orientation, the corner channel, halos, a
-# pin side, a pin span, the grid layers and chain balance, so the check
-# must fail.
+# The block's case breaks orientation, the corner channel, halos, a pin
+# side, a pin span, the grid layers and chain balance. The derivative's
+# case has its outline and breaks the row strips under the notch, the
+# channel's reach, a pin side, the test group's span, the grid layers,
+# chain balance and its utilization. The check must fail on each.
+BAD_FLOORPLAN_block   := tests/cases/bad_floorplan
+BAD_FLOORPLAN_compact := tests/cases/bad_floorplan_compact
+BAD_FAULTS_block      := "is MX" "corner channel" "not on the notch edge" "lacks M8 or M9" "differ by" \
+                         "anchor leaves its span" "group anchor are not in the middle third"
+BAD_FAULTS_compact    := "leaves a 11.70 um strip" "lies in the corner channel" "not the 14.04 um channel" \
+                         "not on the notch edge" "test leaves its span" "lacks M8 or M9" "differ by" \
+                         "utilization 37.3% outside"
+BAD_FLOORPLAN         := $(BAD_FLOORPLAN_$(FLOORPLAN))
+
 check-floorplan-bad: | $(P)
-	@$(PYTHON) scripts/check_floorplan.py --def tests/cases/bad_floorplan/placed.def \
-	  --plan tests/cases/bad_floorplan/plan.json --chains tests/cases/bad_floorplan/chains.json \
+	@$(PYTHON) scripts/check_floorplan.py --def $(BAD_FLOORPLAN)/placed.def \
+	  --plan $(BAD_FLOORPLAN)/plan.json --chains $(BAD_FLOORPLAN)/chains.json \
 	  > $(P)/check_floorplan_bad.log 2>&1 && { echo "check_floorplan passed a bad floorplan"; exit 1; } ; \
-	for fault in "is MX" "corner channel" "not on the notch edge" "lacks M8 or M9" "differ by" \
-	             "anchor leaves its span" "group anchor are not in the middle third"; do \
+	for fault in $(BAD_FAULTS_$(FLOORPLAN)); do \
 	  grep -q "FAIL.*$$fault" $(P)/check_floorplan_bad.log || { echo "missed: $$fault"; exit 1; }; \
-	done; echo "check_floorplan rejects the bad case"
+	done; echo "check_floorplan rejects the bad case of the $(FLOORPLAN) floorplan"
 
 # ----------------------------------------------------------------
 # Spare grid check on its bad case
@@ -495,6 +506,12 @@ release-compare-bad: | $(P)
 	  grep -q "FAIL $$fault" $(P)/release_compare_bad.log || { echo "missed: $$fault"; exit 1; }; \
 	done; \
 	grep -q "^abstract: 5 differences" $(P)/release_compare_bad.log || { echo "missed: the summary line"; exit 1; }; \
+	$(PYTHON) scripts/compare_releases.py --derivative --base-lef $(RELEASE_CASE)/base.lef --new-lef $(RELEASE_CASE)/new.lef \
+	  --base-liberty slow=$(RELEASE_CASE)/base_slow.lib --base-liberty fast=$(RELEASE_CASE)/base_fast.lib \
+	  --new-liberty slow=$(RELEASE_CASE)/new_slow.lib --new-liberty fast=$(RELEASE_CASE)/new_fast.lib \
+	  > $(P)/derivative_compare_bad.log 2>&1 && { echo "compare_releases passed a derivative with swapped pins"; exit 1; } ; \
+	grep -q "FAIL pin order on south edge changed" $(P)/derivative_compare_bad.log \
+	  || { echo "missed: the pin order in derivative mode"; exit 1; }; \
 	grep -q "slow: y clk rising_edge non_unate differs by 12 ps" $(P)/release_compare_bad.log \
 	  && grep -q "^slow,y,clk rising_edge non_unate,.*,12,ps,differs," $(P)/release_compare_bad.csv \
 	  || { echo "missed: the slow clk to y arc"; exit 1; }; \
@@ -523,6 +540,57 @@ $(RELEASE_OUT).rst: $(RELEASE_VIEWS) $(addprefix $(HANDOFF)/,$(TOP).lef $(TOP)_s
 release-compare: $(RELEASE_OUT).rst
 
 # ----------------------------------------------------------------
+# Derivative against the block
+# ----------------------------------------------------------------
+# Pins keep their edges and order, while the outline, obstructions and
+# pin places move. Every arc of the timing models is listed by port.
+BLOCK_VIEWS    := $(addprefix build/layout/,$(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib)
+DERIVATIVE_OUT := build/layout_compact/derivative_compare
+
+ifneq ($(FLOORPLAN),block)
+$(BLOCK_VIEWS):
+	$(MAKE) --no-print-directory FLOORPLAN=block handoff
+endif
+
+$(DERIVATIVE_OUT).rst: $(BLOCK_VIEWS) $(addprefix build/layout_compact/,$(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib) \
+    scripts/compare_releases.py
+	$(PYTHON) scripts/compare_releases.py --derivative --base-lef $(word 1,$(BLOCK_VIEWS)) \
+	  --new-lef build/layout_compact/$(TOP).lef \
+	  --base-liberty slow=$(word 2,$(BLOCK_VIEWS)) --base-liberty fast=$(word 3,$(BLOCK_VIEWS)) \
+	  --new-liberty slow=build/layout_compact/$(TOP)_slow.lib --new-liberty fast=build/layout_compact/$(TOP)_fast.lib \
+	  --rst $@ --csv $(DERIVATIVE_OUT).csv
+
+derivative-compare: $(DERIVATIVE_OUT).rst
+
+# ----------------------------------------------------------------
+# Floorplan judged at global route
+# ----------------------------------------------------------------
+# Routing demand of every gcell, drawn over the macros, and the setup
+# slack of the path groups that the floorplan sets, for both floorplans.
+$(P)/congestion.tsv: $(P)/8_global_route.odb $(FLOW)/congestion.tcl
+	$(PNR_CMD) -exit -no_init -threads $(THREADS) -log $(P)/logs/congestion.log $(FLOW)/congestion.tcl > /dev/null \
+	  || { tail -5 $(P)/logs/congestion.log; exit 1; }
+	@$(PYTHON) $(FLOW)/check_log.py $(P)/logs/congestion.log
+
+$(P)/congestion.png $(P)/congestion.txt &: $(P)/congestion.tsv $(P)/plan.json scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --gcells $< --plan $(P)/plan.json --png $(P)/congestion.png \
+	  --report $(P)/congestion.txt
+
+congestion: $(P)/congestion.png
+
+FLOORPLAN_PATHS := build/floorplan_paths.rst
+
+floorplan-paths:
+	@for floorplan in $(FLOORPLANS); do \
+	  dir=build/pnr$$(test $$floorplan = block || echo _$$floorplan); \
+	  $(MAKE) --no-print-directory FLOORPLAN=$$floorplan PATHS_BOUND=100000 $$dir/setup_paths_8_global_route.tsv \
+	    || exit 1; \
+	done
+	$(PYTHON) scripts/floorplan_paths.py --paths block=build/pnr/setup_paths_8_global_route.tsv \
+	  --paths derivative=build/pnr_compact/setup_paths_8_global_route.tsv \
+	  --title "Setup at global route, SS, $(GRADE) MHz" --rst $(FLOORPLAN_PATHS)
+
+# ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
 CI_CHECKS := lock,design,bench,coverage,mutants
@@ -533,8 +601,13 @@ ci-function:
 ci-equiv: place
 	$(MAKE) equiv EQUIV_NETLIST=$(P)/6_spares.v EQUIV_NAME=placed FRONTEND=
 
+# The derivative's floorplan through placement, its checks and the early
+# sign-off of both its configurations
+ci-compact:
+	$(MAKE) --no-print-directory FLOORPLAN=compact check-floorplan-bad place check-spares-bad early
+
 ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare-bad place check-spares-bad audit \
-    ci-equiv early
+    ci-equiv early ci-compact
 
 # ----------------------------------------------------------------
 # Full sign-off from a clean build
@@ -545,16 +618,29 @@ ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare
 # RECORD=--record renews the release's rows of runs/signoff.csv.
 RECORD ?=
 
-signoff: handoff
+# The block is compared with the last release, the derivative with the
+# block.
+LAYOUT_COMPARE_block   := release-compare
+LAYOUT_COMPARE_compact := derivative-compare
+
+signoff:
+	@failed=""; \
+	for floorplan in $(FLOORPLANS); do \
+	  $(MAKE) --no-print-directory FLOORPLAN=$$floorplan signoff-floorplan || failed="$$failed $$floorplan"; \
+	done; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+signoff-floorplan: handoff
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  $(SIGNOFF) run $$config -j 8 $(RECORD) --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift four-state || failed="$$failed netlist-checks"; \
-	$(MAKE) --no-print-directory view-check clock-balance hold-report gate-enables release-compare || failed="$$failed layout-checks"; \
+	$(MAKE) --no-print-directory view-check clock-balance hold-report gate-enables $(LAYOUT_COMPARE_$(FLOORPLAN)) \
+	  || failed="$$failed layout-checks"; \
 	$(MAKE) --no-print-directory power-breakdown || failed="$$failed power-breakdown"; \
-	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+	test -z "$$failed" || { echo "signoff: $(FLOORPLAN) failed:$$failed"; exit 1; }
 
 # ----------------------------------------------------------------
 # SRAM clock gate enables
@@ -585,6 +671,9 @@ $(SIGNOFF_OUT)/power$(FP)_%.rst: scripts/power_breakdown.py FORCE
 	  --title "Power at the workload, $* MHz grade" --rst $@
 
 power-breakdown: $(GRADES:%=$(SIGNOFF_OUT)/power$(FP)_%.rst)
+
+# Each floorplan's netlist checks run in a folder of its own.
+CHECK_DIR ?= build/checks$(FP)
 
 include tools/checks.mk
 include tools/unit.mk

@@ -7,11 +7,11 @@
 # folder of its own and naming it on the command line:
 #   make eco-handoff eco-checks eco-compare ECO_SYNTH=build/next/synth
 # With no change pending, ECO_SYNTH is empty and these targets stop.
-ECO_DIR     := build/eco
+ECO_DIR     := build/eco$(FP)
 ECO_SYNTH   ?=
 ECO_PNR     := $(ECO_DIR)/pnr
 ECO_HANDOFF := $(ECO_DIR)/layout
-BASE_PNR    ?= build/pnr
+BASE_PNR    ?= build/pnr$(FP)
 
 .PHONY: eco-plan eco-plan-bad eco eco-handoff eco-compare eco-checks eco-pending
 
@@ -139,7 +139,8 @@ eco-checks: eco-handoff
 # comes out in cells that a cluster holds.
 # The trial change of release 1.6: revision 3 and one new register bit
 ECO_PATCH     ?= eco/revision_trial.patch
-ECO_SRC       ?= $(ECO_DIR)/src
+# The patched sources serve both floorplans.
+ECO_SRC       ?= build/eco/src
 ECO_TREES     := rtl tb model tests sim
 ECO_RTL       := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
 METAL_DIR     ?= $(ECO_DIR)/metal
@@ -371,7 +372,7 @@ eco-metal-own: eco-metal-handoff
 ECO_UNIT_DIR := $(ECO_DIR)/unit
 
 eco-function: $(ECO_SRC)/applied
-	$(SIGNOFF) run signoff/$(TOP)_trial_950.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/$(TOP)_trial.ci
+	$(SIGNOFF) run signoff/$(CONFIG_NAME)_trial_950.toml --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/$(CONFIG_NAME)_trial.ci
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(abspath tools/unit.mk) unit UNIT_DIR=$(abspath $(ECO_UNIT_DIR))
 
 # ----------------------------------------------------------------
@@ -442,7 +443,7 @@ eco-metal-masks: $(METAL_PNR)/10_finish.odb
 # The trial patch on the release's routed database, signed off at both
 # grades with the change's own checks. It is not released, so make
 # signoff leaves it out. RECORD=--record renews its rows of runs/signoff.csv.
-TRIAL_CONFIGS := signoff/$(TOP)_trial_950.toml signoff/$(TOP)_trial.toml
+TRIAL_CONFIGS := signoff/$(CONFIG_NAME)_trial_950.toml signoff/$(CONFIG_NAME)_trial.toml
 
 .PHONY: trial
 trial: eco-metal-handoff eco-metal-reference

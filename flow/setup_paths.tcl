@@ -13,6 +13,9 @@ switch $::env(PATHS_PARASITICS) {
   placement {
     estimate_parasitics -placement
   }
+  global {
+    estimate_parasitics -global_routing
+  }
   spef {
     read_spef -corner slow $::env(PATHS_SPEF)
   }

@@ -366,8 +366,12 @@ def compare_pin(name, base, new, faults):
                                    f"({len(base['ports'])} ports in base, {len(new['ports'])} in new)"))
 
 
-def compare_order(base, new, faults):
+def compare_order(base, new, faults, derivative=False):
     base_order, new_order = pin_order(base), pin_order(new)
+    # On another outline an inner edge keeps its kind, not its place.
+    if derivative:
+        base_order, new_order = ({(edge if edge in BBOX_EDGES else "inner edge"): names
+                                  for edge, names in order.items()} for order in (base_order, new_order))
     base_edges, new_edges = defaultdict(set), defaultdict(set)
     for order, edges in ((base_order, base_edges), (new_order, new_edges)):
         for edge, names in order.items():
@@ -402,7 +406,7 @@ def field_text(values, joiner=" "):
     return joiner.join(map(text, values or ())) or "none"
 
 
-def compare_abstracts(base, new):
+def compare_abstracts(base, new, derivative=False):
     faults = []
 
     # Macro and outline
@@ -431,7 +435,7 @@ def compare_abstracts(base, new):
         faults.append(("pins", f"pin {name} added, it is only in the new abstract"))
     for name in sorted(set(base["pins"]) & set(new["pins"]), key=natural):
         compare_pin(name, base["pins"][name], new["pins"][name], faults)
-    compare_order(base, new, faults)
+    compare_order(base, new, faults, derivative)
 
     # Obstructions
     base_layers = shapes_by_layer(base["obstructions"])
@@ -932,7 +936,7 @@ def run(args):
 
     base_lef = read_lef(args.base_lef, args.macro)
     new_lef = read_lef(args.new_lef, args.macro or base_lef["name"])
-    faults = compare_abstracts(base_lef, new_lef)
+    faults = compare_abstracts(base_lef, new_lef, args.derivative)
 
     summaries, rows_by_corner = {}, {}
     for corner in args.base_liberty:
@@ -947,6 +951,16 @@ def run(args):
     if args.csv:
         write_csv(args.csv, rows_by_corner)
 
+    # A derivative on another outline moves its pins along their edges and
+    # changes the outline and obstructions. Edges, pin order, layers and
+    # the pins' other statements must still hold.
+    moved = []
+    if args.derivative:
+        moved = [(kind, message) for kind, message in faults
+                 if kind in ("outline", "obstructions") or (kind == "pins" and " shapes changed, " in message)]
+        faults = [fault for fault in faults if fault not in moved]
+        print(f"compare_releases: the derivative moves {plural(len(moved), 'item')} of the abstract "
+              "(outline, obstructions, pin places)", file=sys.stderr)
     for _, message in faults:
         print(f"compare_releases: FAIL {message}", file=sys.stderr)
     for corner, rows in rows_by_corner.items():
@@ -969,6 +983,9 @@ def run(args):
     if faults:
         print(f"abstract: {plural(len(faults), 'difference')}; models: {models}")
         return 1
+    if args.derivative:
+        print(f"abstract: same pins, edges and pin order, {plural(len(moved), 'item')} moved; models: {models}")
+        return 0
     print(f"abstract: equal in pins, pin order, outline and obstructions; models: {models}")
     return 0
 
@@ -980,6 +997,8 @@ def main():
     parser.add_argument("--base-liberty", action="append", metavar="CORNER=FILE", required=True)
     parser.add_argument("--new-liberty", action="append", metavar="CORNER=FILE", required=True)
     parser.add_argument("--macro", help="macro and cell name, needed when a file holds several")
+    parser.add_argument("--derivative", action="store_true",
+                        help="the new abstract is a derivative on another outline")
     parser.add_argument("--rst")
     parser.add_argument("--csv")
     args = parser.parse_args()
