@@ -63,6 +63,8 @@ PYTHON       ?= python3
 KIT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 DRAW         ?= openroad
 SIGNOFF      ?= signoff
+# Jobs of a sign-off run, so that two runs can share the machine
+SIGNOFF_JOBS ?= 8
 THREADS      := 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -442,7 +444,7 @@ early: place
 LAYOUT_CHECKS := slack,electrical,placement,macros,grid,routing,antenna
 
 signoff-layout: handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/$(CONFIG_NAME).layout
 
 clean-pnr:
 	rm -rf $(P)
@@ -596,7 +598,7 @@ floorplan-paths:
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/$(TOP).ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(SIGNOFF_OUT)/$(CONFIG_NAME).ci
 
 ci-equiv: place
 	$(MAKE) equiv EQUIV_NETLIST=$(P)/6_spares.v EQUIV_NAME=placed FRONTEND=
@@ -634,7 +636,7 @@ signoff-floorplan: handoff
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  $(SIGNOFF) run $$config -j 8 $(RECORD) --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
+	  $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) $(RECORD) --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift four-state || failed="$$failed netlist-checks"; \
 	$(MAKE) --no-print-directory view-check clock-balance hold-report gate-enables $(LAYOUT_COMPARE_$(FLOORPLAN)) \

@@ -450,7 +450,7 @@ trial: eco-metal-handoff eco-metal-reference
 	@failed=""; \
 	for config in $(TRIAL_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  $(SIGNOFF) run $$config -j 8 $(RECORD) --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
+	  $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) $(RECORD) --out $(SIGNOFF_OUT)/$$name || failed="$$failed $$name"; \
 	done; \
 	$(MAKE) --no-print-directory eco-metal-checks eco-metal-equiv eco-metal-ends eco-metal-masks eco-metal-leaves \
 	  || failed="$$failed own-checks"; \
