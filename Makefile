@@ -524,7 +524,7 @@ release-compare-bad: | $(P)
 # ----------------------------------------------------------------
 # The abstract must equal the last release's, and every difference of
 # the timing models is listed by port.
-LAST_RELEASE  := 1.5
+LAST_RELEASE  := 1.6
 RELEASE_VIEWS := $(addprefix build/releases/$(LAST_RELEASE)/,$(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib)
 RELEASE_OUT   := $(HANDOFF)/release_compare
 
