@@ -80,7 +80,11 @@ SIGNOFF_OUT  ?= build/signoff
 SPARE_PREFIX := $(shell sed -n "s/^set spare_prefix *//p" flow/settings/spares.tcl)
 NETLIST      ?= build/synth/$(TOP).v
 SDC_FILE     ?= constraints/func.sdc
-PNR_DIR      ?= build/pnr$(FP)
+# PNR_DIR is exported to the layout sessions, so a make for the other
+# floorplan takes it only from its own command line.
+ifneq ($(origin PNR_DIR),command line)
+PNR_DIR      := build/pnr$(FP)
+endif
 FRONTEND     ?= lib synth
 
 LIB_LISTS     = $(addprefix $(LIB_DIR)/,lef.txt liberty_ss.txt liberty_ff.txt macro_liberty.txt)
