@@ -32,6 +32,7 @@ foreach name $metal_rerouted {
 set held 0
 set shapes 0
 set guarded 0
+set guards [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
     continue
@@ -53,8 +54,10 @@ foreach net [$block getNets] {
       }
       set extra [$layer_rule getSpacing]
       if {$extra > [$layer getSpacing]} {
-        odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
-          [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}]
+        set guard [list [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+          [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}]]
+        odb::dbObstruction_create $block $layer {*}$guard
+        dict lappend guards [$layer getName] $guard
         incr guarded
       }
     }
@@ -212,14 +215,33 @@ detailed_route -output_drc $drc_report -droute_end_iter $route_iterations
 # marker counts where a changed net is among its sources.
 # A marker between a kept wire above METAL_NEW_LAYERS and the cover
 # obstructions of this session is no fault either, since the covers are
-# not in the layout, whose own check runs in the finish stage.
+# not in the layout, whose own check runs in the finish stage. Nor is a
+# marker against a clock wire's guard alone: the guard reaches out by the
+# rule's whole spacing, and the finish stage checks the real one.
+proc near_guard {layer_name x0 y0 x1 y1} {
+  if {![dict exists $::guards $layer_name]} {
+    return 0
+  }
+  set reach [[$::tech findLayer $layer_name] getSpacing]
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  foreach guard [dict get $::guards $layer_name] {
+    lassign $guard gx0 gy0 gx1 gy1
+    if {$x0 <= $gx1 + $reach && $gx0 - $reach <= $x1 && $y0 <= $gy1 + $reach && $gy0 - $reach <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set violations 0
 set held_markers 0
 set cover_markers 0
+set guard_markers 0
 if {[file exists $drc_report]} {
   set text [read [set handle [open $drc_report]]]
   close $handle
-  foreach {- sources layer_name} [regexp -all -inline {srcs: ([^\n]*)\n[^\n]*on Layer (\S+)} $text] {
+  foreach {- sources bx0 by0 bx1 by1 layer_name} [regexp -all -inline \
+      {srcs: ([^\n]*)\n[^\n]*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
     set own 0
     set others 0
     foreach source $sources {
@@ -236,6 +258,8 @@ if {[file exists $drc_report]} {
     }
     if {$own && $others == 0 && $level > $new_top} {
       incr cover_markers
+    } elseif {$own && $others == 0 && [near_guard $layer_name $bx0 $by0 $bx1 $by1]} {
+      incr guard_markers
     } elseif {$own} {
       incr violations
     } else {
@@ -244,7 +268,8 @@ if {[file exists $drc_report]} {
   }
 }
 puts "eco metal detailed route: $violations violations on changed nets, $held_markers on held wires,\
-  $cover_markers against the covers above [lindex [split $::env(METAL_NEW_LAYERS) -] 1]"
+  $cover_markers against the covers above [lindex [split $::env(METAL_NEW_LAYERS) -] 1],\
+  $guard_markers against clock wire guards"
 if {$violations > 0} {
   error "the metal route left $violations violations on changed nets, listed in $drc_report"
 }
