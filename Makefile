@@ -105,7 +105,7 @@ export QT_QPA_PLATFORM = offscreen
 
 .PHONY: floorplan grid place cts route finish views gds image handoff early hold-report hold-shift view-check pin-table \
         signoff-layout check-floorplan check-floorplan-bad check-spares-bad outline clean-pnr FORCE \
-        signoff-floorplan derivative-compare congestion floorplan-paths ci-compact \
+        signoff-floorplan derivative-compare congestion floorplan-paths floorplan-paths-bad ci-compact \
         gate-enables power-breakdown ci ci-function ci-equiv signoff clock-report clock-balance release-compare release-compare-bad setup-paths control-slack vt-share
 
 # ----------------------------------------------------------------
@@ -478,6 +478,14 @@ check-floorplan-bad: | $(P)
 	  grep -q "FAIL.*$$fault" $(P)/check_floorplan_bad.log || { echo "missed: $$fault"; exit 1; }; \
 	done; echo "check_floorplan rejects the bad case of the $(FLOORPLAN) floorplan"
 
+# The group table stops on a floorplan that has no endpoint in a group.
+floorplan-paths-bad: | $(P)
+	@$(PYTHON) scripts/floorplan_paths.py --paths case=tests/cases/floorplan_paths/lanes_only.tsv \
+	  --title "Bad case" --rst $(P)/floorplan_paths_bad.rst > $(P)/floorplan_paths_bad.log 2>&1 \
+	  && { echo "floorplan_paths passed paths without an NMS group"; exit 1; }; \
+	grep -q "no endpoint in group NMS loop" $(P)/floorplan_paths_bad.log || { echo "missed: the empty NMS group"; exit 1; }; \
+	echo "floorplan_paths rejects the bad case"
+
 # ----------------------------------------------------------------
 # Spare grid check on its bad case
 # ----------------------------------------------------------------
@@ -612,7 +620,7 @@ ci-equiv: place
 ci-compact:
 	$(MAKE) --no-print-directory FLOORPLAN=compact check-floorplan-bad place check-spares-bad early
 
-ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare-bad place check-spares-bad audit \
+ci: ci-function unit unit-bad audit-selftest check-floorplan-bad release-compare-bad floorplan-paths-bad place check-spares-bad audit \
     ci-equiv early ci-compact
 
 # ----------------------------------------------------------------
