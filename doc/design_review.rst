@@ -359,3 +359,50 @@ were recomputed or worked through and found sound.
      - medium
      - The trial also adds ``CTRL[1]``, a read-write bit, joined at the kept ``read_select_ctrl`` and written through the ``CTRL`` write decode, and is signed off at both grades.
      - the trial's sign-off at both grades and its changed endpoints' slack at 950 MHz (``make trial``, run r33)
+
+Compact outline derivative
+--------------------------
+
+Section 14 of the plan, added for release 1.7, was read once against the
+requirements and the rest of the plan, for the derivative's geometry and
+budgets. Its first version sized the derivative at 62% utilization and
+W = 1.3 H (191.8 x 147.5 um, 28,292 um2) and moved the block itself onto
+that outline. Each finding is fixed in the plan, and the next table gives
+the run or test that covers it. The macro sizes and area, the anchor and
+proposal pin spans, the spare count and the utilization figures were
+recomputed and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The arm under the notch was 95.9 um tall. All six 42 um banks under the notch stand in stacks of two (84.24 um), so every stack left 11.7 um of rows, under the 14.04 um strip that tap insertion needs. The block's corner channel also ends exactly on the candidate stacks' tops (105.84 - 21.6 = 84.24 um).
+     - high
+     - The arm is at least 84.24 + 14.04 = 98.28 um, so H is at least 151.2 um and the box 194.4 x 151.2 um (29,393 um2). The corner channel keeps one row strip, 14.04 um from the corner.
+     - the derivative's floorplan check, which derives strips and channel from the placed macros, and its bad case (``make check-floorplan-bad FLOORPLAN=compact``: an 11.7 um strip, a bank in the channel, a 21.6 um channel, all rejected); global route of the derivative with no overflow after repair and its sign-off at both grades (run r37)
+   * - C-2
+     - The west edge of 147.5 um had to hold the kept-box stack (93.84 um) and the APB and test pins over the block's 65 um span, 11.1 um too long before halos, so the test group would end past the corner.
+     - medium
+     - The west spans are derived from the top of the stack to the end of the edge, shared by pin count, at about 0.5 um pitch for the 107 pins.
+     - the derivative's pin table (APB 96.1 to 140.0 um, test 140.5 to 149.0 um, pitch 0.48 to 0.53 um), the floorplan check's pin sides and spans, and its bad case with the test group at the block's pitch past its span
+   * - C-3
+     - W = 1.3 H gave a box 1.0 um wider than the block's scaled to the same area (the frozen box is 1.285 times as wide as tall), so it would not fit a slot scaled from the block, and its west arm would reach into the scaled notch.
+     - medium
+     - The derivative keeps the frozen box's proportions, W = 1.285 H, and the notch fractions.
+     - the derivative's outline, written by ``make outline FLOORPLAN=compact``, in its abstract, and ``die_area_um2`` of 29,393 um2 in its sign-off at both grades (run r37)
+   * - C-4
+     - Moving the block onto the smaller outline contradicts the requirement of a 52% starting utilization, the CI check that holds the placed block at 52% within 8% fails at 62%, and release 1.6 could not be rebuilt beside the lock.
+     - medium
+     - The derivative is a second floorplan with its own settings, build folders, sign-off configurations and locked limits. The block keeps its outline and 52%, and its layout stays release 1.6's.
+     - the block's floorplan check at 52% in CI, its DEF equal to release 1.6's (md5 6f611e19), ``make release-compare`` against release 1.6, and both floorplans signed off by ``make signoff`` (run r37)
+   * - C-5
+     - "At least 30% below release 1.5" gives 58.7 mW at 950 MHz, not the locked 58.0 mW.
+     - low
+     - 58.0 mW is a goal in its own right, about 31% below release 1.5. The 850 MHz goal of 55.9 mW is 30% below.
+     - ``power_mw`` against both goals in every sign-off of both floorplans (run r37: 54.35 mW and 53.49 mW on the derivative)

@@ -6,7 +6,9 @@ zouk-rpn is one flat hard block with an L-shaped outline. The cluster's NoC
 router sits in the notch, next to the proposal stream pins. These notes give
 what chip integration must know beyond the interface document. Every figure
 comes from the layout of release 1.6 (run r32), unless another run is
-named.
+named. Release 1.7 keeps that layout for the block, with an abstract and
+models equal to release 1.6's (run r37), and adds a compact derivative on
+a smaller outline, which section 10 describes.
 
 Release 1.6 is a new set of base layers. It carries release 1.5's function,
 the level done interrupts, in the sources, and gates the clock of every SRAM
@@ -355,7 +357,126 @@ A parent that timed release 1.5 must time release 1.6 again with its own
 models. The abstract is equal to release 1.5's, so nothing else changes
 (run r32).
 
-10. Estimates
+10. Compact derivative
+======================
+
+Release 1.7 adds a derivative of the block on a smaller L, for a cluster
+floorplan with less room for the engine (specification, section 16). It is
+the same netlist with the same function, ports and registers, so the
+interface document holds for it unchanged. ``make handoff FLOORPLAN=compact``
+builds its views into ``build/layout_compact``: GDS, an L-shaped abstract,
+SS and FF timing models for both grades, the netlist with its audit, SPEF,
+the SDC of both grades and the scan order. Every figure of this section
+comes from the derivative's release layout in run r37 unless another run
+is named.
+
+10.1 Outline and pins
+---------------------
+
+The derivative's outline is given by its corners in the next table. The
+bounding box is 194.4 x 151.2 um (29,393 um2), the L 25,362 um2, and the
+notch 77.76 x 51.84 um.
+
+===================  ========  ========
+Corner               x (um)    y (um)
+===================  ========  ========
+Southwest            0.000     0.000
+Southeast            194.400   0.000
+Notch, east end      194.400   99.360
+Notch, inner corner  116.640   99.360
+Notch, north end     116.640   151.200
+Northwest            0.000     151.200
+===================  ========  ========
+
+Every pin keeps its edge, its layer and its order along the edge, so a
+parent's pin assignment carries over, while the places move. ``make
+derivative-compare`` checks the edges and the order against the block's
+abstract and fails on any change there. The pin groups are given in the
+next table (``make pin-table FLOORPLAN=compact``).
+
+========  ====================================  ======  =====  ==================  ==============  =====
+Group     Pins                                  Edge    Layer  Centres (um)        Pitch (um)      Count
+========  ====================================  ======  =====  ==================  ==============  =====
+anchor    ``anc_*``                             south   M5     53.388 to 111.036   0.336 to 0.912  151
+clock     ``clk``                               south   M5     82.044              \-              1
+proposal  ``prop_*``                            notch   M5     124.092 to 175.260  0.720 to 1.296  67
+APB       ``apb_*``, ``irq``, ``pclk``,         west    M4     96.108 to 139.980   0.480 to 0.528  89
+          ``presetn``, ``rst_n``
+test      ``scan_en``, ``test_mode``,           west    M4     140.460 to 148.956  0.480 to 0.528  18
+          ``scan_in*``, ``scan_out*``
+supply    ``VDD``, ``VSS``                      core    M9     10.8 um pitch       \-              18 each
+========  ====================================  ======  =====  ==================  ==============  =====
+
+The west pins stand at about 0.5 um pitch, ten or eleven M4 tracks, where
+the block's stand at about 0.61 um. The routing rules of section 6 hold
+for the derivative: the abstract obstructs M1 to M9 over its L and leaves
+the notch free on every layer, with a way out above each notch pin.
+
+10.2 Clocks, power and drop
+---------------------------
+
+The derivative's clock insertion over registers and macros is given in the
+next table, beside the block's. The SRAM clock pins keep their 50 ps lead
+(42.8 to 54.5 ps at SS on extracted wires), and the root branches lie
+within 2.4 ps of the clock's mean at FF (``make clock-balance``).
+
+=====  ======  ====================  ====================
+Clock  Corner  Block (ps)            Derivative (ps)
+=====  ======  ====================  ====================
+clk    SS      164.6 to 267.8        179.9 to 281.2
+clk    FF      90.4 to 156.5         98.2 to 161.0
+pclk   SS      95.0 to 117.7         82.2 to 103.4
+pclk   FF      52.0 to 66.5          44.6 to 57.7
+=====  ======  ====================  ====================
+
+Power and static drop of the derivative are given in the next table. The
+drop counts each SRAM macro at 4 mW, as for the block.
+
+===============================  ==================  ==================
+Item                             950 MHz grade       850 MHz grade
+===============================  ==================  ==================
+Setup at SS, hold at FF          +43.1 ps, +11.6 ps      +167.1 ps, +11.6 ps
+Power at the workload            54.35 mW              53.49 mW
+Static drop, VDD and VSS         0.68%, 0.63%              0.61%, 0.56%
+===============================  ==================  ==================
+
+10.3 Models against the block
+-----------------------------
+
+The derivative is a new layout, so its port arcs move against the block's.
+``make derivative-compare`` lists every arc by port. The ranges of the
+arcs that move by more than 5 ps are given in the next table by port group,
+with their cause.
+
+=======================================  ==============  ==============  =========================================================
+Ports and arcs                           Slow (ps)       Fast (ps)       Cause
+=======================================  ==============  ==============  =========================================================
+``anc_*`` setup and hold                 5.1 to 76.3     5.0 to 49.5     The anchor pins are centred 13.6 um further west, the
+                                                                         anchor slice is placed anew, and the inputs take 503
+                                                                         hold cells against the block's 415
+``prop_tready`` setup and hold,          5.2 to 58.4     5.3 to 27.5     New placement of the merge and its slice under the
+``prop_*`` clock to output                                               shorter notch edge
+``apb_*`` setup, hold, clock to output   5.3 to 34.2     5.0 to 15.6     The west pins' shorter span and the bridge's new
+                                                                         placement and pclk tree
+``irq``, ``anc_tready`` clock to output  9.9 to 17.2     under 5         New placement of their registers
+``rst_n``, ``presetn`` setup,            5.4 to 10.8     5.7 to 10.9     New reset synchronizer placement
+transition
+``scan_in`` setup and hold,              8.7 to 145.4    5.3 to 67.1     New chain ends and their hold cells, and a new
+``scan_out`` clock to output,                                            ``scan_en`` tree; shift mode only
+``scan_en`` transition
+``clk``, ``pclk`` period, pulse width,   5.2 to 81.9     5.4 to 30.9     New clock trees; the derivative clusters its clk sinks
+insertion, transition                                                    over 35 um
+=======================================  ==============  ==============  =========================================================
+
+A parent that places the derivative times it with the derivative's own
+models and abstract. No parent was timed with them. The view check read
+them back against flat timing, and three figures differ by more than 5 ps,
+all at ``scan_in[2]``, whose model keeps setup 8.5 ps above flat timing
+and hold 6.7 ps below it at SS. Its first buffer stands 129 um (along the
+axes) from the pin. A parent that times its tester paths with the model
+should allow the 6.7 ps of hold.
+
+11. Estimates
 =============
 
 The SRAM macros have typical Liberty only. Their timing carries a 10% derate

@@ -7,7 +7,10 @@ keeps the top k of each level by score, decodes them into boxes, removes
 overlapping boxes per level by non-maximum suppression (NMS) and sends the
 surviving proposals of a frame on a second AXI4-Stream, highest score first.
 This document gives everything that can be seen at the ports and registers.
-The arithmetic behind each field is in the specification, section 3.
+The arithmetic behind each field is in the specification, section 3. The
+compact derivative of release 1.7 is the same netlist on a smaller outline,
+so everything here holds for it too. Its pin places and port timing are
+given in the integration notes, section 10.
 
 1. Ports
 ========

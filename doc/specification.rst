@@ -1348,3 +1348,246 @@ Endpoint                              950 MHz (ps)      850 MHz (ps)
 ``mark_q``, the new flip-flop         +397.1            +521.1
 ``mark_q``'s scan input               +852.5            +976.5
 ====================================  ================  ================
+
+16. Release 1.7: compact derivative
+===================================
+
+Release 1.7 adds a second floorplan of release 1.6's netlist, on a smaller
+L for a cluster floorplan with less room for the engine. The RTL, the
+function and the synthesized netlist are release 1.6's. The block keeps its
+outline, its 52% starting utilization and its layout: the flow of release
+1.7 lays it out to the same DEF as release 1.6 (md5 6f611e19, before and
+after the change of the scripts). The derivative has its own sign-off
+configurations, ``zouk_rpn_compact_950`` and ``zouk_rpn_compact``, whose
+limits equal the block's but for the outline goal, ``die_area_um2`` at most
+29,400. ``FLOORPLAN=compact`` selects it in every make target. It has its
+own settings folder (``flow/settings/compact``) and its own build folders
+(``build/pnr_compact``, ``build/layout_compact``), and every script is
+shared.
+
+16.1 Outline
+------------
+
+Three places of release 1.6's floorplan are at their geometric limit and
+size the derivative. Under the notch the south arm holds two stacked
+candidate banks (2 x 42 + 0.24 = 84.24 um) and a full row strip of
+14.04 um above them, so the arm is at least 98.28 um, which is 65% of the
+height. The corner channel of 21.6 um ends on the candidate stacks' tops in
+the block and must shrink. East of the first candidate bank the two facing
+candidate columns, a strip and the proposal column take 79.46 um, so the
+histogram pair moves west. ``make outline FLOORPLAN=compact``
+(``flow/outline.py``) writes the frozen outline from these bounds and the
+block's frozen box.
+
+============================  =====================================================
+Figure                        Derivation
+============================  =====================================================
+Height                        98.28 / 0.65 = 151.2 um, 70 rows of 2.16 um
+Width                         151.2 x 208.224 / 162.0 = 194.34, on the 0.432 um grid 194.4 um
+Notch                         0.40 W and 0.35 H on the grids: 77.76 x 51.84 um
+Arm under the notch           151.2 - 51.84 = 99.36 um, 15.12 um above a bank stack
+L                             29,393 - 4,031 = 25,362 um2
+Utilization at RTL freeze     (5,457.3 + 9,443.5) / 25,362 = 58.8%
+============================  =====================================================
+
+The floorplan check holds the placed derivative within 8 points of its own
+58.8% over the L, and the block within 8 points of 52%. The next table sets
+the two outlines side by side.
+
+==================================  ====================  ====================
+Figure                              Block                 Derivative
+==================================  ====================  ====================
+Bounding box (um)                   208.224 x 162.0       194.4 x 151.2
+Bounding box (um2)                  33,732                29,393
+L (um2)                             29,050                25,362
+Notch (um)                          83.376 x 56.16        77.76 x 51.84
+South arm under the notch (um)      105.84                99.36
+West arm width (um)                 124.848               116.64
+Corner channel from the corner      21.6 um               14.04 um
+Histogram pair centre               95.76 um (0.460 W)    82.16 um (0.423 W)
+==================================  ====================  ====================
+
+16.2 Floorplan
+--------------
+
+``flow/floorplan.py`` places the macros of both floorplans by the same
+rules, from the outline and the macro sizes. The histogram pair starts at
+its preferred centre of 0.46 W and moves west by one placement step of
+0.432 um until both candidate columns and a full strip fit west of the
+proposal column. The corner channel keeps its preferred reach of 21.6 um
+where the arm allows it, and one row strip of 14.04 um otherwise. Every
+gap between a macro and an edge or another macro is a stack gap of
+0.24 um or at least 14.04 um. The derivative's macro places are given in
+the next table, all in R0 or MY with their pins facing their logic.
+
+==============  =======  ==========================  ===========================================
+Group           Place    Lower left corners (um)     Note
+==============  =======  ==========================  ===========================================
+Kept boxes      MY       (0, 0), (0, 47.04)          stack of 93.84 um on the west edge
+Kept areas      R0       (63.52, 104.4)              north edge, east of the lane column
+Histogram       MY, R0   (63.504, 20.016),           19.98 um apart, 13.6 um west of the block's
+                         (92.464, 20.016)
+Candidates      MY, R0   x 114.912 and 146.896,      two facing stacks of 84.24 um
+                         y 0 and 42.24
+Proposals       R0       (177.68, 15.12),            east edge under the notch, 14.06 um strip
+                         (177.68, 57.36)             west of them
+Corner channel  \-       (102.6, 85.32) to           1.08 um above the candidate stacks
+                         (130.68, 113.4)
+==============  =======  ==========================  ===========================================
+
+The pin spans are derived from the same slots. The anchor group's 58 um
+is centred on the histogram pair (53.2 to 111.2 um), with the clock and
+the handshake pins in its middle, so it now reaches in front of the lane
+column, which holds no macro. The proposal group runs from the middle of
+the corner channel to 2 um short of the proposal column (123.7 to
+175.6 um). The west edge from the kept-box stack (93.84 um, plus 2 um) to
+2 um short of the corner is shared by the APB and test groups by pin count,
+89 and 18 pins to 140.2 and 149.2 um, at a pitch of 0.48 to 0.53 um in
+place of about 0.61 um. Every pin keeps its edge and its order.
+
+16.3 Power grid and spares
+--------------------------
+
+The grid keeps its layers, strap widths and pitches (M5 to M7 at
+10.8 um, M8 at 5.4 um, M9 at 10.8 um), which the grid stage lays over the
+derivative's core, so each rail has 18 supply pins on M9 in place of 19.
+The spare grid keeps its 18 um squares from the origin over the
+derivative's rows, with fine squares where the control units fill a
+square. It holds 89 clusters (36 fine, 53 coarse) of release 1.4's
+contents, 1,559 cells with 46 clock gates. The count follows the squares
+that hold rows and the control units' density, so the floorplan check
+holds it as a floor, release 1.4's 1,523 cells on the derivative and
+release 1.6's 1,470 on the block. No coarse pitch from 14.76 to 21.24 um
+gave exactly 1,523 cells (17.946 um gave 1,577, 18.0 um 1,559 and
+18.108 um 1,506), so the pitch was kept.
+
+16.4 Clock tree
+---------------
+
+The tree keeps release 1.6's structure: a branch of its own for the SRAM
+clock chains, each of the thirteen SRAM clock gates at the macro end of
+its chain, and the root branches balanced within 5 ps at FF. At the
+block's cluster span of 50 um the derivative's denser registers filled
+each cluster to its count with few buffers: the tree had 174 buffers and
+284 ps of mean insertion at SS against the block's 227 and 255 ps, and the
+repair at global route took 800 hold cells. The derivative clusters sinks
+over 35 um, which gives 213 buffers and 267 ps.
+
+16.5 Hold
+---------
+
+The hold cells of the derivative's release layout are given by class in
+the next table, beside release 1.6's block (run r32).
+
+=======================================  ===========  ===========
+Class                                    Block        Derivative
+=======================================  ===========  ===========
+Functional, within one clock             143          216
+SRAM input                               353          246
+Port input                               415          503
+Scan hops and scan inputs                39           60
+Total                                    950          1,025
+=======================================  ===========  ===========
+
+The bounds of 400 functional and 1,350 cells in all are met. The port
+inputs take 88 cells more than the block's. The anchor slice's registers
+take ``anc_tdata`` straight from the pins with a minimum input delay of 0,
+which counts from the registers' clock arrival, and the derivative's mean
+clk insertion is 12 ps longer than the block's (267 against 255 ps at SS
+in the tree stage).
+
+16.6 Judged at global route
+---------------------------
+
+The floorplan was judged at global route, before any detailed route, by
+the overflow, the demand map and setup at SS at 950 MHz in the path groups
+that the floorplan sets (``make congestion`` and ``make floorplan-paths``).
+The derivative's first global route ended 2 tracks over the adjusted
+capacity on 2 M6 edges, which still have free tracks, and its route after
+the repair at global route with none. The block's ends with none. Outside
+the macros, 17.5%
+of the derivative's horizontal gcell edges carry at least 70% of their
+tracks, against 12.9% in the block, and 0.3% and 0.2% are full. The fullest
+part is the 15.12 um channel between the facing candidate columns, whose
+pins all face into it (104% of what the detailed router can fill at its
+tightest). The next table gives the worst setup slack of each
+group on global-route wires, one path an endpoint, for the block's release
+layout and the derivative's.
+
+================  ========================  ========================
+Group             Block (ps)                Derivative (ps)
+================  ========================  ========================
+IoU lanes         +24.1                     +23.4
+NMS loop          +45.1                     +22.7
+Candidate to NMS  +217.8                    +245.5
+NMS to proposal   +275.1                    +257.6
+Anchor inputs     +180.3                    +113.3
+All endpoints     +24.1 (95 under 50 ps)    +21.5 (85 under 50 ps)
+================  ========================  ========================
+
+The paths through the narrower corner channel keep more than 240 ps, and
+the anchor inputs, which now reach in front of the lane column, keep
+113 ps. The NMS loop loses 22 ps to the shorter arm but stays above the
+lanes, which set the worst slack in both floorplans.
+
+16.7 Sign-off
+-------------
+
+Run r37 (``make signoff`` from a clean checkout of commit 529ab9a) signed
+off the block and the derivative at both grades. The derivative's figures
+are given in the next table, beside the block's, which repeat run r32.
+
+==============================  ==================  ==================  ==================  ==================
+Figure                          Block, 950 MHz      Block, 850 MHz      Derivative, 950     Derivative, 850
+==============================  ==================  ==================  ==================  ==================
+Setup at SS                     +43.6 ps            +167.6 ps           +43.1 ps            +167.1 ps
+Hold at FF                      +12.5 ps            +12.5 ps            +11.6 ps            +11.6 ps
+``power_mw`` (goal)             54.20 (58.0)        53.37 (55.9)        54.35 (58.0)        53.49 (55.9)
+Static drop, VDD and VSS        0.88%, 1.16%        0.79%, 1.04%        0.68%, 0.63%        0.61%, 0.56%
+Data slew at SS, clock slew     0.250 ns, 26.2 ps   same                0.304 ns, 30.0 ps   same
+Placed instances                50,606              same                50,968              same
+Cell area without macros        6,798 um2           same                6,841 um2           same
+Utilization over the L          55.9%               same                64.2%               same
+==============================  ==================  ==================  ==================  ==================
+
+The own checks of the same run passed on the derivative. Its view check
+lists three of 1,140 figures more than 5 ps from flat timing at each
+grade, all at ``scan_in[2]`` (setup 8.5 ps and hold 6.7 ps at SS, setup
+5.4 ps at FF). That input's first buffer stands 129 um (along the axes) from its pin, and
+the timing model lumps the wire into the port. A kept buffer beside the
+pin of each scan input whose loads lie more than 20 um away removed them
+in run r39, which is not released.
+
+The derivative's data slew stands 16 ps under the limit of 0.32 ns, at a
+buffer of the ``scan_en`` tree. Its worst drop lies at clock buffers
+(VDD at ``clkbuf_leaf_79_clk``, VSS at ``clkbuf_3_3__f_clk``), where the
+block's lies at histogram 0's flight registers.
+
+16.8 Metal-only trial
+---------------------
+
+The trial of section 15.6 was made once on the derivative's routed
+database (``make trial FLOORPLAN=compact``, run r38) and signed off at both
+grades under configurations of its own, ``zouk_rpn_compact_trial_950`` and
+``zouk_rpn_compact_trial``. The revision bit's one load moved to
+``u_revision1``'s TIEHI, 1.0 um away, with no cell. ``CTRL[1]`` took 10
+spares, two more than on the block: the new flip-flop's input is five
+cells from the routed nets, and read data bit 1 joins its old path with
+one XOR2 and a side path of two cells. 30 nets were rerouted. The masks M1
+to M4 and V1 to V3 change, and M5 to M9 and V4 to V8 are held. The changed
+endpoints keep the setup at SS in the next table, with the derivative's
+release layout in brackets.
+
+====================================  ================  ================
+Endpoint                              950 MHz (ps)      850 MHz (ps)
+====================================  ================  ================
+``response_read_data_q[1]``           +230.9 (+274.5)   +354.9 (+398.5)
+``mark_q``, the new flip-flop         +514.7            +638.7
+``mark_q``'s scan input               +859.8            +983.8
+====================================  ================  ================
+
+The route of the trial left four markers of one changed net against the
+guard that the route session draws around a clock wire's non-default
+spacing. The guard reaches out by the rule's whole spacing, more than the
+rule asks, so those markers are counted apart, and the finish stage's
+check of the spliced layout found no violation.

@@ -554,3 +554,36 @@ reads the RTL without them, so the mutant above still counts there as a
 survivor (run r32, within the bar: 2 of 2 items passed). It widens a
 candidate bank's gate enable, which changes no port value, only power, and
 no test at the ports can see it. It stays listed.
+
+13. Release 1.7 checks
+======================
+
+Release 1.7 lays out release 1.6's netlist a second time, on the compact
+derivative's outline (specification, section 16). The RTL, the testbench
+and their expected results are release 1.6's, and the sign-off runs them
+again under each of the derivative's configurations. The layout checks
+that it adds or widens are given in the next table, each with the bad
+input that it was seen to fail on.
+
+=====================================  ======================================  ======================================
+Check                                  What it holds                           Seen to fail on
+=====================================  ======================================  ======================================
+Floorplan check, derivative            Outline, strips of 14.04 um or none,    ``make check-floorplan-bad
+                                       the channel's reach, macros inside the  FLOORPLAN=compact``: an 11.7 um strip
+                                       L, pin sides and derived spans, grid    under the notch, a bank in the
+                                       layers, chains, utilization within 8    channel, a 21.6 um channel, a pin off
+                                       points of 58.8%, spare floor            its edge, the test group past its
+                                                                               span, a grid ending on M5, chains
+                                                                               50% apart, 37.3% utilization
+Spare grid check, derivative           A complete cluster in every square      ``make check-spares-bad
+                                                                               FLOORPLAN=compact``: the first coarse
+                                                                               cluster removed
+``make derivative-compare``            Same pins, edges and pin order as the   The release comparison's bad case with
+                                       block's abstract; every arc listed      two south pins swapped
+``make floorplan-paths``               Setup of the floorplan's path groups    ``make floorplan-paths-bad``: paths of
+                                       at global route, both floorplans        the IoU lanes alone
+=====================================  ======================================  ======================================
+
+The block's own checks hold it to release 1.6: its floorplan check at 52%,
+and ``make release-compare`` against release 1.6's abstract and models,
+which found both equal in run r37.

@@ -43,6 +43,12 @@ r30    4499204   sign-off, 950 MHz (p)     +44 (c)    0      +12 (c)    0       
 r31    4499204   sign-off, 950 MHz (q)     +43 (c)    0      +11        0         0            \-     \-      ``r30_sram_gating.rst``
 r32    f1ed0df   make signoff, 1.6 (r)     +44 (c)    0      +12 (c)    0         0            50606  6798    ``r30_sram_gating.rst``
 r33    acb275d   metal-only trial (s)      +44 (c)    0      +12 (c)    0         0            50606  6798    ``r30_sram_gating.rst``
+r34    4ac175a   sign-off, derivative (t)  +42 (c)    0      +12 (c)    0         0            51404  6871    ``r34_compact_derivative.rst``
+r35    7176944   sign-off, derivative (u)  +46 (c)    0      +13 (c)    0         0            51399  6870    ``r34_compact_derivative.rst``
+r36    7176944   GDS, tree trials (v)      +28        0      +13        0         \-           \-     \-      ``r34_compact_derivative.rst``
+r37    529ab9a   make signoff, 1.7 (w)     +43 (c)    0      +12 (c)    0         0            50968  6841    ``r34_compact_derivative.rst``
+r38    6b93610   metal-only trial (x)      +43 (c)    0      +12 (c)    0         0            50968  6841    ``r34_compact_derivative.rst``
+r39    6c69679   GDS, scan buffers (y)     +32        0      +13        0         \-           \-     \-      ``r34_compact_derivative.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own
@@ -107,3 +113,17 @@ fanout and port skew failures; slack is the flow's.
 figures recorded.
 (s) Revision 3 and ``CTRL[1]`` on release 1.6's layout in metal alone,
 signed off at both grades; the base's slack is given.
+(t) The derivative's first layout, signed off at both grades: the port
+buffer check failed at ``scan_in[0]``.
+(u) The derivative with the scan input's port buffer, signed off at both
+grades with its figures recorded; its hold cells missed the plan's bounds.
+(v) Trials e1 and e2 of the derivative's clock tree, laid out to the final
+stage with 4 threads. The row gives e2, the flow of the release.
+(w) Release 1.7 from a clean checkout: the block and the derivative, each
+signed off at both grades with the figures recorded. The row gives the
+derivative; the block repeats r32 byte for byte.
+(x) Revision 3 and ``CTRL[1]`` on the derivative's layout in metal alone,
+signed off at both grades; the base's slack is given.
+(y) The derivative with kept buffers at its far scan inputs' pins, from a
+working tree, laid out to the final stage with its view check at both grades;
+not released.

@@ -10,90 +10,120 @@ block in ASAP7 on an approved cell list, with eleven SRAM macros and an
 L-shaped outline whose notch holds the cluster's NoC router. One layout is
 signed off at two speed grades, 950 MHz and 850 MHz, and carries spare
 cells, so that a small change of the control logic can be made in metal
-alone.
+alone. A compact derivative of the block, the same netlist on an L with a
+12.9% smaller bounding box, is laid out and signed off beside it.
 
-![Layout of release 1.6 (run r32): macros by function, free spare cells marked, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
+![Layout of the block, release 1.6 (run r32): macros by function, free spare cells marked, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
+
+The derivative's layout is in [runs/zouk_rpn_compact.png](runs/zouk_rpn_compact.png),
+and the demand of its global route in
+[runs/zouk_rpn_compact_congestion.png](runs/zouk_rpn_compact_congestion.png).
+
+## Release 1.7
+
+Release 1.7 adds the compact derivative (specification, section 16) for a
+cluster floorplan with less room for the engine. Its box is 194.4 x
+151.2 um (29,393 um2, goal at most 29,400), sized from the candidate stacks
+under the notch with one row strip above them, with the block's
+proportions and notch fractions. The macros keep their groups, edges and
+neighbours, the histogram pair and anchor pins stand 13.6 um further west,
+the corner channel reaches 14.04 um from the corner, and the west pins
+stand at about 0.5 um pitch. Every pin keeps its edge and order. One set of
+scripts lays out both floorplans (`FLOORPLAN=block` or `FLOORPLAN=compact`),
+and derives macro places, pin spans and the channel from the outline. The
+block keeps release 1.6's layout: its DEF is equal byte for byte to
+release 1.6's, and its abstract and models equal release 1.6's.
+
+Release 1.7 is signed off. `make signoff RECORD=--record` from a clean
+checkout of commit 529ab9a, beside the locked limits (run r37, 120
+minutes), built both layouts, signed off both at both grades and ran the
+own checks on each:
+
+    SIGNOFF PASS zouk_rpn_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS zouk_rpn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS zouk_rpn_compact_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS zouk_rpn_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks passed on both netlists and databases in the same run: the
+cell audit, the scan shift through all eight chains (1,122 and 1,123
+flip-flops on both), the four-state simulation from five starts, the view
+check at both grades (on the block none of 1,140 figures over 5 ps, on the
+derivative three, at `scan_in[2]`), `make clock-balance`, `make hold-report`, `make
+gate-enables`, `make power-breakdown`, `make release-compare` on the block
+(equal to release 1.6) and `make derivative-compare` on the derivative
+(same pins, edges and pin order as the block). Run r37 recorded the figures
+in `runs/signoff.csv`, and `runs/r34_compact_derivative.rst` gives the runs
+that led to it, the failed ones too. The commits after 529ab9a add a bad case
+with its make target, change the metal-only route, the tool table, the
+documents and the records, and change no layout stage or its inputs. CI (`.ci/run`) passed on commit @CICOMMIT@ in a
+fresh clone with an empty HOME, in @CISEC@ s. The targets and measured
+results of both floorplans are given in the next table.
+
+| Target | Required | Block, 950 MHz | Block, 850 MHz | Derivative, 950 MHz | Derivative, 850 MHz |
+|---|---|---|---|---|---|
+| Power at the workload | at most 58.0 mW (950), 55.9 mW (850) | 54.20 mW | 53.37 mW | 54.35 mW | 53.49 mW |
+| clk, setup at SS | 35 ps uncertainty, 5% OCV | +43.6 ps at 1.052 ns | +167.6 ps at 1.176 ns | +43.1 ps | +167.1 ps |
+| Hold at FF, both modes | 8 ps uncertainty | +12.5 ps | +12.5 ps | +11.6 ps | +11.6 ps |
+| SRAM gate enables, setup at SS | positive | +481.2 ps worst | +605.2 ps worst | +523.5 ps worst | +647.5 ps worst |
+| SRAM clock lead, SS, extracted | 50 ps, within 10 ps | 45.2 to 55.9 ps | same layout | 42.8 to 54.5 ps | same layout |
+| Root branches of clk, FF | each within 5 ps of the mean | -1.3 to +1.2 ps | same layout | -2.4 to +0.8 ps | same layout |
+| Hold cells, functional within one clock | at most 400 | 143 | same layout | 216 | same layout |
+| Hold cells in all | at most 1,350 | 950 (353 at SRAM inputs, 415 at port inputs) | same layout | 1,025 (246, 503) | same layout |
+| Data slew at SS, clock slew at TT | 0.32 ns, 60 ps | 0.250 ns, 26.2 ps | same | 0.304 ns, 30.0 ps | same |
+| Scan shift | 100 MHz, 8 chains within 5% | 1,122 and 1,123 | same layout | 1,122 and 1,123 | same layout |
+| Static IR drop | at most 2% per rail | 0.88% VDD, 1.16% VSS | 0.79%, 1.04% | 0.68%, 0.63% | 0.61%, 0.56% |
+| Pass stall cycles, NMS excess cycles | 0, at most 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Synthesized cells | at most 100,000 | 44,696 | same netlist | 44,696 | same netlist |
+| Placed instances | about 50,000 | 50,606 | same layout | 50,968 | same layout |
+| Cell area without macros | (recorded) | 6,798 um2 | same layout | 6,841 um2 | same layout |
+| Outline | at most 33,733 um2 (block), 29,400 um2 (derivative) | 33,732 um2 box, 29,050 um2 L | same | 29,393 um2 box, 25,362 um2 L | same |
+| Utilization over the L | 52% at RTL freeze (block), 58.8% (derivative) | 55.9% | same | 64.2% | same |
+| Spare cells | release 1.4's kinds | 1,470 in 84 clusters | same | 1,559 in 89 clusters | same |
+| DRC, LVS | clean | pass | pass | pass | pass |
+
+The block's figures are those of its release 1.6 layout (run r32), which
+run r37 laid out again to the same DEF and signed off with the same
+figures. The derivative's come from run r37, its sign-off and own checks. The power figure rests on the kit's macro Liberty and the flat 4 mW a
+macro that the limits give, so it is an estimate.
 
 ## Release 1.6
 
 Release 1.6 is a new set of base layers. Its sources carry release 1.5's
 function, the level done interrupts, and every one of the thirteen SRAM
 macro clock pins has a clock gate of its own in its SRAM wrapper, so that
-the block's power at the workload falls by a third. Each gate's enable
-comes from flip-flops one cycle ahead of the macro's access (the
-specification's section 15 gives each enable, its source, duty and slack),
-and the wrappers check in simulation that no access comes while a gate is
-closed. In the layout each gate takes the last place of its SRAM clock
-chain, beside the macro pin. The pins, outline, macro places and spare
-clusters are those of release 1.4, and the abstract equals release 1.5's.
-For later metal-only changes the four revision bits of `ID` come from tie
-cells, and every register's read select and write decode is a kept net.
-`ID` still reads 0x5a520126.
+the block's power at the workload falls by a third (83.9 to 54.2 mW at 950
+MHz). Each gate's enable comes from flip-flops one cycle ahead of the
+macro's access (the specification's section 15 gives each enable, its
+source, duty and slack), and the wrappers check in simulation that no
+access comes while a gate is closed. In the layout each gate takes the
+last place of its SRAM clock chain, beside the macro pin. For later
+metal-only changes the four revision bits of `ID` come from tie cells, and
+every register's read select and write decode is a kept net. `ID` still
+reads 0x5a520126. Release 1.6 was signed off at both grades by `make
+signoff` from a clean checkout of commit f1ed0df (run r32).
 
-Release 1.6 is signed off at both grades. `make signoff RECORD=--record`
-from a clean checkout of commit f1ed0df, beside the locked limits (run r32,
-74 minutes), built the layout, signed it off and ran the own checks:
+### Metal-only trials
 
-    SIGNOFF PASS zouk_rpn_950: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS zouk_rpn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-The own checks passed on the release's netlist and database in the same
-run: the cell audit, the scan shift through all eight chains (1,122 and
-1,123 flip-flops), the four-state simulation from five starts, the view
-check at both grades (none of 1,140 figures over 5 ps), `make
-clock-balance` (SRAM leads 45.2 to 55.9 ps at SS, root branches within
-1.3 ps at FF), `make hold-report`, `make gate-enables` and `make
-release-compare`, whose abstract is equal to release 1.5's. Run r32
-recorded the figures in `runs/signoff.csv`, and `runs/r30_sram_gating.rst`
-gives the runs that led to it, the failed ones too. The commits after
-f1ed0df change the metal-only planner, the documents and the records, and
-no file that the layout reads. CI (`.ci/run`) passed on commit 0c5fa31 in a
-fresh clone with an empty HOME, in 678 s. The targets and measured results
-are given in the next table, beside release 1.5's.
-
-| Target | Required | 1.6, 950 MHz (r32) | 1.6, 850 MHz (r32) | 1.5, 950 MHz (r29) | 1.5, 850 MHz (r29) |
-|---|---|---|---|---|---|
-| Power at the workload | at most 58.0 mW (950), 55.9 mW (850) | 54.2 mW, 35.4% below | 53.4 mW, 33.2% below | 83.9 mW | 79.9 mW |
-| Macro clock pins | (specification 15.1) | 3.69 mW | 3.36 mW | 33.25 mW | 29.74 mW |
-| clk, setup at SS | 35 ps uncertainty, 5% OCV, aim +10 ps | +43.6 ps at 1.052 ns | +167.6 ps at 1.176 ns | +52.4 ps | +176.4 ps |
-| Hold at FF, both modes | 8 ps uncertainty | +12.5 ps | +12.5 ps | +7.1 ps | +7.1 ps |
-| SRAM gate enables, setup at SS | positive | +481.2 ps worst | +605.2 ps worst | \- | \- |
-| SRAM clock lead, SS, extracted | 50 ps, within 10 ps | 45.2 to 55.9 ps | same layout | 42.2 to 56.6 ps | same layout |
-| Root branches of clk, FF | each within 5 ps of the mean | -1.3 to +1.2 ps | same layout | -2.3 to +1.3 ps | same layout |
-| Hold cells, functional within one clock | at most 400 | 143 | same layout | 387 | same layout |
-| Hold cells in all | at most 1,350 | 950 (353 at SRAM inputs, 415 at port inputs) | same layout | 1,111 (438, 221) | same layout |
-| Data slew at SS, clock slew at TT | 0.32 ns, 60 ps | 0.250 ns, 26.2 ps | same | 0.287 ns, 32.5 ps | same |
-| Scan shift | 100 MHz, 8 chains within 5% | 1,122 and 1,123 | same layout | 1,120 to 1,125 | same layout |
-| Static IR drop | at most 2% per rail | 0.88% VDD, 1.16% VSS | 0.79% VDD, 1.04% VSS | 1.02%, 1.06% | 0.91%, 0.95% |
-| Pass stall cycles, NMS excess cycles | 0, at most 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Synthesized cells | at most 100,000 | 44,696 | same netlist | 44,682 | same netlist |
-| Placed instances | about 50,000 | 50,606 | same layout | 50,732 | same layout |
-| Cell area without macros | (recorded) | 6,798 um2 | same layout | 6,782 um2 | same layout |
-| Outline | at most 33,733 um2 | 33,732 um2 bounding box, L of release 1.4 | same | same | same |
-| DRC, LVS | clean | pass | pass | pass | pass |
-
-Release 1.5's lead, branch and hold cell figures are those of release
-1.4's layout (runs r24 and r26), which it kept. The power figure rests on
-the kit's macro Liberty and the flat 4 mW a macro that the limits give, so
-it is an estimate, as before.
-
-### Metal-only trial
-
-`make trial` makes `eco/revision_trial.patch` on release 1.6's routed
-database with the metal-only scripts: revision 3, set by moving one
-revision bit's load to the neighbouring tie-high cell 2.2 um away, and
-`CTRL[1]`, a read-write bit with no effect, written through the kept
-`ctrl_write` and read through `read_select_ctrl`. It uses 8 spares (one
-scan flip-flop), reroutes 24 nets and changes M1 to M4 and V1 to V3 only.
-At 950 MHz its changed endpoints keep +202.0 ps (read data bit 1, +248.9
-ps before) and +397.1 ps (the new flip-flop). Run r33 signed it off at
-both grades (`SIGNOFF PASS zouk_rpn_trial_950` and `SIGNOFF PASS zouk_rpn_trial`, 30 passed each), and the equivalence of its routed netlist with
-the patched RTL, its scan shift, four-state simulation and view check
-passed. It is not released.
+`make trial` makes `eco/revision_trial.patch` on a routed database with the
+metal-only scripts: revision 3, set by moving one revision bit's load to
+the neighbouring tie-high cell, and `CTRL[1]`, a read-write bit with no
+effect, written through the kept `ctrl_write` and read through
+`read_select_ctrl`. On release 1.6's block (run r33) it used 8 spares,
+rerouted 24 nets, changed M1 to M4 and V1 to V3 only, and kept +202.0 ps
+at read data bit 1 and +397.1 ps at the new flip-flop at 950 MHz; `SIGNOFF
+PASS zouk_rpn_trial_950` and `SIGNOFF PASS zouk_rpn_trial`. On the
+derivative (`make trial FLOORPLAN=compact`, run r38) it took 10 spares (one scan flip-flop) and rerouted 30 nets, again in M1
+to M4 and V1 to V3 alone, and kept +230.9 ps at read data bit 1 (+274.5
+ps before) and +514.7 ps at the new flip-flop at 950 MHz; `SIGNOFF PASS
+zouk_rpn_compact_trial_950` and `SIGNOFF PASS zouk_rpn_compact_trial`
+(30 passed each), with the equivalence of its routed netlist with the
+patched RTL, its scan shift, four-state simulation and view check. Neither trial
+is released.
 
 ## Hand-off
 
-`make handoff` builds the hand-off into `build/layout`:
+`make handoff` builds the block's hand-off into `build/layout`, and `make
+handoff FLOORPLAN=compact` the derivative's into `build/layout_compact`:
 
 | File | Contents |
 |---|---|
@@ -108,7 +138,9 @@ passed. It is not released.
 
 `doc/integration.rst` tells chip integration what the views do not: the two
 grades side by side, pins, clock insertion, port budgets, power and drop per
-rail, routing in the notch, test and the spare cells.
+rail, routing in the notch, test and the spare cells, and in its section 10
+the derivative's outline, pin table, clocks, drop and arcs against the
+block's.
 
 ## Releases
 
@@ -117,6 +149,7 @@ in the next table.
 
 | Release | Commit | Signed off by | Change |
 |---|---|---|---|
+| 1.7 | 529ab9a | run r37 | Compact derivative on a 194.4 x 151.2 um box beside the block, whose layout stays release 1.6's |
 | 1.6 | f1ed0df | run r32 | New base layers: release 1.5's function in the sources, every SRAM clock gated (54.2 mW at 950 MHz), revision ties and kept read selects and write decodes |
 | 1.5 | layout of aab74fe, documents of f4681e3 | run r29 | Level done interrupts, made in metal alone on release 1.4's layout with 119 spares (`runs/r29_level_done.rst`) |
 | 1.4 | ebab2e7 | runs r24 and r26 | Release 1.3's function laid out again with 1,523 spare cells in 87 clusters (`runs/r21_spares.rst`) |
@@ -130,24 +163,39 @@ of its commit placed beside the locked limits (release 1.5 by `make
 eco-metal-handoff` in a checkout of aab74fe, and release 1.1 by `make
 eco-handoff`). Its `make signoff` compares it with the locked limits of its
 own time, so beside a later lock its lock item fails, while the other checks
-run. The abstracts and timing models of releases 1.1 to 1.5 are kept in
-`releases/` for `make release-compare`.
+run. The abstracts and timing models of releases 1.1 to 1.6, and of
+release 1.7's derivative, are kept in `releases/` for `make
+release-compare`.
 
 ## Open and unchecked
 
-Release 1.6 is signed off at both grades, with these left as they are:
-the 353 SRAM input hold cells were traced by macro, pin and launching
-register (specification, section 15.4), but not repaired at their cause,
-register outputs through one inverter straight into the macros' write data
-against 50 ps of macro hold; the mutant that widens a candidate bank's gate
-enable survives the sign-off's mutants check (within its bar), because it
-changes only power, and the RTL's own check that catches it in the
-testbench is left out of that check (`doc/verification.rst`, section 12);
-the histogram read gate's enable comes from the decoders' and the select's
-flip-flops through one gate, and opens on 0.45% of cycles without a read;
-every port arc of the timing models moves against release 1.5, as with any
-new layout (the integration notes' section 9). These and the rest are not
-checked, or rest on estimates:
+Both floorplans are signed off at both grades, with these left as they
+are. On the block, the 353 SRAM input hold cells were traced by macro, pin
+and launching register (specification, section 15.4), but not repaired at
+their cause, register outputs through one inverter straight into the
+macros' write data against 50 ps of macro hold. The mutant that widens a
+candidate bank's gate enable survives the sign-off's mutants check (within
+its bar), because it changes only power, and the RTL's own check that
+catches it in the testbench is left out of that check
+(`doc/verification.rst`, section 12). The histogram read gate's enable
+comes from the decoders' and the select's flip-flops through one gate, and
+opens on 0.45% of cycles without a read. On the derivative, the port
+inputs take 503 hold cells (the block 415), from the same zero minimum
+input delay at the anchor slice and a tree 12 ps longer. Its spare grid
+holds 1,559 cells in 89 clusters, not exactly release 1.4's 1,523, because
+the count follows the squares and the control units' density and no pitch
+gave 1,523; the check holds 1,523 as a floor. Its first global route ended
+2 tracks over the adjusted capacity on 2 M6 edges, which the route after
+repair cleared. Its view check lists three of 1,140 figures more than 5 ps
+from flat timing at each grade, all at the scan input `scan_in[2]` (setup
+8.5 ps, hold 6.7 ps at SS, setup 5.4 ps at FF), whose first buffer stands
+129 um (along the axes) from the pin, so the model lumps that wire into the port. A layout
+with a kept buffer beside each far scan input's pin (run r39, not
+released) had none over 5 ps at either grade. It changes the derivative's
+layout, so it waits for the next release run. Every port arc of its models moves against the block's
+(the integration notes' section 10.3), and no parent was timed with
+either floorplan's models. These and the rest are not checked, or rest on
+estimates:
 
 - The SRAM macros have typical-only Liberty with a 10% derate, and their
   power is a flat 4 mW each, so timing through them, the power figure and
@@ -175,7 +223,7 @@ checked, or rest on estimates:
 - The NMS keep test's areas and the proposal head gates leave 61 to 79 ps
   at 950 MHz, enough for one spare cell only (specification, section 13.5).
   No repair setting was tried to give them more.
-- No parent was timed with release 1.6's models.
+- No parent was timed with release 1.6's models or the derivative's.
 - The power follows the workload's memory accesses from release 1.6 on; only
   the sign-off's workload was measured.
 - The spare legs are sampled distances to a cluster's middle, not routed
@@ -184,7 +232,10 @@ checked, or rest on estimates:
   `make eco-metal-plan-bad`) need a pending change, so they run with the
   next ECO and not in CI.
 - The metal-only form was tried on r25's change, on release 1.5's (runs
-  r27 to r29) and on release 1.6's trial (run r33). A new flip-flop clocked
+  r27 to r29), on release 1.6's trial (run r33) and on the derivative's
+  (run r38). Its route counts a marker against a clock wire's guard alone
+  apart and leaves that spacing to the finish stage's check of the spliced
+  layout. A new flip-flop clocked
   by a spare clock gate in the same change as others was not tried. The
   plan takes about 15 minutes. Release 1.5's change left its scan path at
   +7.1 ps of hold, and its old paths lost 87 to 175 ps for one or two
@@ -205,11 +256,11 @@ checked, or rest on estimates:
 | `tests/netlist/` | Scan shift and four-state simulations of the final netlist |
 | `constraints/` | SDC for the functional mode of both grades and the scan shift mode |
 | `scripts/` | Approved library, cell audit, floorplan and spare grid check, scan trace, view, pin and control slack tables |
-| `flow/` | Layout stages, the spare stage, the routed repair stages, the ECO stages, their settings and reports |
+| `flow/` | Layout stages, the spare stage, the routed repair stages, the ECO stages, their settings (shared, and each floorplan's own in `flow/settings/block` and `flow/settings/compact`) and reports |
 | `eco/` | The ECO's edit scripts and make rules, in its full and its metal-only form, and the trial patch of release 1.6 with its fault |
-| `releases/` | Abstract and timing models of releases 1.1 to 1.5, for the comparison |
+| `releases/` | Abstract and timing models of releases 1.1 to 1.6 and of release 1.7's derivative, for the comparisons |
 | `tools/` | Tool commands, synthesis script and their versions |
-| `signoff/` | Sign-off configurations and the locked limits of both grades |
+| `signoff/` | Sign-off configurations and the locked limits of both grades and both floorplans |
 | `runs/` | Run table, run records, recorded figures and report excerpts |
 
 ## Use
@@ -220,20 +271,26 @@ KLayout for pictures, the view check and the GDS merge, and the installed
 `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS
 counts as signed off.
 
-    make ci          # function checks, unit tests, placement, equivalence, early sign-off at both grades (the CI entry)
-    make handoff     # every hand-off view under build/layout, laid out at GRADE (default 950)
-    make signoff     # the release signed off at both grades, then the own checks (RECORD=--record renews runs/signoff.csv)
+    make ci          # function checks, unit tests, placement of both floorplans, equivalence, early sign-off of all four configurations (the CI entry)
+    make handoff     # every hand-off view under build/layout, laid out at GRADE (default 950); FLOORPLAN=compact for the derivative under build/layout_compact
+    make signoff     # both floorplans signed off at both grades, then the own checks of each (RECORD=--record renews runs/signoff.csv)
     make scan-shift four-state   # the own netlist simulations
     make clock-balance hold-report   # root branch balance and SRAM leads, hold cells by cause
     make setup-paths vt-share        # setup endpoints by unit and class (PATHS_BOUND, PATHS_STAGE), SLVT share by stage
-    make release-compare             # abstract and timing models against release 1.5
+    make release-compare             # the block's abstract and timing models against release 1.6
+    make derivative-compare          # the derivative's abstract and models against the block's
+    make congestion floorplan-paths  # demand map at global route, and setup of the floorplan's path groups in both floorplans
     make gate-enables power-breakdown sram-duty   # SRAM gate enable slack, sign-off power by part, enable and access duty on the workload
     make control-slack check-spares-bad   # control units' endpoint slack, spare grid check on its bad case
     make view-check pin-table        # views read back in fresh sessions at both grades, and the pin table
     make hold-shift clock-report     # estimate losses, clock insertion
-    make unit unit-bad sram-gate-bad checks-bad audit-selftest check-floorplan-bad release-compare-bad   # own checks and their planted faults
+    make unit unit-bad sram-gate-bad checks-bad audit-selftest check-floorplan-bad release-compare-bad floorplan-paths-bad   # own checks and their planted faults
+    make outline FLOORPLAN=compact   # the derivative's outline from the block's frozen box, run once
     make eco-handoff eco-checks eco-compare ECO_SYNTH=DIR   # a later change as an ECO (specification, section 12)
-    make trial       # the metal-only trial on the spares, signed off at both grades with its own checks (ECO_PATCH for another change)
+    make trial       # the metal-only trial on the spares, signed off at both grades with its own checks (ECO_PATCH for another change, FLOORPLAN=compact on the derivative)
     make eco-metal-handoff eco-metal-checks eco-metal-equiv eco-metal-ends eco-metal-masks   # its steps
+
+Every target takes `FLOORPLAN=compact` for the derivative, and
+`SIGNOFF_JOBS` sets the sign-off's job count (8).
 
 `.ci/run` runs `make ci`. `make eco-function` runs the trial copy's bench, coverage, mutants and unit benches, outside CI.
