@@ -55,8 +55,8 @@ gate-enables`, `make power-breakdown`, `make release-compare` on the block
 in `runs/signoff.csv`, and `runs/r34_compact_derivative.rst` gives the runs
 that led to it, the failed ones too. The commits after 529ab9a add a bad case
 with its make target, change the metal-only route, the tool table, the
-documents and the records, and change no layout stage or its inputs. CI (`.ci/run`) passed on commit @CICOMMIT@ in a
-fresh clone with an empty HOME, in @CISEC@ s. The targets and measured
+documents and the records, and change no layout stage or its inputs. CI (`.ci/run`) passed on commit 6c69679 in a
+fresh clone with an empty HOME, in 813 s. The targets and measured
 results of both floorplans are given in the next table.
 
 | Target | Required | Block, 950 MHz | Block, 850 MHz | Derivative, 950 MHz | Derivative, 850 MHz |
