@@ -117,8 +117,9 @@ set_output_delay {*}$pclk_outside -min    0 $apb_out
 set_input_delay {*}$clk_outside  0 [get_ports rst_n]
 set_input_delay {*}$pclk_outside 0 [get_ports presetn]
 
-# rst_n and presetn are asynchronous and enter only the three-stage reset_sync
-# of their domain, so they are bounded at one clk period instead of timed.
+# rst_n and presetn are asynchronous. rst_n enters only the three-stage
+# reset_sync of clk, and presetn that of pclk and the bridge's sync_cell on the
+# clk side, so both are bounded at one clk period instead of timed.
 set_max_delay $crossing -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The synchronizer absorbs the release edge, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_n presetn}]
@@ -127,9 +128,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # Crossings between clk and pclk
 # ----------------------------------------------------------------
 
-# The APB request and the status and interrupt path reach the other clock through
-# sync_cell, and their held data is sampled only after that synchronizer, so every
-# path between the clocks is bounded at one clk period instead of timed.
+# The APB request, its acknowledge and the clk domain's reset state reach the
+# other clock through sync_cell, and the held request and response are sampled
+# only after that synchronizer, so every path between the clocks is bounded at
+# one clk period instead of timed.
 set_max_delay $crossing -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The same crossings from clk back to pclk.
 set_max_delay $crossing -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

@@ -77,7 +77,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "each raw reset enters only reset_sync and the bridge's sync_cell that tells the other domain"
+reason = "rst_n enters only its reset_sync, and presetn its reset_sync and the bridge's sync_cell that tells the clk side"
 
 [[crossing]]
 scheme = "other"
