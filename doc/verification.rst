@@ -54,7 +54,8 @@ File              Contents
 ================  ==========================================================
 
 A hook starts testbench code that the model cannot time, such as a reset in
-mid-traffic. Where a hook makes a count depend on timing, the testbench
+mid-traffic or ``STATUS`` reads aimed at the cycles around a frame's last
+beat. Where a hook makes a count depend on timing, the testbench
 measures it itself (the discard count after ``rst_n`` is the number of beats
 taken after the release).
 
@@ -137,6 +138,22 @@ multierror      Sequence and keep, sequence and count, keep and count and all th
                 level 0 pass 1. End beats, ``IRQ_STATUS`` unmasked, ``irq`` from the
                 frame done bit alone, ``STATUS``, ``DISCARD_COUNT``, ``RESULT`` and
                 ``FRAME_COUNT``
+abortdrain      Levels of 30 records, level 1 with ``TOPK`` 1 to 4 and no survivor in
+                its last beat, then the first beat of level 2 with ``anc_tuser`` 7 in
+                the first cycle that ``anc_tready`` allows, or 1 or 3 cycles later. The
+                aborted frame sends its end beat alone, levels 0 and 1 write
+                ``RESULT`` and ``NMS_CYCLES`` and set their done bits, and the clean
+                frame after each abort is compared beat by beat
+abortseek       Levels of 156, 129, 23, 193 and 151 records, no survivor in level 4's
+                last beat. Three cycles after the frame's last beat comes a frame start
+                with ``anc_tkeep`` 16'h0000 or 16'hf0ff, aborted at once. The frame's
+                proposals in full, then one aborted end beat, ``DISCARD_COUNT``,
+                ``RESULT`` and a clean frame, with and without a pause before it
+idlepoll        76 frames of one beat per pass, ``TOPK`` 1, 0 on level 4.
+                ``prop_tready`` is low for 160 cycles after each last beat. ``STATUS``
+                is read back to back, aimed so that a read sets up in every cycle from
+                64 before to 63 after a last beat. ``IDLE`` is 0 in every read while a
+                frame is still to leave and 1 in the first read after it has left
 ==============  ==========================================================================
 
 5. Figures
@@ -184,6 +201,12 @@ inside a frame                         begins that frame, or that frame ends abo
 ``anc_tready`` after ``rst_n``         Low for 128 cycles after the release, as the reset
                                        table of the interface document states, with no beat
                                        taken into the input slice meanwhile
+``STATUS.IDLE`` around a frame         The testbench cannot see the cycle in which a read
+                                       samples ``STATUS``. A read that sets up after the
+                                       frame's first beat is taken and completes before its
+                                       last proposal beat must read ``IDLE`` 0, and one that
+                                       sets up after that beat and completes before the next
+                                       frame start must read 1 (idlepoll)
 =====================================  ========================================================
 
 7. Running

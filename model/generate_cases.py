@@ -18,7 +18,7 @@ from zouk_rpn_model import (  # noqa: E402
     OFF_RESULT, OFF_SELECT, REG_CTRL, REG_DISCARD_COUNT, REG_FRAME_COUNT,
     REG_ID, REG_IMAGE, REG_IRQ_ENABLE, REG_IRQ_STATUS, REG_NMS_MAX_EXCESS,
     REG_STATUS, READ_ONLY, access_error, frame_beats, id_value, level_done_bit,
-    level_register, pack_anchor, pass_beats,
+    level_register, pack_anchor, pass_beats, select_survivors, unpack_anchor,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -56,6 +56,7 @@ HOOK_PRESET_MIN = 7
 HOOK_BOTH_RESET_MIN = 8
 HOOK_LEVEL_SERVICE = 9
 HOOK_LEVEL_RACE = 10
+HOOK_IDLE_POLL = 11
 
 STATUS_IDLE = 0x1
 STATUS_SEEKING = 0x4
@@ -114,8 +115,8 @@ class Case:
     def join(self):
         self._op(OP_JOIN, 0)
 
-    def align(self):
-        self._op(OP_ALIGN, 0)
+    def align(self, poll=False):
+        self._op(OP_ALIGN, int(poll))
 
     def idle(self, cycles):
         self._op(OP_IDLE, cycles)
@@ -129,8 +130,8 @@ class Case:
     def irq_check(self):
         self._op(OP_IRQ, self.model.irq)
 
-    def nms_checks(self, strict):
-        for level in range(NUM_LEVELS):
+    def nms_checks(self, strict, levels=range(NUM_LEVELS)):
+        for level in levels:
             result = self.model.results[level]
             payload = level | int(strict) << 8
             for position, lanes in enumerate(LANE_COUNTS):
@@ -1047,9 +1048,152 @@ def case_minreset():
     return case
 
 
+# ----------------------------------------------------------------
+# Aborts behind a level's end
+# ----------------------------------------------------------------
+
+LARGE_IMAGE = (639, 479)
+
+
+def last_beat_drops(records, topk):
+    """True when no record of the pass's last beat is among the top k."""
+    scores = [unpack_anchor(record)["score"] for record in records]
+    survivors = select_survivors(scores, scores, topk)
+    last = len(records) - (1 if len(records) % 2 else 2)
+    return all(arrival < last for arrival in survivors)
+
+
+def dropping_records(rng, size, topk):
+    """Uniform scores, none of the last beat's records among the top k."""
+    while True:
+        records = random_records(rng, size)
+        if last_beat_drops(records, topk):
+            return records
+
+
+def level_offsets(frame):
+    positions = []
+    total = 0
+    for level in range(NUM_LEVELS):
+        for second in (0, 1):
+            positions.append(total)
+            total += len(pass_beats(frame[level], level, second))
+    return positions
+
+
+def settled_abort(case):
+    """Registers once the complete levels of an aborted frame have run NMS."""
+    case.idle(300 + abort_settle(case))
+    case.wait_output()
+    case.check(REG_STATUS, STATUS_IDLE | STATUS_SEEKING, STATUS_IDLE | STATUS_SEEKING)
+    case.check(REG_DISCARD_COUNT, 0xFFFF)
+    case.nms_checks(strict=True, levels=[result.level for result in case.model.frames[-1]["results"]])
+    case.results_check()
+    case.write(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
+
+
+def case_abortdrain():
+    case = Case("abortdrain", 1313)
+    levels = [level_setting(30, 16, 16, 32, 2, min_side=0, iou=250) for _ in range(NUM_LEVELS)]
+    start(case, levels, LARGE_IMAGE)
+    rng = case.rng
+
+    # (level 1 TOPK, idle cycles before the erroneous beat)
+    for topk, delay in ((1, 0), (2, 0), (3, 0), (4, 0), (2, 3), (3, 5)):
+        levels[1]["topk"] = topk
+        case.write(level_register(1, OFF_SELECT), topk | 250 << 24)
+
+        # levels 0 and 1 complete, no survivor in level 1's last beat, then level 7
+        frame = [random_records(rng, 30) for _ in range(NUM_LEVELS)]
+        frame[1] = dropping_records(rng, 30, topk)
+        beats = frame_beats(frame)
+        at = level_offsets(frame)
+        case.beats(beats[:at[4]])
+        if delay:
+            case.idle(delay)
+        tdata, tkeep, tlast, _ = beats[at[4]]
+        case.beats([(tdata, tkeep, tlast, 0x7)])
+        assert [len(result.kept) > 0 for result in case.model.frames[-1]["results"]] == [True, True]
+        settled_abort(case)
+
+        case.frame([random_records(rng, 30) for _ in range(NUM_LEVELS)])
+        case.wait_output()
+        case.nms_checks(strict=True)
+        case.results_check()
+        case.write(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
+    return case
+
+
+def case_abortseek():
+    case = Case("abortseek", 1414)
+    sizes = (156, 129, 23, 193, 151)
+    topks = (82, 34, 75, 146, 43)
+    ious = (218, 187, 210, 243, 182)
+    levels = [level_setting(size, 16, 16, 32, topk, min_side=0, iou=iou)
+              for size, topk, iou in zip(sizes, topks, ious)]
+    start(case, levels, LARGE_IMAGE)
+    rng = case.rng
+
+    def complete_frame():
+        frame = [random_records(rng, size) for size in sizes]
+        frame[4] = dropping_records(rng, sizes[4], topks[4])
+        return frame
+
+    # A frame start with a bad keep right behind a complete frame, checks before
+    # the clean frame, then one where the clean frame follows at once.
+    for keep, settle in ((0x0000, True), (0xF0FF, False), (0x0000, False)):
+        case.frame(complete_frame())
+        proposals = len(case.model.proposals)
+        tdata, _, tlast, tuser = frame_beats([random_records(rng, size) for size in sizes])[0]
+        case.beats([(tdata, keep, tlast, tuser)])
+        assert case.model.proposals[proposals - 1][1] and len(case.model.proposals) == proposals + 1
+        if settle:
+            settled_abort(case)
+        case.frame([random_records(rng, size) for size in sizes])
+        case.wait_output()
+        case.check(REG_DISCARD_COUNT, 0xFFFF)
+        case.nms_checks(strict=True)
+        case.results_check()
+        case.write(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
+    return case
+
+
+# ----------------------------------------------------------------
+# STATUS.IDLE behind a frame's last beat
+# ----------------------------------------------------------------
+
+# The testbench aims each frame's first read at the earliest setup offset,
+# from 64 cycles before the last beat to 63 after it, that no read has
+# checked yet. Every offset is checked by frame 69.
+IDLE_POLL_FRAMES = 76
+
+
+def case_idlepoll():
+    """STATUS read back to back around the last beat of short frames."""
+    case = Case("idlepoll", 1515)
+    levels = [level_setting(2, 16, 16, 32, 1, min_side=0, iou=250) for _ in range(NUM_LEVELS)]
+
+    # level 4 keeps no candidate, so no record of its pass 2 survives
+    levels[4]["topk"] = 0
+    start(case, levels, LARGE_IMAGE)
+    rng = case.rng
+    case.hook(HOOK_IDLE_POLL, argument=IDLE_POLL_FRAMES)
+    for _ in range(IDLE_POLL_FRAMES):
+        case.align(poll=True)
+        case.frame([random_records(rng, 2) for _ in range(NUM_LEVELS)])
+        case.wait_output()
+
+        # the read after the frame has left ends before the next frame starts
+        case.idle(120)
+    case.join()
+    case.nms_checks(strict=True)
+    case.results_check()
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_backtoback, case_ties, case_wide, case_caps, case_minside,
                  case_config, case_errors, case_clkreset, case_apbreset, case_minreset,
-                 case_multierror]
+                 case_multierror, case_abortdrain, case_abortseek, case_idlepoll]
 
 
 def main():
