@@ -53,10 +53,7 @@
       "+test=clkreset +seed=9",
       "+test=apbreset +seed=10",
       "+test=minreset +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=multierror +seed=12",
-      "+test=abortdrain +seed=13",
-      "+test=abortseek +seed=14",
-      "+test=idlepoll +seed=15"
+      "+test=multierror +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -101,7 +101,12 @@ workload        One frame of 8,661 anchors over five levels (480 x 288 image, st
                 ``prop_tready`` high. Prints both figures. Serves as the power activity
                 run
 backtoback      Two frames with no gap, random ``anc_tvalid`` gaps (35%) and random
-                ``prop_tready`` (60% high). Stale histogram counts change T and q
+                ``prop_tready`` (60% high). Stale histogram counts change T and q.
+                Then 76 frames of one beat per pass, ``TOPK`` 1, 0 on level 4, with
+                ``prop_tready`` low for 160 cycles after each last beat. ``STATUS``
+                is read back to back, aimed so that a read sets up in every cycle from
+                64 before to 63 after a last beat. ``IDLE`` is 0 in every read while a
+                frame is still to leave and 1 in the first read after it has left
 ties            Level 0 of 3,000 records with every fifth at one score, so the 512
                 survivors reach index 2,555 and tie on both lanes. Level 1 repeats
                 bins 10 and 11 at distances 1, 2 and 3 on both lanes, with T in that
@@ -122,7 +127,13 @@ config          A frame start waits from reset on while the configuration is wri
                 0), writes to read-only registers and byte strobes
 errors          Sequence, count (early last, beat past size), keep (partial and half
                 beat without last) and a frame start inside a frame. End beats,
-                ``DISCARD_COUNT``, ``STATUS``, interrupt bits and ``irq``
+                ``DISCARD_COUNT``, ``STATUS``, interrupt bits and ``irq``. Then levels
+                of 30 records, level 1 with ``TOPK`` 1 to 4 and no survivor in its last
+                beat, and the first beat of level 2 with ``anc_tuser`` 7 in the first
+                cycle that ``anc_tready`` allows, or 3 or 5 idle cycles later. The
+                aborted frame sends its end beat alone, levels 0 and 1 write
+                ``RESULT`` and ``NMS_CYCLES`` and set their done bits, and the clean
+                frame after each abort is compared beat by beat
 clkreset        ``rst_n`` in mid-frame with an APB read while low, the first access
                 and first beat after release, then ``rst_n`` falling in each cycle of
                 an APB read and write
@@ -137,23 +148,12 @@ multierror      Sequence and keep, sequence and count, keep and count and all th
                 a check inside a frame and while seeking, and a frame start inside
                 level 0 pass 1. End beats, ``IRQ_STATUS`` unmasked, ``irq`` from the
                 frame done bit alone, ``STATUS``, ``DISCARD_COUNT``, ``RESULT`` and
-                ``FRAME_COUNT``
-abortdrain      Levels of 30 records, level 1 with ``TOPK`` 1 to 4 and no survivor in
-                its last beat, then the first beat of level 2 with ``anc_tuser`` 7 in
-                the first cycle that ``anc_tready`` allows, or 1 or 3 cycles later. The
-                aborted frame sends its end beat alone, levels 0 and 1 write
-                ``RESULT`` and ``NMS_CYCLES`` and set their done bits, and the clean
-                frame after each abort is compared beat by beat
-abortseek       Levels of 156, 129, 23, 193 and 151 records, no survivor in level 4's
-                last beat. Three cycles after the frame's last beat comes a frame start
-                with ``anc_tkeep`` 16'h0000 or 16'hf0ff, aborted at once. The frame's
-                proposals in full, then one aborted end beat, ``DISCARD_COUNT``,
-                ``RESULT`` and a clean frame, with and without a pause before it
-idlepoll        76 frames of one beat per pass, ``TOPK`` 1, 0 on level 4.
-                ``prop_tready`` is low for 160 cycles after each last beat. ``STATUS``
-                is read back to back, aimed so that a read sets up in every cycle from
-                64 before to 63 after a last beat. ``IDLE`` is 0 in every read while a
-                frame is still to leave and 1 in the first read after it has left
+                ``FRAME_COUNT``. Then levels of 156, 129, 23, 193 and 151 records with
+                no survivor in level 4's last beat, and three cycles after the frame's
+                last beat a frame start with ``anc_tkeep`` 16'h0000 or 16'hf0ff,
+                aborted at once. The frame's proposals in full, then one aborted end
+                beat, ``DISCARD_COUNT``, ``RESULT`` and a clean frame, with and without
+                a pause before it
 ==============  ==========================================================================
 
 5. Figures
@@ -206,7 +206,7 @@ inside a frame                         begins that frame, or that frame ends abo
                                        frame's first beat is taken and completes before its
                                        last proposal beat must read ``IDLE`` 0, and one that
                                        sets up after that beat and completes before the next
-                                       frame start must read 1 (idlepoll)
+                                       frame start must read 1 (backtoback)
 =====================================  ========================================================
 
 7. Running

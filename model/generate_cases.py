@@ -297,6 +297,7 @@ def case_backtoback():
     case.wait_output()
     case.nms_checks(strict=True)
     case.results_check()
+    idle_poll(case)
     return case
 
 
@@ -801,6 +802,7 @@ def case_errors():
     case.check(REG_FRAME_COUNT)
     case.check(level_register(0, OFF_RESULT), 0x3FFFF)
     assert levels[0]["size"] % 2 == 0 and levels[3]["size"] >= 7
+    abort_drain(case)
     return case
 
 
@@ -944,6 +946,7 @@ def case_multierror():
     case.results_check()
     case.irq_check()
     assert case.model.irq_status == IRQ_FRAME_DONE | IRQ_LEVELS
+    abort_seek(case)
     return case
 
 
@@ -1092,10 +1095,10 @@ def settled_abort(case):
     case.write(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
 
 
-def case_abortdrain():
-    case = Case("abortdrain", 1313)
+def abort_drain(case):
+    """Sequence errors right behind a level whose last beat holds no survivor."""
     levels = [level_setting(30, 16, 16, 32, 2, min_side=0, iou=250) for _ in range(NUM_LEVELS)]
-    start(case, levels, LARGE_IMAGE)
+    case.reconfigure(levels, LARGE_IMAGE)
     rng = case.rng
 
     # (level 1 TOPK, idle cycles before the erroneous beat)
@@ -1121,17 +1124,16 @@ def case_abortdrain():
         case.nms_checks(strict=True)
         case.results_check()
         case.write(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
-    return case
 
 
-def case_abortseek():
-    case = Case("abortseek", 1414)
+def abort_seek(case):
+    """A frame start with a bad keep right behind a complete frame."""
     sizes = (156, 129, 23, 193, 151)
     topks = (82, 34, 75, 146, 43)
     ious = (218, 187, 210, 243, 182)
     levels = [level_setting(size, 16, 16, 32, topk, min_side=0, iou=iou)
               for size, topk, iou in zip(sizes, topks, ious)]
-    start(case, levels, LARGE_IMAGE)
+    case.reconfigure(levels, LARGE_IMAGE)
     rng = case.rng
 
     def complete_frame():
@@ -1155,7 +1157,6 @@ def case_abortseek():
         case.nms_checks(strict=True)
         case.results_check()
         case.write(REG_IRQ_STATUS, IRQ_EVENTS | IRQ_LEVELS)
-    return case
 
 
 # ----------------------------------------------------------------
@@ -1168,14 +1169,14 @@ def case_abortseek():
 IDLE_POLL_FRAMES = 76
 
 
-def case_idlepoll():
+def idle_poll(case):
     """STATUS read back to back around the last beat of short frames."""
-    case = Case("idlepoll", 1515)
     levels = [level_setting(2, 16, 16, 32, 1, min_side=0, iou=250) for _ in range(NUM_LEVELS)]
 
     # level 4 keeps no candidate, so no record of its pass 2 survives
     levels[4]["topk"] = 0
-    start(case, levels, LARGE_IMAGE)
+    case.mode()
+    case.reconfigure(levels, LARGE_IMAGE)
     rng = case.rng
     case.hook(HOOK_IDLE_POLL, argument=IDLE_POLL_FRAMES)
     for _ in range(IDLE_POLL_FRAMES):
@@ -1188,12 +1189,11 @@ def case_idlepoll():
     case.join()
     case.nms_checks(strict=True)
     case.results_check()
-    return case
 
 
 CASE_BUILDERS = [case_workload, case_backtoback, case_ties, case_wide, case_caps, case_minside,
                  case_config, case_errors, case_clkreset, case_apbreset, case_minreset,
-                 case_multierror, case_abortdrain, case_abortseek, case_idlepoll]
+                 case_multierror]
 
 
 def main():
