@@ -5,24 +5,22 @@ zouk-rpn integration notes
 zouk-rpn is one flat hard block with an L-shaped outline. The cluster's NoC
 router sits in the notch, next to the proposal stream pins. These notes give
 what chip integration must know beyond the interface document. Every figure
-comes from the layout of release 1.6 (run r32), unless another run is
-named. Release 1.7 keeps that layout for the block, with an abstract and
-models equal to release 1.6's (run r37), and adds a compact derivative on
-a smaller outline, which section 10 describes.
+comes from the layouts of release 1.8 (run r43), unless another run is
+named. Release 1.8 lays out the block and its compact derivative on a
+smaller outline, which section 10 describes, on new base layers.
 
-Release 1.6 is a new set of base layers. It carries release 1.5's function,
-the level done interrupts, in the sources, and gates the clock of every SRAM
-macro, which takes the power at the workload from 83.9 to 54.2 mW at 950
-MHz (specification, section 15). It is signed off at both 950 and 850 MHz.
+Release 1.8 carries release 1.6's function with the decoders' fix of
+interface section 7.2, and gates the clock of every SRAM macro
+(specification, section 15). It is signed off at both 950 and 850 MHz.
 The parent bins the block at either clock with one abstract, one netlist,
 one SPEF and one pair of timing models, and takes the functional SDC of its
 grade. The pins, pin order, outline and obstructions are those of releases
-1.0 to 1.5, so the parent keeps its floorplan and routing. ``make
-release-compare`` fails on any difference from the abstract of release 1.5
-kept with the design, and lists every difference of the timing models by
-port (section 8). Release 1.5 was a metal-only change of release 1.4, and
-release 1.1 an ECO on the layout of release 1.0 (specification, sections
-14 and 12.4).
+1.0 to 1.7, so the parent keeps its floorplan and routing. ``make
+release-compare`` fails on any difference from the abstract of release 1.6,
+which release 1.7's block kept, and lists every difference of the timing
+models by port (section 9). Release 1.5 was a metal-only change of release
+1.4, and release 1.1 an ECO on the layout of release 1.0 (specification,
+sections 14 and 12.4).
 
 The two grades differ only in the ``clk`` period and the crossing bound,
 as the next table shows. The port budgets stay in absolute terms, because
@@ -38,11 +36,11 @@ Functional SDC                   ``func_950.sdc``          ``func_850.sdc``
 Anchor, proposal, interrupt      530, 470 and 590 ps       530, 470 and 590 ps
 APB                              5.0 ns on ``pclk``        5.0 ns on ``pclk``
 Test pins in functional mode     526 ps                    588 ps
-Setup at SS, hold at FF          +43.6 ps, +12.5 ps        +167.6 ps, +12.5 ps
-``clk`` insertion, SS and FF     164.6 to 267.8 ps,        164.6 to 267.8 ps,
-                                 90.8 to 150.8 ps          90.8 to 150.8 ps
+Setup at SS, hold at FF          +44.5 ps, +9.4 ps         +168.5 ps, +9.4 ps
+``clk`` insertion, SS and FF     166.9 to 264.1 ps,        166.9 to 264.1 ps,
+                                 91.3 to 153.6 ps          91.3 to 153.6 ps
 Power at the workload            54.2 mW                   53.4 mW
-Static drop, VDD and VSS         0.88%, 1.16%              0.79%, 1.04%
+Static drop, VDD and VSS         0.92%, 0.96%              0.83%, 0.86%
 ===============================  ========================  ========================
 
 1. Views
@@ -143,23 +141,23 @@ slew of 0.
 =====  ======  ===========================
 Clock  Model   Clock tree path (ps)
 =====  ======  ===========================
-clk    SS      150.9 to 232.1
-clk    FF      89.1 to 132.7
-pclk   SS      103.3 to 113.1
-pclk   FF      63.2 to 71.0
+clk    SS      151.2 to 216.1
+clk    FF      86.6 to 130.8
+pclk   SS      72.4 to 84.8
+pclk   FF      41.1 to 54.3
 =====  ======  ===========================
 
 The insertion delay over registers and macros is given in the next table.
-The mean early arrival of the clk registers is 204.3 ps at SS and 117.7 ps
+The mean early arrival of the clk registers is 205.5 ps at SS and 118.2 ps
 at FF.
 
 =====  ======  ==================
 Clock  Corner  Range (ps)
 =====  ======  ==================
-clk    SS      162.7 to 266.8
-clk    FF      92.8 to 148.9
-pclk   SS      127.5 to 151.8
-pclk   FF      70.7 to 86.4
+clk    SS      166.9 to 264.1
+clk    FF      91.3 to 153.6
+pclk   SS      87.7 to 115.6
+pclk   FF      46.6 to 68.6
 =====  ======  ==================
 
 Both resets may be asserted asynchronously, and each must be held low for its
@@ -192,8 +190,8 @@ hand-off netlist, SPEF and SDC for setup, hold and clock to output at the
 anchor, proposal and APB ports, measured from the clock edge at the block's
 clock pin with the SDC's drivers and loads. In release 1.3 they agreed
 within 2.6 ps at both corners and both grades (``runs/r19_port_timing.rst``),
-and in releases 1.4 and 1.6 none of the 1,140 figures differs by more than
-5 ps at either grade (runs r26 and r32).
+and in releases 1.4, 1.6 and 1.8 none of the 1,140 figures differs by more
+than 5 ps at either grade (runs r26, r32 and r43).
 
 Release 1.2's models asked 23.2 ps (SS) and 12.4 ps (FF) more hold at
 ``anc_tvalid`` than flat timing. The path into ``u_anchor_slice.head_valid_q``
@@ -208,7 +206,7 @@ timed one by one, as the sign-off times them.
 5. Power
 ========
 
-In run r32 the block draws 54.2 mW at the workload of the 950 MHz grade,
+In run r43 the block draws 54.2 mW at the workload of the 950 MHz grade,
 44 mW of it in the flat 4 mW of each macro, which is about 77 mA into VDD
 and out of VSS at 0.7 V. At 850 MHz it draws 53.4 mW. From release 1.6 the
 macro clocks are gated, so the power follows the workload more closely
@@ -222,10 +220,11 @@ next table against the limit of 2% per rail.
 ====  ===============  ==========================  ================================
 Rail  Drop in block    Worst place                 Left to the parent of 2% a rail
 ====  ===============  ==========================  ================================
-VDD   0.88% (6.1 mV)   Beside histogram 0's pins   1.12% (7.9 mV)
-                       at x 88.6, y 38.1 um
-VSS   1.16% (8.1 mV)   Histogram 0 row register    0.84% (5.9 mV)
-                       at x 88.7, y 31.9 um
+VDD   0.92% (6.5 mV)   First SRAM clock buffer of  1.08% (7.5 mV)
+                       kept box memory 1, at
+                       x 92.2, y 49.4 um
+VSS   0.96% (6.7 mV)   The same buffer, at         1.04% (7.3 mV)
+                       x 92.2, y 49.1 um
 ====  ===============  ==========================  ================================
 
 Drops add across the hierarchy, so if the chip holds each rail to 2%, the
@@ -280,9 +279,9 @@ launches and captures on one edge, so none needs a hold check in capture.
 8. Spare cells
 ==============
 
-From release 1.4 the block carries 1,523 spare cells in 87 clusters, on a
-grid of 18 um and of 9 um over the control units (specification, section
-13). They are LVT logic cells, one scan flip-flop a cluster and a clock
+The block carries 1,522 spare cells in 87 clusters (release 1.8, run r42),
+on a grid of 18 um and of 9 um over the control units (specification,
+section 13). They are LVT logic cells, one scan flip-flop a cluster and a clock
 gate in every second one, each with its inputs tied and its outputs open.
 The spares are in the netlist, the GDS and the SPEF, off every clock net
 and scan chain, and the cell audit lists them apart from the logic.
@@ -319,43 +318,46 @@ rising edge                                          change that run beside it
 The ``apb_prdata`` and ``irq`` arcs move by 3.3 ps at most, because the
 change lies behind their output registers.
 
-Release 1.6 keeps the spare clusters of release 1.4, grid and contents,
-on its new base layers. It also keeps the four
-revision bits of ``ID`` as tie cells, and every readable register's read
-select and every write decode as named nets, so that a later metal-only
-change can set the revision and add a register field at a kept net. A
+Release 1.6 kept the grid's pitches and the cluster contents of release
+1.4 on its new base layers, with 1,470 spare cells in 84 clusters. It also
+kept the four revision bits of ``ID`` as tie cells, and every readable
+register's read select and every write decode as named nets, so that a
+later metal-only change can set the revision and add a register field at a
+kept net. A
 trial on release 1.6's layout (run r33, not released) set revision 3 and
 added a read-write bit in ``CTRL[1]`` with 8 spares, and changed M1 to M4
 and V1 to V3 only.
 
-9. Models against release 1.5
+9. Models against release 1.7
 =============================
 
-Release 1.6 is a new layout, so every port arc of its timing models moves
-against release 1.5's. ``make release-compare`` lists them all by port. The
-ranges of the arcs that move by more than 5 ps are given in the next table
-by port group, with their cause.
+Release 1.8 is a new layout, so every port arc of the block's timing models
+moves against those of release 1.7, whose block kept release 1.6's views.
+``make release-compare`` lists them all by port. The ranges of the arcs
+that move by more than 5 ps are given in the next table by port group,
+with their cause.
 
 =======================================  ==============  ==============  =========================================================
 Ports and arcs                           Slow (ps)       Fast (ps)       Cause
 =======================================  ==============  ==============  =========================================================
-``anc_*`` setup and hold                 6.1 to 77.1     5.2 to 39.7     The anchor slice's gates stand on their leaves again
-                                                                         (specification, section 7), and the inputs take new
-                                                                         hold cells
-``prop_tready`` setup and hold,          5.4 to 52.6     5.1 to 20.5     New placement and clock tree of the merge and its slice
+``anc_*`` setup and hold                 5.1 to 102.5    5.1 to 64.2     The anchor slice and its hold cells are placed anew, with
+                                                                         232 hold cells at the port inputs against 415
+``prop_tready`` setup and hold,          5.6 to 61.2     5.0 to 21.2     New placement of the merge and its slice
 ``prop_*`` clock to output
-``apb_*`` setup, hold, clock to output   5.4 to 68.9     5.5 to 32.9     New placement and pclk tree of the APB bridge
-``irq``, ``anc_tready`` clock to output  13.3 to 21.5    8.7 to 12.3     New placement of their registers
-``rst_n``, ``presetn`` setup             27.5 to 28.7    16.7 to 19.0    New reset synchronizer placement
-``scan_in`` setup and hold,              8.0 to 174.3    8.3 to 84.0     New chain ends and their hold cells; shift mode only
-``scan_out`` clock to output
-``clk``, ``pclk`` period, pulse width,   5.4 to 62.4     16.9 to 20.8    New clock trees
+``apb_*`` setup, hold, clock to output   5.0 to 31.8     5.1 to 15.1     New placement and pclk tree of the APB bridge
+``irq``, ``anc_tready`` clock to output  6.2 to 12.6     under 5         New placement of their registers
+``rst_n``, ``presetn`` setup,            8.7 to 23.9     7.2 to 14.0     New reset synchronizer placement
+transition
+``scan_in`` setup and hold,              8.8 to 186.2    6.0 to 95.7     New chain ends and their hold cells; shift mode only
+``scan_out`` clock to output,
+``scan_en`` transition
+``clk``, ``pclk`` period, pulse width,   8.3 to 64.0     5.1 to 19.9     New clock trees
 insertion
 =======================================  ==============  ==============  =========================================================
 
-A parent that timed release 1.5 must time release 1.6 again with its own
-models. The abstract is equal to release 1.5's, so nothing else changes
-(run r32).
+A parent that timed release 1.7 must time release 1.8 again with its own
+models. The abstract is equal to release 1.6's, so nothing else changes
+(run r43).
 
 10. Compact derivative
 ======================
@@ -367,8 +369,8 @@ interface document holds for it unchanged. ``make handoff FLOORPLAN=compact``
 builds its views into ``build/layout_compact``: GDS, an L-shaped abstract,
 SS and FF timing models for both grades, the netlist with its audit, SPEF,
 the SDC of both grades and the scan order. Every figure of this section
-comes from the derivative's release layout in run r37 unless another run
-is named.
+comes from the derivative's release 1.8 layout in run r43 unless another
+run is named.
 
 10.1 Outline and pins
 ---------------------
@@ -417,16 +419,16 @@ the notch free on every layer, with a way out above each notch pin.
 
 The derivative's clock insertion over registers and macros is given in the
 next table, beside the block's. The SRAM clock pins keep their 50 ps lead
-(42.8 to 54.5 ps at SS on extracted wires), and the root branches lie
+(44.7 to 53.9 ps at SS on extracted wires), and the root branches lie
 within 2.4 ps of the clock's mean at FF (``make clock-balance``).
 
 =====  ======  ====================  ====================
 Clock  Corner  Block (ps)            Derivative (ps)
 =====  ======  ====================  ====================
-clk    SS      164.6 to 267.8        179.9 to 281.2
-clk    FF      90.4 to 156.5         98.2 to 161.0
-pclk   SS      95.0 to 117.7         82.2 to 103.4
-pclk   FF      52.0 to 66.5          44.6 to 57.7
+clk    SS      166.9 to 264.1        151.3 to 257.1
+clk    FF      91.3 to 153.6         87.2 to 150.5
+pclk   SS      87.7 to 115.6         82.3 to 108.4
+pclk   FF      46.6 to 68.6          44.9 to 64.2
 =====  ======  ====================  ====================
 
 Power and static drop of the derivative are given in the next table. The
@@ -435,9 +437,9 @@ drop counts each SRAM macro at 4 mW, as for the block.
 ===============================  ==================  ==================
 Item                             950 MHz grade       850 MHz grade
 ===============================  ==================  ==================
-Setup at SS, hold at FF          +43.1 ps, +11.6 ps      +167.1 ps, +11.6 ps
-Power at the workload            54.35 mW              53.49 mW
-Static drop, VDD and VSS         0.68%, 0.63%              0.61%, 0.56%
+Setup at SS, hold at FF          +53.4 ps, +13.0 ps  +177.4 ps, +13.0 ps
+Power at the workload            54.16 mW            53.32 mW
+Static drop, VDD and VSS         0.76%, 0.74%        0.69%, 0.66%
 ===============================  ==================  ==================
 
 10.3 Models against the block
@@ -451,30 +453,27 @@ with their cause.
 =======================================  ==============  ==============  =========================================================
 Ports and arcs                           Slow (ps)       Fast (ps)       Cause
 =======================================  ==============  ==============  =========================================================
-``anc_*`` setup and hold                 5.1 to 76.3     5.0 to 49.5     The anchor pins are centred 13.6 um further west, the
-                                                                         anchor slice is placed anew, and the inputs take 503
-                                                                         hold cells against the block's 415
-``prop_tready`` setup and hold,          5.2 to 58.4     5.3 to 27.5     New placement of the merge and its slice under the
+``anc_*`` setup and hold                 5.1 to 87.4     5.1 to 56.4     The anchor pins are centred 13.6 um further west, the
+                                                                         anchor slice is placed anew, and the inputs take 272
+                                                                         hold cells against the block's 232
+``prop_tready`` setup and hold,          5.5 to 118.5    5.1 to 66.3     New placement of the merge and its slice under the
 ``prop_*`` clock to output                                               shorter notch edge
-``apb_*`` setup, hold, clock to output   5.3 to 34.2     5.0 to 15.6     The west pins' shorter span and the bridge's new
+``apb_*`` setup, hold, clock to output   5.1 to 60.3     5.0 to 27.3     The west pins' shorter span and the bridge's new
                                                                          placement and pclk tree
-``irq``, ``anc_tready`` clock to output  9.9 to 17.2     under 5         New placement of their registers
-``rst_n``, ``presetn`` setup,            5.4 to 10.8     5.7 to 10.9     New reset synchronizer placement
+``irq``, ``anc_tready`` clock to output  5.7 to 36.6     11.6            New placement of their registers
+``rst_n``, ``presetn`` setup,            11.1 to 35.2    15.2 to 35.3    New reset synchronizer placement
 transition
-``scan_in`` setup and hold,              8.7 to 145.4    5.3 to 67.1     New chain ends and their hold cells, and a new
+``scan_in`` setup and hold,              5.4 to 126.8    5.4 to 64.7     New chain ends and their hold cells, and a new
 ``scan_out`` clock to output,                                            ``scan_en`` tree; shift mode only
 ``scan_en`` transition
-``clk``, ``pclk`` period, pulse width,   5.2 to 81.9     5.4 to 30.9     New clock trees; the derivative clusters its clk sinks
+``clk``, ``pclk`` period, pulse width,   6.7 to 58.5     5.3 to 22.8     New clock trees; the derivative clusters its clk sinks
 insertion, transition                                                    over 35 um
 =======================================  ==============  ==============  =========================================================
 
 A parent that places the derivative times it with the derivative's own
 models and abstract. No parent was timed with them. The view check read
-them back against flat timing, and three figures differ by more than 5 ps,
-all at ``scan_in[2]``, whose model keeps setup 8.5 ps above flat timing
-and hold 6.7 ps below it at SS. Its first buffer stands 129 um (along the
-axes) from the pin. A parent that times its tester paths with the model
-should allow the 6.7 ps of hold.
+them back against flat timing, and none of the 1,140 figures differs by
+more than 5 ps at either grade.
 
 11. Estimates
 =============

@@ -100,11 +100,16 @@ through every pass once the pass has started. After the last beat of a pass
 ``anc_tready`` falls, and it rises again only when the block can take the
 next pass at two records per cycle, so every pause falls before the first
 beat of a pass. The pauses are the histogram zeroing after a reset or an
-abort (128 cycles), the top-k select after pass 1 (about 140 cycles), and the
-wait for a free candidate side before pass 2. While ``CTRL.RUN`` is 0 a
+abort (128 cycles), the top-k select after pass 1 (144 cycles when a
+candidate side is free), and the wait for a free candidate side before
+pass 2. After the last beat of any other pass ``anc_tready`` is low for two
+cycles.
+
+Two cases pause a frame after its first beats. While ``CTRL.RUN`` is 0 a
 frame start is held in the input register slice, with at most one beat
 behind it, so a frame that arrives before software has set ``RUN`` pauses
-after its first beats until ``RUN`` is set.
+until ``RUN`` is set. The beats held in the slice behind an erroneous beat
+wait for the zeroing that follows the abort (section 2.4).
 
 2.4 Stream errors and frame abort
 ---------------------------------
@@ -134,6 +139,11 @@ frame start, counting them in ``DISCARD_COUNT``. A frame start is a beat whose
 beats discarded in the search are not checked and set no status bit. Inside
 level 0 pass 1 a frame start breaks no check by itself and is taken as a
 record of the pass, because ``index`` is not checked.
+
+The input register slice holds up to two beats accepted after the erroneous
+beat. They are checked or discarded only after the histogram zeroing that
+follows the abort. A frame start among them waits in the slice, and
+``DISCARD_COUNT`` counts the others after the zeroing.
 
 A frame start that breaks a check inside a frame aborts that frame. The beat
 is held in the input register slice until the abort has ended and is then
@@ -216,10 +226,16 @@ While the clk domain is in reset, every access completes with
 ``apb_pslverr``, read data 0 and no effect. The pclk side learns of that
 reset through a synchronizer, so an access that the clk side finished within
 two pclk cycles before ``rst_n`` fell may still end without an error. Its
-write is then cleared by the reset. From the second pclk edge after
-``presetn`` falls until it is released, ``apb_pready`` is held low and no
-access completes. An access that the clk side had already taken when
-``presetn`` fell still takes effect.
+write is then cleared by the reset.
+
+``apb_pready`` is low from the third pclk edge after ``presetn`` falls until
+``presetn`` is released, so no access completes after that edge. An access
+in progress when ``presetn`` falls takes effect if the clk side takes it
+before its synchronizer passes the fall of ``presetn``, and is dropped
+without effect otherwise. When the answer of an access has reached the pclk
+side by the second edge, ``apb_pready`` is high after that edge, also when
+the master has already dropped ``apb_psel``, and the access completes at the
+third edge with its read data and effect.
 
 4.2 Register map
 ----------------
@@ -255,24 +271,37 @@ table. The writable ones reset to 0.
 Offset   Name              Access  Fields
 =======  ================  ======  =============================================================
 +0x00    ``LEVEL_SIZE``    RW      [15:0] records per pass, 1 to 65535
-+0x04    ``GRID``          RW      [7:0] ``GRID_WIDTH`` positions per row, [15:8] ``STRIDE``
++0x04    ``GRID``          RW      [7:0] ``GRID_WIDTH`` positions per row (0 stands for 256),
+                                   [15:8] ``STRIDE``
 +0x08    ``ANCHOR0``       RW      [9:0] width, [25:16] height of anchor 0
 +0x0c    ``ANCHOR1``       RW      Anchor 1, as ``ANCHOR0``
 +0x10    ``ANCHOR2``       RW      Anchor 2, as ``ANCHOR0``
 +0x14    ``SELECT``        RW      [9:0] ``TOPK``, [23:16] ``MIN_SIDE``, [31:24] ``IOU_THRESHOLD``
 +0x18    ``NMS_CYCLES``    RO      [31:0] cycles of the level's last NMS
-+0x1c    ``RESULT``        RO      [7:0] kept boxes, [17:8] candidates dropped by a cap
++0x1c    ``RESULT``        RO      [7:0] kept boxes, [17:8] candidates dropped by a cap, without
+                                   the slots that ``MIN_SIDE`` dropped before
 =======  ================  ======  =============================================================
 
-``STATUS.IDLE`` is 1 when no frame is in progress: the block is looking for a
-frame start, and every earlier frame has ended on the proposal stream.
-``ZEROING`` is 1 while the histogram is being zeroed, and ``SEEKING`` while
-beats are discarded in search of a frame start. ``TOPK`` values above 512 act
-as 512, and 0 keeps no candidate. ``NMS_CYCLES`` and ``RESULT`` are written
-when the level's NMS ends. The frame done bit is set by every beat that
-leaves with ``prop_tlast``, the end beat of an empty or aborted frame
-included, and the cap bit whenever a cap drops a candidate. The error bits are
-set as section 2.4 describes.
+``STATUS.IDLE`` is 1 when no frame is in progress: the block is looking for
+a frame start, and every earlier frame has ended on the proposal stream.
+``IDLE`` falls three cycles after a frame start is taken on the anchor
+port, while the beat passes the input slice. A frame start held while
+``RUN`` is 0 begins no frame, so ``IDLE`` can be 1 while it waits. ``IDLE``
+is 0 while ``ZEROING`` is 1. ``ZEROING`` is 1 while the histogram is being
+zeroed. ``SEEKING`` is 1 whenever the block looks for a frame start (after
+the zeroing, between frames and while a frame start waits for ``RUN``),
+whether or not beats arrive.
+
+``TOPK`` values above 512 act as 512, and 0 keeps no candidate.
+``NMS_CYCLES`` and ``RESULT`` are written when the level's NMS ends. A level
+without candidates (``TOPK`` 0, or every box under ``MIN_SIDE``) ends its NMS
+at once, writes ``NMS_CYCLES`` 0 and its ``RESULT``, and sets its done bit.
+
+The frame done bit is set by every beat that leaves with ``prop_tlast``, the
+end beat of an empty or aborted frame included, in the cycle after that beat
+is taken, so ``irq`` rises two cycles after the handshake. The cap bit is set
+whenever a cap drops a candidate. The error bits are set as section 2.4
+describes.
 
 The done bit of level l, ``IRQ_STATUS[5 + l]``, is set in the cycle in
 which the level's NMS ends, the cycle that writes its ``NMS_CYCLES`` and
@@ -291,14 +320,15 @@ set in ``IRQ_ENABLE[4:0]`` and, while ``IRQ_ENABLE[5]`` is 1, of the bits of
 4.3 Configuration changes
 -------------------------
 
-The level registers and ``IMAGE`` are copied into a shadow at the first beat
-of each level's pass 1, and that copy serves the level through pass 2 and
-NMS. A write therefore takes effect from the next level that starts, and one
-level never mixes two settings. Software that changes more than one register
-must first clear ``CTRL.RUN`` and wait for ``STATUS.IDLE``. With ``RUN`` at 0
-the block finishes the frame in progress and takes no new frame start.
-Beats that are not a frame start are still discarded while the block seeks
-one.
+The level registers and ``IMAGE`` are copied into a shadow when the block
+takes the first beat of each level's pass 1, and that copy serves the level
+through pass 2 and NMS. A write therefore takes effect from the next level
+that starts, and one level never mixes two settings. A frame start held
+while ``RUN`` is 0 takes the settings in force when ``RUN`` is set. Software
+that changes more than one register must first clear ``CTRL.RUN`` and wait
+for ``STATUS.IDLE``. With ``RUN`` at 0 the block finishes the frame in
+progress and takes no new frame start. Beats that are not a frame start are
+still discarded while the block seeks one.
 
 4.4 Per-candidate excess
 ------------------------
@@ -314,11 +344,13 @@ budget over every candidate since reset or since it was last written.
 5. Resets
 =========
 
-Each reset is asynchronous at its pin and released through a three-stage
-synchronizer in its own domain. The port handshake registers (``anc_tready``,
-``prop_tvalid`` and ``apb_pready``) are cleared one stage before the rest of
-their domain, so no port accepts a transfer while the logic behind it is in
-reset.
+Each reset pin is sampled by a three-stage synchronizer in its own domain,
+which synchronizes its fall as well as its release. The port handshake
+registers (``anc_tready``, ``prop_tvalid`` and ``apb_pready``) take the
+second stage, so they are low from the third edge of their clock after the
+pin falls, and a transfer can still complete at the first three edges. The
+rest of the domain is cleared one edge later, so no port accepts a transfer
+while the logic behind it is in reset.
 
 The next table gives the minimum length of each reset and what it does alone.
 
@@ -331,9 +363,9 @@ Reset        Minimum low time             Effect alone
                                           ended, 128 cycles after the synchronizer releases.
                                           ``prop_tvalid`` stays low until two cycles after release.
                                           APB accesses meanwhile end with ``apb_pslverr``.
-``presetn``  8 pclk cycles and 8 clk      Clears the APB bridge. An access in progress is dropped
-             cycles (80 ns at 100 MHz)    without effect on either side. Streaming, the
-                                          configuration and ``irq`` are not affected.
+``presetn``  8 pclk cycles and 8 clk      Clears the APB bridge. An access in progress ends as
+             cycles (80 ns at 100 MHz)    section 4.1 says. Streaming, the configuration and
+                                          ``irq`` are not affected.
 ===========  ===========================  ===============================================================
 
 Both resets together act as each alone. The first APB access after either
@@ -370,7 +402,7 @@ reset                                access that the clk side finished just befo
                                      write never ends without ``apb_pslverr``.
 Read-only write as the first access  Completes with ``apb_pslverr`` and no effect (release 1.1), as
 after either reset                   at any other time.
-APB access and pclk-domain reset     Dropped, no effect. ``apb_pready`` stays low in reset.
+APB access and pclk-domain reset     As section 4.1 says.
 ``NMS_MAX_EXCESS`` write and an      The write wins, and the update of that cycle is lost.
 update in the same cycle
 ``IRQ_STATUS`` clear and a new       The new event wins, and the bit stays set.
@@ -417,11 +449,19 @@ Release  ``ID``      Change
                      SRAM clock gated, signed off at 950 and 850 MHz. Ports,
                      registers, pins, outline, abstract and ``ID`` are those
                      of release 1.5.
+1.7      0x5a52012N  Release 1.6's block, and a compact derivative of it with
+                     the same ports, registers and pin order on a smaller
+                     outline.
+1.8      0x5a52012N  Complete levels of an aborted frame reach NMS ahead of
+                     the abort, and ``STATUS.IDLE`` stays 0 until a frame's
+                     proposals have left (section 7.2). New layouts of the
+                     block and the derivative. Ports, registers, pins,
+                     outlines, abstracts and ``ID`` are those of release 1.7.
 =======  ==========  ===========================================================
 
-The rest of this document gives releases 1.5 and 1.6, which are alike at
-the ports and registers. Release 1.4 differs from them only as section 7.1
-says.
+The rest of this document gives release 1.8. Releases 1.5 to 1.7 differ
+from it only as section 7.2 says, and release 1.4 also as section 7.1 says.
+``ID`` does not tell releases 1.5 to 1.8 apart.
 
 7.1 Differences of release 1.4
 ------------------------------
@@ -438,3 +478,17 @@ Register, field or port    Release 1.4
 ``IRQ_ENABLE[5]``          Reserved, read 0
 ``irq``                    Registered OR of ``IRQ_STATUS[4:0] & IRQ_ENABLE[4:0]`` only
 =========================  ===============================================================
+
+7.2 Differences of releases 1.0 to 1.7
+--------------------------------------
+
+In releases 1.0 to 1.7 a level whose pass 2 ends in records that are not
+survivors is reported as done to the ingress up to four cycles before its
+end reaches NMS. Two outcomes follow, which release 1.8 does not have:
+
+- An error in those cycles, or a frame start that is aborted at once, can
+  queue the abort ahead of the complete level. The level's kept boxes are
+  then sent with the next frame, or a complete frame is replaced by an end
+  beat with ``empty`` and ``aborted`` and a frame of its last level alone.
+- ``STATUS.IDLE`` can read 1 for up to four cycles after the last beat of a
+  frame whose level 4 ends so, while its proposals are still to come.

@@ -98,8 +98,9 @@ merge.
 
 The records of a level follow the anchor order. Position p = index / 3 and
 anchor number a = index mod 3, and position p is at column p mod
-``GRID_WIDTH`` and row p / ``GRID_WIDTH``. The generator counts these from the
-record order rather than reading ``index``. With stride s the anchor's center
+``GRID_WIDTH`` and row p / ``GRID_WIDTH``, where ``GRID_WIDTH`` 0 stands for
+256. The generator counts these from the record order rather than reading
+``index``. With stride s the anchor's center
 is cx = column x s + (s >> 1) and cy = row x s + (s >> 1). Its size (wa, ha)
 is the level's ``ANCHORa`` register.
 
@@ -242,6 +243,20 @@ the youngest write is forwarded, and the tag is checked after forwarding.
 After every release of ``rst_n`` and after an abort, both macros are written
 to zero (128 cycles) before the next beat is taken.
 
+5.4 Level descriptors and abort
+-------------------------------
+
+The ingress hands NMS one descriptor for each level, in order. A complete
+level's descriptor is queued when the end marker of its pass 2 leaves the
+decoders, and an aborted frame's when the ingress sees no work in flight.
+Work in flight is a record in the input stage, a pending descriptor, and the
+busy flag of each histogram and decoder. A decoder is busy while any of its
+stages holds a record or the end marker of a pass, because the marker moves
+down the stages alone when the pass's last records are not survivors. The
+complete levels of an aborted frame therefore always reach NMS ahead of its
+abort, and ``STATUS.IDLE`` stays 0 until the last level's descriptor has
+been queued and its proposals have left.
+
 6. Memories
 ===========
 
@@ -266,9 +281,12 @@ Proposal banks          ``fakeram_256x64``      2      16.72 x 42.0  One proposa
 ==========================
 
 ``clk`` and ``pclk`` are asynchronous in functional mode. The crossings are
-the APB request and acknowledge (one synchronizer each, with held data), the
-status and interrupt path back to pclk, and the two resets. Each is bounded by
-a maximum delay of one clk period with its hold check removed.
+the APB request and its acknowledge (one synchronizer each, with held data),
+the clk domain's reset state into pclk, ``presetn`` into the clk side of the
+APB bridge, and the two resets into their own synchronizers. Read data is
+held and taken only after the acknowledge, so no status or interrupt path
+crosses. Each crossing is bounded by a maximum delay of one clk period with
+its hold check removed.
 
 Every register has a synchronous reset or none. Each raw reset passes a
 three-stage ``reset_sync``. The port handshake registers take the second
@@ -579,8 +597,8 @@ area macro. Once hold was repaired at its causes (section 10.1), the layout
 of run r11 held 49,529 placed instances from 44,487 synthesized cells, of
 them 1,659 hold cells. The rest of the difference is taps, the clock tree,
 the scan enable tree and the port buffers. The sign-off ceiling on
-synthesized cells is 100,000. From release 1.4 the layout also holds 1,523
-spare cells (section 13).
+synthesized cells is 100,000. From release 1.4 the layout also holds spare
+cells (section 13), 1,522 of them in release 1.8.
 
 12. Functional ECO
 ==================
@@ -864,17 +882,17 @@ the corner channel. Each such square of its pitch holds one complete
 cluster, and a coarse square that holds rows but none of whose fine squares
 does keeps one coarse cluster.
 
-The next table gives the grid of release 1.4 (run r24). The legs are
-Manhattan distances from points of free row to the middle of the nearest
-cluster, sampled about every micron.
+The next table gives the grid of the block in release 1.8 (run r42). The
+legs are Manhattan distances from points of free row to the middle of the
+nearest cluster, sampled about every micron.
 
 ========================================  ============  ============
 Figure                                    9 um squares  18 um squares
 ========================================  ============  ============
-Clusters                                  36            51
+Clusters                                  35            52
 Median leg                                4.6 um        8.4 um
-99th percentile of the legs               8.6 um        16.7 um
-Longest leg                               9.4 um        19.9 um
+99th percentile of the legs               8.8 um        16.7 um
+Longest leg                               9.7 um        19.9 um
 ========================================  ============  ============
 
 A few legs pass the pitch where a macro's halo or the corner channel holds
@@ -883,10 +901,15 @@ the cluster off its square's middle.
 13.3 Count, area and placement
 ------------------------------
 
-The layout holds 87 clusters, 1,523 cells and 172.6 um2 of spare cells,
-3.0% of the placed instances and 2.5% of the cell area. Utilization over
-the L, of cells and macros in the final layout, rises from 55.35% in
-release 1.3 to 55.85% within the fixed outline. The spare stage
+The count follows the squares that hold rows and the control units'
+placed density, so it moves with every new layout of the same grid and
+contents. The block holds 1,522 spare cells in 87 clusters, 43 of them
+with a clock gate, in release 1.8 (run r42). Release 1.4 held 1,523 in 87
+clusters (172.6 um2, 3.0% of the placed instances and 2.5% of the cell
+area), which took utilization over the L, of cells and macros in the final
+layout, from 55.35% in release 1.3 to 55.85% within the fixed outline, and
+release 1.6 held 1,470 in 84. The floorplan check holds release 1.6's count
+as a floor. The spare stage
 (``6_spares``) runs after detailed placement. It finds the free rows by
 query of the rows, macros and corner channel, counts the control units'
 placed cells in each square, places each cluster at the free row nearest
@@ -927,29 +950,29 @@ A change of one to three cells needs about 50 to 150 ps of setup slack at
 its endpoint at 950 MHz, and a new short path may need a spare hold cell at
 FF. ``make control-slack`` gives the slack of every endpoint of the control
 units on the routed layout, at SS on extracted wires. The next table gives
-it for release 1.6 (the layout of run r32), with the worst figure of
-release 1.4 (run r24) in brackets.
+it for the block of release 1.8 (the layout of run r43), with the worst
+figure of release 1.6 (run r32) in brackets.
 
 =============================================  =========  ===============  ===========  ============  ============
 Unit                                           Endpoints  Worst (ps)       Below 50 ps  Below 100 ps  Below 150 ps
 =============================================  =========  ===============  ===========  ============  ============
-Configuration and status registers, interrupt  1994       180.5 (200.0)    0            0             0
-APB bridge                                     326        135.2 (152.4)    0            0             1
-NMS control                                    3300       61.4 (54.2)      0            10            22
-Merge control and proposal store               2574       72.0 (62.0)      0            3             77
+Configuration and status registers, interrupt  1994       246.8 (180.5)    0            0             0
+APB bridge                                     326        155.5 (135.2)    0            0             0
+NMS control                                    3300       37.6 (61.4)      3            21            56
+Merge control and proposal store               2574       112.8 (72.0)     0            0             45
 =============================================  =========  ===============  ===========  ============  ============
 
 A change of up to three cells can be made at every endpoint of the
-registers and the interrupt, and of up to two at the APB bridge, whose
-worst endpoint lies at 135 ps. In the NMS control the endpoints under 100
-ps are the scaled areas and the candidate area of the keep test
-(``scaled_low_q``, ``scaled_high_q``, ``candidate_area_q``), which take one
-cell at most. In the merge control the proposal head gates' enables lie at
-72 ps and take one cell, and the read pointers, remaining counts, record
-data, read enables and read index (``pointer_q``, ``remaining_q``,
-``proposal_data``, ``read_enable_q``, ``read_index_q``) lie at 101 to 130
-ps and take two. Every other control endpoint takes up to three. No repair
-setting was changed to give these endpoints more slack.
+registers, the interrupt and the APB bridge. In the NMS control the
+endpoints under 100 ps are the scaled areas and the candidate area of the
+keep test (``candidate_scaled_area_q``, ``candidate_area_q``,
+``scaled_high_q``, ``scaled_low_q``), the budget (``budget_q``) and the
+issue count and last token (``issue_left_q``, ``token_last_q``), which take
+one cell at most, and three endpoints of ``candidate_scaled_area_q`` lie at
+37.6 to 50 ps and take none. In the merge control the record data
+(``proposal_data``) lie at 113 ps and take two. Every other control
+endpoint takes up to three. No repair setting was changed to give these
+endpoints more slack.
 
 14. Release 1.5: level done interrupts
 ======================================
@@ -1134,8 +1157,9 @@ Release 1.6 is a new set of base layers. Its sources carry release 1.5's
 function, and every SRAM macro clock pin is gated, so that the block's
 power at the workload falls by at least 30% at both grades (goals of
 58.0 mW at 950 MHz and 55.9 mW at 850 MHz). The pins, the outline, the
-macro places and the spare clusters (grid and contents) are those of
-release 1.4. ``ID`` still reads 0x5a520126 with six lanes.
+macro places and the spare grid's pitches and cluster contents are those of
+release 1.4, and the new placement gives 1,470 spare cells in 84 clusters.
+``ID`` still reads 0x5a520126 with six lanes.
 
 15.1 Power of release 1.5
 -------------------------
@@ -1453,8 +1477,9 @@ The grid keeps its layers, strap widths and pitches (M5 to M7 at
 derivative's core, so each rail has 18 supply pins on M9 in place of 19.
 The spare grid keeps its 18 um squares from the origin over the
 derivative's rows, with fine squares where the control units fill a
-square. It holds 89 clusters (36 fine, 53 coarse) of release 1.4's
-contents, 1,559 cells with 46 clock gates. The count follows the squares
+square. In release 1.7 it held 89 clusters (36 fine, 53 coarse) of
+release 1.4's contents, 1,559 cells with 46 clock gates, and in release
+1.8 it holds 87 clusters, 1,524 cells with 45 clock gates. The count follows the squares
 that hold rows and the control units' density, so the floorplan check
 holds it as a floor, release 1.4's 1,523 cells on the derivative and
 release 1.6's 1,470 on the block. No coarse pitch from 14.76 to 21.24 um
@@ -1591,3 +1616,23 @@ guard that the route session draws around a clock wire's non-default
 spacing. The guard reaches out by the rule's whole spacing, more than the
 rule asks, so those markers are counted apart, and the finish stage's
 check of the spliced layout found no violation.
+
+17. Release 1.8: end marker of a pass
+=====================================
+
+Release 1.8 counts a pass's end marker as work in the decoders (section
+5.4), and lays out the block and the derivative again from the same
+scripts. Its RTL differs from release 1.7's in the decoders' ``busy``
+alone, and synthesis gives 44,745 cells, 49 more. The outlines,
+pins, macro places, power grid, spare grid and tree settings are those of
+release 1.7, and ``ID`` still reads 0x5a520126. Both layouts are new base
+layers, so every port arc of both floorplans' models moves (integration
+notes, sections 9 and 10.3).
+
+The tree stage chooses each SRAM clock chain on placement estimates, and
+the clock balance check holds the routed lead within 10 ps of 50 ps. On the
+derivative the chains move by up to 8 ps between the two, and two
+candidate bank chains chosen 3.4 ps from the lead ended 11.1 ps over it
+once routed (run r41). The derivative's tree stage therefore takes a chain
+only within 1.5 ps of the lead, where the block keeps 5 ps. Its routed
+leads then lie from 44.7 to 53.9 ps (run r42).

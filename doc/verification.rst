@@ -610,3 +610,24 @@ Spare grid check, derivative           A complete cluster in every square      `
 The block's own checks hold it to release 1.6: its floorplan check at 52%,
 and ``make release-compare`` against release 1.6's abstract and models,
 which found both equal in run r37.
+
+14. Release 1.8 checks
+======================
+
+Release 1.8 changes the decoders' ``busy`` (specification, section 5.4).
+Three sequences check it: aborts three to six cycles after a level without a
+survivor in its last beat (errors), a frame start aborted at once behind a
+complete frame (multierror), and ``STATUS`` read in every cycle from 64
+before to 63 after the last beat of short frames (backtoback, section 6).
+With the decoders' ``busy`` as in release 1.7 each of the three runs fails,
+in the simulator and in Verilator, and with the change every run passes
+(run record r40). The checks that the STATUS sequence adds to the
+testbench were seen to fail on planted faults: ``IDLE`` tied to 0, too few
+frames to reach every cycle, and a wrong frame count. Because the
+sign-off takes at most twelve runs, the sequences follow the existing
+stimulus of those runs after a reconfiguration, and every earlier check
+of the three runs stays.
+
+The clock balance check on the derivative's first layout found two SRAM
+clock pins 11.1 and 10.5 ps beyond the lead's 10 ps (run r41), which the
+derivative's tighter chain tolerance mended (specification, section 17).
