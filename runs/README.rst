@@ -49,6 +49,10 @@ r36    7176944   GDS, tree trials (v)      +28        0      +13        0       
 r37    529ab9a   make signoff, 1.7 (w)     +43 (c)    0      +12 (c)    0         0            50968  6841    ``r34_compact_derivative.rst``
 r38    6b93610   metal-only trial (x)      +43 (c)    0      +12 (c)    0         0            50968  6841    ``r34_compact_derivative.rst``
 r39    6c69679   GDS, scan buffers (y)     +32        0      +13        0         \-           \-     \-      ``r34_compact_derivative.rst``
+r40    8572ca6   testbench, 12 runs (z)    \-         \-     \-         \-        \-           \-     \-      ``r40_abort_marker.rst``
+r41    890909e   sign-off, block 950 (aa)  +45 (c)    0      +9 (c)     0         0            50554  6793    ``r40_abort_marker.rst``
+r42    9e47b9d   GDS, chain trials (ab)    +44        0      +13        0         \-           \-     \-      ``r40_abort_marker.rst``
+r43    9e47b9d   make signoff, 1.8 (ac)    +45 (c)    0      +9 (c)     0         0            50554  6793    ``r40_abort_marker.rst``
 =====  ========  ========================  =========  =====  =========  ========  ===========  =====  ======  ======================================
 
 (a) Ideal clocks and wires by fanout, before any repair. Synthesis's own
@@ -127,3 +131,12 @@ signed off at both grades; the base's slack is given.
 (y) The derivative with kept buffers at its far scan inputs' pins, from a
 working tree, laid out to the final stage with its view check at both grades;
 not released.
+(z) The twelve runs with the three abort and STATUS sequences, with the
+decoder before and after the change, in the simulator and in Verilator.
+(aa) The working tree of both layouts; the block signed off at 950 MHz
+without the testbench checks, the derivative's clock balance failed.
+(ab) The derivative from the tree stage on, with SRAM chain tolerances of
+2.5 and 1.5 ps; the row gives 1.5 ps, the flow of the release.
+(ac) Release 1.8 from a clean checkout: the block and the derivative, each
+signed off at both grades with the figures recorded. The row gives the
+block; the derivative had +53 ps, +13 ps, 50,964 cells and 6,820 um2.

@@ -13,29 +13,27 @@ cells, so that a small change of the control logic can be made in metal
 alone. A compact derivative of the block, the same netlist on an L with a
 12.9% smaller bounding box, is laid out and signed off beside it.
 
-![Layout of the block, release 1.6 (run r32): macros by function, free spare cells marked, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
+![Layout of the block, release 1.8 (run r43): macros by function, free spare cells marked, pin groups on the west, south and notch edges](runs/zouk_rpn.png)
 
 The derivative's layout is in [runs/zouk_rpn_compact.png](runs/zouk_rpn_compact.png),
 and the demand of its global route in
 [runs/zouk_rpn_compact_congestion.png](runs/zouk_rpn_compact_congestion.png).
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 adds the compact derivative (specification, section 16) for a
-cluster floorplan with less room for the engine. Its box is 194.4 x
-151.2 um (29,393 um2, goal at most 29,400), sized from the candidate stacks
-under the notch with one row strip above them, with the block's
-proportions and notch fractions. The macros keep their groups, edges and
-neighbours, the histogram pair and anchor pins stand 13.6 um further west,
-the corner channel reaches 14.04 um from the corner, and the west pins
-stand at about 0.5 um pitch. Every pin keeps its edge and order. One set of
-scripts lays out both floorplans (`FLOORPLAN=block` or `FLOORPLAN=compact`),
-and derives macro places, pin spans and the channel from the outline. The
-block keeps release 1.6's layout: its DEF is equal byte for byte to
-release 1.6's, and its abstract and models equal release 1.6's.
+In releases 1.0 to 1.7 a decoder did not count the end marker of a pass as
+work in flight when the pass's last records were not survivors, so an abort
+in the next few cycles could overtake a complete level, and `STATUS.IDLE`
+could read 1 before a frame's proposals had left (interface, section 7.2).
+Release 1.8 counts the marker (specification, section 5.4). Three sequences
+of the testbench, in the errors, multierror and backtoback runs, fail
+without the change and pass with it (`runs/r40_abort_marker.rst`). Both
+floorplans are laid out again from the same scripts, and the derivative's
+tree stage takes its SRAM clock chains within 1.5 ps of their lead, where
+the block keeps 5 ps (specification, section 17).
 
-Release 1.7 is signed off. `make signoff RECORD=--record` from a clean
-checkout of commit 529ab9a, beside the locked limits (run r37, 120
+Release 1.8 is signed off. `make signoff RECORD=--record` from a clean
+checkout of commit 9e47b9d, beside the locked limits (run r43, 76
 minutes), built both layouts, signed off both at both grades and ran the
 own checks on each:
 
@@ -47,44 +45,52 @@ own checks on each:
 The own checks passed on both netlists and databases in the same run: the
 cell audit, the scan shift through all eight chains (1,122 and 1,123
 flip-flops on both), the four-state simulation from five starts, the view
-check at both grades (on the block none of 1,140 figures over 5 ps, on the
-derivative three, at `scan_in[2]`), `make clock-balance`, `make hold-report`, `make
-gate-enables`, `make power-breakdown`, `make release-compare` on the block
-(equal to release 1.6) and `make derivative-compare` on the derivative
-(same pins, edges and pin order as the block). Run r37 recorded the figures
-in `runs/signoff.csv`, and `runs/r34_compact_derivative.rst` gives the runs
-that led to it, the failed ones too. The commits after 529ab9a add a bad case
-with its make target, change the metal-only route, the tool table, the
-documents and the records, and change no layout stage or its inputs. CI (`.ci/run`) passed on commit 6c69679 in a
-fresh clone with an empty HOME, in 813 s. The targets and measured
-results of both floorplans are given in the next table.
+check at both grades (none of 1,140 figures over 5 ps on either floorplan),
+`make clock-balance`, `make hold-report`, `make gate-enables`, `make
+power-breakdown`, `make release-compare` on the block (abstract equal to
+release 1.6's, every model difference listed) and `make derivative-compare`
+on the derivative (same pins, edges and pin order as the block). Run r43
+recorded the figures in `runs/signoff.csv`, and `runs/r40_abort_marker.rst`
+gives the runs that led to it, the failed ones too. The commits after
+9e47b9d change only documents, records and the released views. The
+targets and measured results of both floorplans are given in the next
+table.
 
 | Target | Required | Block, 950 MHz | Block, 850 MHz | Derivative, 950 MHz | Derivative, 850 MHz |
 |---|---|---|---|---|---|
-| Power at the workload | at most 58.0 mW (950), 55.9 mW (850) | 54.20 mW | 53.37 mW | 54.35 mW | 53.49 mW |
-| clk, setup at SS | 35 ps uncertainty, 5% OCV | +43.6 ps at 1.052 ns | +167.6 ps at 1.176 ns | +43.1 ps | +167.1 ps |
-| Hold at FF, both modes | 8 ps uncertainty | +12.5 ps | +12.5 ps | +11.6 ps | +11.6 ps |
-| SRAM gate enables, setup at SS | positive | +481.2 ps worst | +605.2 ps worst | +523.5 ps worst | +647.5 ps worst |
-| SRAM clock lead, SS, extracted | 50 ps, within 10 ps | 45.2 to 55.9 ps | same layout | 42.8 to 54.5 ps | same layout |
-| Root branches of clk, FF | each within 5 ps of the mean | -1.3 to +1.2 ps | same layout | -2.4 to +0.8 ps | same layout |
-| Hold cells, functional within one clock | at most 400 | 143 | same layout | 216 | same layout |
-| Hold cells in all | at most 1,350 | 950 (353 at SRAM inputs, 415 at port inputs) | same layout | 1,025 (246, 503) | same layout |
-| Data slew at SS, clock slew at TT | 0.32 ns, 60 ps | 0.250 ns, 26.2 ps | same | 0.304 ns, 30.0 ps | same |
+| Power at the workload | at most 58.0 mW (950), 55.9 mW (850) | 54.20 mW | 53.36 mW | 54.16 mW | 53.32 mW |
+| clk, setup at SS | 35 ps uncertainty, 5% OCV | +44.5 ps at 1.052 ns | +168.5 ps at 1.176 ns | +53.4 ps | +177.4 ps |
+| Hold at FF, both modes | 8 ps uncertainty | +9.4 ps | +9.4 ps | +13.0 ps | +13.0 ps |
+| SRAM gate enables, setup at SS | positive | +505.1 ps worst | +629.1 ps worst | +497.6 ps worst | +621.6 ps worst |
+| SRAM clock lead, SS, extracted | 50 ps, within 10 ps | 47.6 to 53.2 ps | same layout | 44.7 to 53.9 ps | same layout |
+| Root branches of clk, FF | each within 5 ps of the mean | -1.3 to +1.2 ps | same layout | -2.4 to +2.4 ps | same layout |
+| Hold cells, functional within one clock | at most 400 | 207 | same layout | 229 | same layout |
+| Hold cells in all | at most 1,350 | 775 (277 at SRAM inputs, 232 at port inputs) | same layout | 1,047 (475, 272) | same layout |
+| Data slew at SS, clock slew at TT | 0.32 ns, 60 ps | 0.279 ns, 30.6 ps | same | 0.284 ns, 26.9 ps | same |
 | Scan shift | 100 MHz, 8 chains within 5% | 1,122 and 1,123 | same layout | 1,122 and 1,123 | same layout |
-| Static IR drop | at most 2% per rail | 0.88% VDD, 1.16% VSS | 0.79%, 1.04% | 0.68%, 0.63% | 0.61%, 0.56% |
+| Static IR drop | at most 2% per rail | 0.92% VDD, 0.96% VSS | 0.83%, 0.86% | 0.76%, 0.74% | 0.69%, 0.66% |
 | Pass stall cycles, NMS excess cycles | 0, at most 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Synthesized cells | at most 100,000 | 44,696 | same netlist | 44,696 | same netlist |
-| Placed instances | about 50,000 | 50,606 | same layout | 50,968 | same layout |
-| Cell area without macros | (recorded) | 6,798 um2 | same layout | 6,841 um2 | same layout |
+| Synthesized cells | at most 100,000 | 44,745 | same netlist | 44,745 | same netlist |
+| Placed instances | about 50,000 | 50,554 | same layout | 50,964 | same layout |
+| Cell area without macros | (recorded) | 6,793 um2 | same layout | 6,820 um2 | same layout |
 | Outline | at most 33,733 um2 (block), 29,400 um2 (derivative) | 33,732 um2 box, 29,050 um2 L | same | 29,393 um2 box, 25,362 um2 L | same |
-| Utilization over the L | 52% at RTL freeze (block), 58.8% (derivative) | 55.9% | same | 64.2% | same |
-| Spare cells | release 1.4's kinds | 1,470 in 84 clusters | same | 1,559 in 89 clusters | same |
+| Utilization over the L | 52% at RTL freeze (block), 58.8% (derivative) | 55.9% | same | 64.1% | same |
+| Spare cells | release 1.4's kinds | 1,522 in 87 clusters | same | 1,524 in 87 clusters | same |
 | DRC, LVS | clean | pass | pass | pass | pass |
 
-The block's figures are those of its release 1.6 layout (run r32), which
-run r37 laid out again to the same DEF and signed off with the same
-figures. The derivative's come from run r37, its sign-off and own checks. The power figure rests on the kit's macro Liberty and the flat 4 mW a
-macro that the limits give, so it is an estimate.
+All figures come from run r43, its sign-off and own checks. The power
+figure rests on the kit's macro Liberty and the flat 4 mW a macro that the
+limits give, so it is an estimate.
+
+## Release 1.7
+
+Release 1.7 added the compact derivative (specification, section 16) for a
+cluster floorplan with less room for the engine, on a 194.4 x 151.2 um box
+with the block's proportions and notch fractions, and kept release 1.6's
+layout for the block. One set of scripts lays out both floorplans
+(`FLOORPLAN=block` or `FLOORPLAN=compact`), and derives macro places, pin
+spans and the channel from the outline. Release 1.7 was signed off at both
+grades by `make signoff` from a clean checkout of commit 529ab9a (run r37).
 
 ## Release 1.6
 
@@ -118,7 +124,8 @@ ps before) and +514.7 ps at the new flip-flop at 950 MHz; `SIGNOFF PASS
 zouk_rpn_compact_trial_950` and `SIGNOFF PASS zouk_rpn_compact_trial`
 (30 passed each), with the equivalence of its routed netlist with the
 patched RTL, its scan shift, four-state simulation and view check. Neither trial
-is released.
+is released. The trial ran at commits acb275d (run r33) and 6b93610 (run
+r38), on those releases' layouts, and was not run on release 1.8's.
 
 ## Hand-off
 
@@ -149,6 +156,7 @@ in the next table.
 
 | Release | Commit | Signed off by | Change |
 |---|---|---|---|
+| 1.8 | 9e47b9d | run r43 | A pass's end marker counts as decoder work, so an abort no longer overtakes a complete level and `STATUS.IDLE` waits for the frame's proposals; both floorplans laid out again |
 | 1.7 | 529ab9a | run r37 | Compact derivative on a 194.4 x 151.2 um box beside the block, whose layout stays release 1.6's |
 | 1.6 | f1ed0df | run r32 | New base layers: release 1.5's function in the sources, every SRAM clock gated (54.2 mW at 950 MHz), revision ties and kept read selects and write decodes |
 | 1.5 | layout of aab74fe, documents of f4681e3 | run r29 | Level done interrupts, made in metal alone on release 1.4's layout with 119 spares (`runs/r29_level_done.rst`) |
@@ -163,15 +171,16 @@ of its commit placed beside the locked limits (release 1.5 by `make
 eco-metal-handoff` in a checkout of aab74fe, and release 1.1 by `make
 eco-handoff`). Its `make signoff` compares it with the locked limits of its
 own time, so beside a later lock its lock item fails, while the other checks
-run. The abstracts and timing models of releases 1.1 to 1.6, and of
-release 1.7's derivative, are kept in `releases/` for `make
-release-compare`.
+run. The abstracts and timing models of releases 1.1 to 1.6, of release
+1.7's derivative and of both floorplans of release 1.8 are kept in
+`releases/` for `make release-compare`.
 
 ## Open and unchecked
 
 Both floorplans are signed off at both grades, with these left as they
-are. On the block, the 353 SRAM input hold cells were traced by macro, pin
-and launching register (specification, section 15.4), but not repaired at
+are. On the block, the 277 SRAM input hold cells of release 1.8 were not
+traced again, and those of release 1.6 were traced by macro, pin and
+launching register (specification, section 15.4) but not repaired at
 their cause, register outputs through one inverter straight into the
 macros' write data against 50 ps of macro hold. The mutant that widens a
 candidate bank's gate enable survives the sign-off's mutants check (within
@@ -179,23 +188,22 @@ its bar), because it changes only power, and the RTL's own check that
 catches it in the testbench is left out of that check
 (`doc/verification.rst`, section 12). The histogram read gate's enable
 comes from the decoders' and the select's flip-flops through one gate, and
-opens on 0.45% of cycles without a read. On the derivative, the port
-inputs take 503 hold cells (the block 415), from the same zero minimum
-input delay at the anchor slice and a tree 12 ps longer. Its spare grid
-holds 1,559 cells in 89 clusters, not exactly release 1.4's 1,523, because
-the count follows the squares and the control units' density and no pitch
-gave 1,523; the check holds 1,523 as a floor. Its first global route ended
-2 tracks over the adjusted capacity on 2 M6 edges, which the route after
-repair cleared. Its view check lists three of 1,140 figures more than 5 ps
-from flat timing at each grade, all at the scan input `scan_in[2]` (setup
-8.5 ps, hold 6.7 ps at SS, setup 5.4 ps at FF), whose first buffer stands
-129 um (along the axes) from the pin, so the model lumps that wire into the port. A layout
-with a kept buffer beside each far scan input's pin (run r39, not
-released) had none over 5 ps at either grade. It changes the derivative's
-layout, so it waits for the next release run. Every port arc of its models moves against the block's
-(the integration notes' section 10.3), and no parent was timed with
-either floorplan's models. These and the rest are not checked, or rest on
-estimates:
+opens on 0.45% of cycles without a read. `STATUS.IDLE` stays 1 for three
+cycles after a frame start is taken on the anchor port, while the beat
+passes the input slice (interface, section 4.2); no APB read can see it,
+and no check holds it. The block's first global route ended 4 tracks over
+the adjusted capacity on 4 M6 edges with free tracks, which the route
+after repair cleared. On the derivative, the port inputs take 272 hold
+cells (the block 232), from the same zero minimum input delay at the anchor
+slice. Its spare grid holds 1,524 in 87 clusters, not exactly release 1.4's 1,523,
+because the count follows the squares and the control units' density; the
+check holds 1,523 as a floor. Its SRAM chains are chosen within 1.5 ps of
+their lead on placement estimates because they move by up to 8 ps once
+routed, so the routed lead rests on that spread, measured on two layouts
+only. Every port arc of both floorplans' models moves against release
+1.7's (the integration notes' sections 9 and 10.3), and no parent was
+timed with either floorplan's models. These and the rest are not checked,
+or rest on estimates:
 
 - The SRAM macros have typical-only Liberty with a 10% derate, and their
   power is a flat 4 mW each, so timing through them, the power figure and
@@ -218,12 +226,13 @@ estimates:
   of these, measured on release 1.2's layout only.
 - The anchor slice takes `anc_tdata` straight from the pins, whose minimum
   input delay of 0 counts from the registers' mean clock arrival with no
-  common clock path to credit, so the port inputs take 415 hold cells. The
-  cause stays.
-- The NMS keep test's areas and the proposal head gates leave 61 to 79 ps
-  at 950 MHz, enough for one spare cell only (specification, section 13.5).
-  No repair setting was tried to give them more.
-- No parent was timed with release 1.6's models or the derivative's.
+  common clock path to credit, so the block's port inputs take 232 hold
+  cells. The cause stays.
+- On the block of release 1.8 the NMS keep test's areas leave 37.6 to 56.6
+  ps at 950 MHz, so three of their endpoints take no spare cell and the rest
+  one (specification, section 13.5). No repair setting was tried to give
+  them more.
+- No parent was timed with release 1.8's models of either floorplan.
 - The power follows the workload's memory accesses from release 1.6 on; only
   the sign-off's workload was measured.
 - The spare legs are sampled distances to a cluster's middle, not routed
@@ -232,8 +241,8 @@ estimates:
   `make eco-metal-plan-bad`) need a pending change, so they run with the
   next ECO and not in CI.
 - The metal-only form was tried on r25's change, on release 1.5's (runs
-  r27 to r29), on release 1.6's trial (run r33) and on the derivative's
-  (run r38). Its route counts a marker against a clock wire's guard alone
+  r27 to r29), on release 1.6's trial (run r33) and on release 1.7's
+  derivative (run r38), not on release 1.8's layouts. Its route counts a marker against a clock wire's guard alone
   apart and leaves that spacing to the finish stage's check of the spliced
   layout. A new flip-flop clocked
   by a spare clock gate in the same change as others was not tried. The
@@ -258,7 +267,7 @@ estimates:
 | `scripts/` | Approved library, cell audit, floorplan and spare grid check, scan trace, view, pin and control slack tables |
 | `flow/` | Layout stages, the spare stage, the routed repair stages, the ECO stages, their settings (shared, and each floorplan's own in `flow/settings/block` and `flow/settings/compact`) and reports |
 | `eco/` | The ECO's edit scripts and make rules, in its full and its metal-only form, and the trial patch of release 1.6 with its fault |
-| `releases/` | Abstract and timing models of releases 1.1 to 1.6 and of release 1.7's derivative, for the comparisons |
+| `releases/` | Abstract and timing models of releases 1.1 to 1.6, of release 1.7's derivative and of both floorplans of release 1.8, for the comparisons |
 | `tools/` | Tool commands, synthesis script and their versions |
 | `signoff/` | Sign-off configurations and the locked limits of both grades and both floorplans |
 | `runs/` | Run table, run records, recorded figures and report excerpts |
