@@ -391,7 +391,8 @@ Northwest            0.000     151.200
 ===================  ========  ========
 
 Every pin keeps its edge, its layer and its order along the edge, so a
-parent's pin assignment carries over, while the places move. ``make
+parent's pin assignment carries over, while the places move. The
+derivative's abstract in release 1.8 equals release 1.7's. ``make
 derivative-compare`` checks the edges and the order against the block's
 abstract and fails on any change there. The pin groups are given in the
 next table (``make pin-table FLOORPLAN=compact``).

@@ -168,7 +168,9 @@ View check, figures over 5 ps          0                0                3      
 
 ``make release-compare`` found the block's abstract equal to release 1.6's
 in pins, pin order, outline and obstructions, and listed 1,699 differences
-in each model (the integration notes' section 9). ``make
+in each model (the integration notes' section 9). The derivative's abstract
+is release 1.7's byte for byte, compared by ``diff`` of the kept views
+without their version line. ``make
 derivative-compare`` found the same pins, edges and pin order as the
 block's abstract, with 338 items moved, and 1,727 and 1,730 differences in
 the slow and fast models. The scan shift passed through all eight chains

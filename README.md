@@ -52,9 +52,10 @@ release 1.6's, every model difference listed) and `make derivative-compare`
 on the derivative (same pins, edges and pin order as the block). Run r43
 recorded the figures in `runs/signoff.csv`, and `runs/r40_abort_marker.rst`
 gives the runs that led to it, the failed ones too. The commits after
-9e47b9d change only documents, records and the released views. The
-targets and measured results of both floorplans are given in the next
-table.
+9e47b9d change only documents, records and the released views. CI
+(`.ci/run`) passed on commit 5e82a5b in a fresh clone with an empty HOME,
+in 612 s. The targets and measured results of both floorplans are given
+in the next table.
 
 | Target | Required | Block, 950 MHz | Block, 850 MHz | Derivative, 950 MHz | Derivative, 850 MHz |
 |---|---|---|---|---|---|
@@ -177,31 +178,31 @@ run. The abstracts and timing models of releases 1.1 to 1.6, of release
 
 ## Open and unchecked
 
-Both floorplans are signed off at both grades, with these left as they
-are. On the block, the 277 SRAM input hold cells of release 1.8 were not
-traced again, and those of release 1.6 were traced by macro, pin and
-launching register (specification, section 15.4) but not repaired at
-their cause, register outputs through one inverter straight into the
-macros' write data against 50 ps of macro hold. The mutant that widens a
-candidate bank's gate enable survives the sign-off's mutants check (within
-its bar), because it changes only power, and the RTL's own check that
-catches it in the testbench is left out of that check
-(`doc/verification.rst`, section 12). The histogram read gate's enable
-comes from the decoders' and the select's flip-flops through one gate, and
-opens on 0.45% of cycles without a read. `STATUS.IDLE` stays 1 for three
-cycles after a frame start is taken on the anchor port, while the beat
-passes the input slice (interface, section 4.2); no APB read can see it,
-and no check holds it. The block's first global route ended 4 tracks over
-the adjusted capacity on 4 M6 edges with free tracks, which the route
-after repair cleared. On the derivative, the port inputs take 272 hold
-cells (the block 232), from the same zero minimum input delay at the anchor
-slice. Its spare grid holds 1,524 in 87 clusters, not exactly release 1.4's 1,523,
-because the count follows the squares and the control units' density; the
-check holds 1,523 as a floor. Its SRAM chains are chosen within 1.5 ps of
-their lead on placement estimates because they move by up to 8 ps once
-routed, so the routed lead rests on that spread, measured on two layouts
-only. Every port arc of both floorplans' models moves against release
-1.7's (the integration notes' sections 9 and 10.3), and no parent was
+Both floorplans are signed off at both grades, with these left as they are.
+On the block, the 277 SRAM input hold cells of release 1.8 were not traced
+again, and those of release 1.6 were traced by macro, pin and launching
+register (specification, section 15.4) but not repaired at their cause,
+register outputs through one inverter straight into the macros' write data
+against 50 ps of macro hold. The mutant that widens a candidate bank's gate
+enable survives the sign-off's mutants check (within its bar), because it
+changes only power, and the RTL's own check that catches it in the
+testbench is left out of that check (`doc/verification.rst`, section 12).
+The histogram read gate's enable comes from the decoders' and the select's
+flip-flops through one gate, and opens on 0.45% of cycles without a read.
+`STATUS.IDLE` stays 1 for three cycles after a frame start is taken on the
+anchor port, while the beat passes the input slice (interface, section
+4.2); no APB read can see it, and no check holds it. The block's first
+global route ended 4 tracks over the adjusted capacity on 4 M6 edges with
+free tracks, which the route after repair cleared. On the derivative, the
+port inputs take 272 hold cells (the block 232), from the same zero minimum
+input delay at the anchor slice. Its spare grid holds 1,524 in 87 clusters,
+not exactly release 1.4's 1,523, because the count follows the squares and
+the control units' density; the check holds 1,523 as a floor. Its SRAM
+chains are chosen within 1.5 ps of their lead on placement estimates
+because they move by up to 8 ps once routed, so the routed lead rests on
+that spread, measured on two layouts only. Every port arc of the block's
+models moves against release 1.7's, and the derivative's against the
+block's (the integration notes' sections 9 and 10.3), and no parent was
 timed with either floorplan's models. These and the rest are not checked,
 or rest on estimates:
 
