@@ -45,9 +45,9 @@ simulator and in Verilator. The next table gives the runs as committed.
 ==========  ======================================  =============================================================
 Run         Sequence                                Before the change (first error)
 ==========  ======================================  =============================================================
-errors      Sequence error 3, 4 or 6 cycles after   ``proposal beat 699``: the aborted frame's level 1 box in the
-            the last beat of a level, which holds   clean frame
-            no survivor
+errors      Sequence error 3, 4 or 6 cycles after   ``proposal beat 699``: the clean frame's own level 1 box is
+            the last beat of a level, which holds   missing, and a level 1 box that it does not hold (score 126)
+            no survivor                             follows at beat 700
 multierror  Frame start with a broken keep three    ``proposal beat 280``: the aborted end beat where the complete
             cycles after a complete frame           frame's first proposal was due
 backtoback  ``STATUS`` read back to back around     ``STATUS 00000005 read from cycle 72430, frame 43 still to
