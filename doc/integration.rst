@@ -279,7 +279,7 @@ launches and captures on one edge, so none needs a hold check in capture.
 8. Spare cells
 ==============
 
-The block carries 1,522 spare cells in 87 clusters (release 1.8, run r42),
+The block carries 1,522 spare cells in 87 clusters (release 1.8, run r43),
 on a grid of 18 um and of 9 um over the control units (specification,
 section 13). They are LVT logic cells, one scan flip-flop a cluster and a clock
 gate in every second one, each with its inputs tied and its outputs open.

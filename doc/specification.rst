@@ -882,7 +882,7 @@ the corner channel. Each such square of its pitch holds one complete
 cluster, and a coarse square that holds rows but none of whose fine squares
 does keeps one coarse cluster.
 
-The next table gives the grid of the block in release 1.8 (run r42). The
+The next table gives the grid of the block in release 1.8 (run r43). The
 legs are Manhattan distances from points of free row to the middle of the
 nearest cluster, sampled about every micron.
 
@@ -904,7 +904,7 @@ the cluster off its square's middle.
 The count follows the squares that hold rows and the control units'
 placed density, so it moves with every new layout of the same grid and
 contents. The block holds 1,522 spare cells in 87 clusters, 43 of them
-with a clock gate, in release 1.8 (run r42). Release 1.4 held 1,523 in 87
+with a clock gate, in release 1.8 (run r43). Release 1.4 held 1,523 in 87
 clusters (172.6 um2, 3.0% of the placed instances and 2.5% of the cell
 area), which took utilization over the L, of cells and macros in the final
 layout, from 55.35% in release 1.3 to 55.85% within the fixed outline, and
